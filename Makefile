@@ -4,10 +4,12 @@ THREADS ?= 4
 FLOW_THREADS ?= $(THREADS)
 
 include flow/flow.mk
+include scripts/report/report.mk
+include scripts/gatesim/gatesim.mk
 
-.PHONY: all model bench bench-vault bench-quadrant early ci check-targets clean
+.PHONY: all model bench bench-vault bench-quadrant early ci check-targets clean signoff
 
-all: vault-place quadrant-place
+all: vault-views quadrant-gds
 
 # protocol models, outside CI
 model:
@@ -26,6 +28,18 @@ early: vault-place quadrant-synth
 
 ci:
 	scripts/ci.sh
+
+# both levels to GDS, sign-off of each, then the project's own gate-level and physical reports on the final
+# netlists; every step runs, and the target fails if any of them fails
+SIGNOFF_OUT = $(FLOW_BUILD)/signoff
+signoff: vault-views quadrant-gds
+	status=0; \
+	signoff run signoff/vault.toml --out $(SIGNOFF_OUT)/vault || status=1; \
+	signoff run signoff/quadrant.toml --out $(SIGNOFF_OUT)/quadrant || status=1; \
+	$(MAKE) -k gatesim GATESIM_VAULT_NETLIST=$(SIGNOFF_OUT)/vault/layout/final.v \
+	    GATESIM_QUADRANT_NETLIST=$(SIGNOFF_OUT)/quadrant/layout/final.v || status=1; \
+	$(MAKE) -k report REPORT_VAULT_OUT=$(SIGNOFF_OUT)/vault REPORT_QUADRANT_OUT=$(SIGNOFF_OUT)/quadrant || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/vault build/quadrant build/signoff build/ci

@@ -67,13 +67,15 @@ set_input_delay {*}$clock_r -min 0 $ring_inputs
 set_output_delay {*}$clock_r -max 4000 $ring_outputs
 set_output_delay {*}$clock_r -min 0 $ring_outputs
 
-# scan, CLK_R
-# The scan ports sit on the west edge with the ring and carry nothing in functional operation. They take the ring's
-# budget, so that every port has a clock.
-set_input_delay {*}$clock_r -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$clock_r -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clock_r -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$clock_r -min 0 [get_ports {scan_out[*]}]
+# scan
+# The scan ports carry nothing in functional operation, and each is timed against the registers it meets. Every
+# chain enters the top on CLK_Q. It leaves from its vault's last chain, whose lockup latch on CLK_V opens at the
+# falling edge and drives the output through the vault and across the quadrant to the west edge, so the output is
+# counted from that falling edge to the next, with the same 300 ps outside.
+set_input_delay {*}$clock_q -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$clock_q -min 40 [get_ports {scan_in[*]}]
+set_output_delay {*}$clock_v -clock_fall -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$clock_v -clock_fall -min 0 [get_ports {scan_out[*]}]
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     # In the flow scan_en is free, launched at the CLK_R edge, so that shift paths get hold repair. Its 11,800
     # loads across the quadrant and inside the vaults can't be reached in one CLK_Q period, so it is bounded by

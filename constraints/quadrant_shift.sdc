@@ -23,6 +23,13 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # scan_en is high for the whole shift, so every flop takes SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+# functional data inputs of the scan flops
+# In shift every scan flop takes SI, since scan_en holds SE high, and its D input is not captured. The kit's SDFH
+# also states a hold check on D that no condition on SE qualifies, so the functional paths between the clock trees
+# would read as hold misses that shift never has. Paths from the ports keep their hold check.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set_false_path -hold -from [all_registers -clock_pins] -to $scan_data_pins
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports {link_req_ready link_rsp_valid[*] link_rsp_flit0[*] link_rsp_flit1[*]}]

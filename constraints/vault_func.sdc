@@ -62,13 +62,16 @@ set_input_delay {*}$clock_r -min 0 $ring_inputs
 set_output_delay {*}$clock_r -max 4000 $ring_outputs
 set_output_delay {*}$clock_r -min 0 $ring_outputs
 
-# scan, CLK_R
-# The scan ports sit on the west edge with the ring and carry nothing in functional operation. They take the ring's
-# budget, so that every port has a clock.
-set_input_delay {*}$clock_r -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$clock_r -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clock_r -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$clock_r -min 0 [get_ports {scan_out[*]}]
+# scan
+# The scan ports carry nothing in functional operation, and each is timed against the registers it meets. Chain 0
+# enters the ring node on CLK_R and the other chains enter on CLK_V. Every chain leaves from a lockup latch on
+# CLK_V, which opens at the falling edge, so its output is held to 300 ps within the second half of the cycle.
+set_input_delay {*}$clock_r -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$clock_r -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$clock_v -max 540 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$clock_v -min 15 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$clock_v -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$clock_v -min 0 [get_ports {scan_out[*]}]
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     # In the flow scan_en is free, launched at the CLK_R edge. The crossing bound below holds it to one CLK_V
     # period at the CLK_V flops, far stricter than shift needs.

@@ -271,7 +271,7 @@ No activate choice is made in the cycle of an ACT, so at most one ACT is issued 
 puts its row on a list of up to four open rows, and the column commands (RDA, WRA) go out in ACT order
 from the head of that list. A column command has priority over an ACT in the same cycle. It goes out once
 tRCD has passed and the data bus allows it, and only with room for its response: an RDA reserves an entry
-of the three-entry miss FIFO, and a WRA an entry of the four-entry write-response queue. No ACT is issued
+of the five-entry miss FIFO, and a WRA an entry of the four-entry write-response queue. No ACT is issued
 while four rows are open.
 
 The scheduler keeps per-bank timers and the bus turnaround with the distances below, which it derives
@@ -305,6 +305,18 @@ FLIT is loaded into the formatter's output register. A write response is queued 
 data beat goes out on the DFI, in the entry its WRA reserved. The formatter starts a pending hit first.
 Otherwise it starts the oldest complete miss response or the oldest write response, taking turns when
 both wait.
+
+A miss FIFO entry is held from its RDA until the third FLIT of the response, which is tRL plus the PHY's
+read latency plus eight cycles (16 to 18 cycles at a tRL of 6 and a PHY latency of 2 to 4). Five entries
+therefore keep up one RDA every four cycles, the rate of the data bus, while tRL and the PHY latency
+together are at most 12 cycles. At slower timing a miss stream runs at five reads per tRL + latency + 8
+cycles, which is one read every 5.6 cycles at the reset value of tRL and a latency of 4.
+
+A stream of reads to new pairs (a miss stream) therefore reaches one read every four cycles, or 0.6 FLIT
+per CLK_Q cycle before refresh. A sequential stream, which reads both halves of each pair in turn, is
+slower. The second read of a pair waits for the first one's fill and then looks up the buffer again, so
+each pair takes three slots of the request port's pace of one read every three cycles. That is two reads
+every nine cycles, or 0.53 FLIT per CLK_Q cycle before refresh, with one activation per pair.
 
 
 Packer
@@ -648,6 +660,13 @@ and FF. The other targets are below. The clock, port and IR figures are in their
      - at most 12 um
 
 
+Hold repair uses the kit's smallest hold buffer, HB1xp67, which the flow frees for that step alone. Most
+hold paths in the vault are scan hops a few picoseconds short of the 10 ps hold uncertainty and the 5 ps
+repair margin, and the column inputs, whose minimum budget is 15 ps. On the first routed vault HB1xp67 took
+3,903 buffers after global routing (5.4% of cell area), against 3,394 HB4xp67 buffers (8.0%) when all four hold buffers were
+free.
+
+
 Scan
 ====
 
@@ -657,12 +676,22 @@ Its chain N passes through a share of the top's flops, taken from vault N's colu
 through vault N's four chains in series, so each quadrant chain is about 5,000 flops and a load takes about
 50 us at 100 MHz.
 
-Chains cross clock domains and the partition boundary. Within a segment the flops are ordered by tree
-(CLK_R, CLK_Q, the CLK_V trunk, the CLK_V branch of the column) so that a chain changes tree only a few
-times. A lockup latch, transparent while the launching clock is low, is placed at each hop between trees,
-and each vault chain and each top segment ends in one. Each hop then has half a SCAN_CLK period of hold
-margin against the skew between trees, and no scan hop needs hold buffers near the crowded south edge. In
-vault chain 0 the CLK_R flops of the ring node come first, next to the west edge where the chain enters.
+Chains cross clock domains and the partition boundary. Within a segment the flops are ordered by tree so
+that a chain changes tree only a few times: CLK_Q, CLK_R, the CLK_V trunk and then the CLK_V branch of the
+column at the top, so that every quadrant chain enters on CLK_Q, and CLK_R before CLK_V in the vault. Within a
+tree the flops follow a serpentine through horizontal stripes of 4.32 um, and the chains are stitched by
+location after global placement. A lockup latch, transparent while the launching clock is low, is placed at
+each hop between trees, and each vault chain and each top segment ends in one. Each hop then has half a
+SCAN_CLK period of hold margin against the skew between trees, and no hop between trees needs hold buffers
+near the crowded south edge. In vault chain 0 the CLK_R flops of the ring node come first, next to the west
+edge where the chain enters.
+
+In functional operation the scan ports carry nothing, and each is timed against the registers that it
+meets. Vault chain 0 enters on CLK_R (4 ns, as the ring), chains 1 to 3 enter on CLK_V with the column
+budget (540 ps), and every chain leaves from a lockup latch on CLK_V. That latch opens at the falling edge,
+so ``scan_out`` is held to 300 ps within the second half of the cycle. At the quadrant every ``scan_in``
+takes the link's CLK_Q budget (450 ps). Every ``scan_out`` leaves a vault's last chain and crosses the quadrant
+to the west edge, so it is counted from the falling edge of CLK_V to the next, with 300 ps outside.
 
 In shift, ``scan_en`` drives the test enable of all clock gates (the per-vault gates and the gates that
 synthesis infers), so all branches are clocked. ``scan_en`` is held low in ``func``. The scan outputs are
@@ -721,6 +750,13 @@ Crossings
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` of at most the faster clock's period,
 with ``set_false_path -hold``. The design uses no clock groups and no blanket false paths.
+
+In shift one clock, SCAN_CLK, drives every root, so the functional paths between the trees become paths
+inside one clock. Their data inputs are not captured, because ``scan_en`` holds every scan flop's SE high and
+each flop takes SI. The kit's SDFH states one hold check on D that no condition on SE qualifies, so the shift
+SDC removes the hold check at the D pins of the scan flops (``set_false_path -hold``). Setup to D stays timed.
+The gate-level scan shift simulation shows every flop taking SI through a whole load. The scan paths
+themselves keep their checks, and each hop between trees has its lockup latch.
 
 
 Resets

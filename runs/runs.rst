@@ -2,9 +2,9 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slack is setup slack at SS with ideal clocks and parasitics
-estimated from placement, in ps. Hold, overflow and DRC need a clock tree and routing, which no run has reached
-yet, so their columns are empty.
+Every run that decided something, newest last. Slack is setup slack at SS in ps: with ideal clocks and
+placement parasitics up to global placement, with propagated clocks after the tree, and from sign-off's own
+extraction for a sign-off run. Hold is the worst hold slack of the run's own repair or of sign-off in any mode.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,50 @@ yet, so their columns are empty.
      - 48,034
      - 7,715
 
+   * - vault-route-1
+     - RTL of 2c8de9e
+     - vault
+     - GDS
+     - +8.2 (global route)
+     - \-
+     - +4,872
+     - 0
+     - 3,903 hold buffers
+     - 0
+     - 0 after 9 passes
+     - 25,213
+     - 4,197
+   * - vault-signoff-2
+     - RTL of 2c8de9e
+     - vault
+     - sign-off, FAIL
+     - +17.1
+     - \-
+     - \-
+     - \-
+     - -15.4 (shift), +1.8 (func FF)
+     - \-
+     - 0 (15,339 stock)
+     - 25,213
+     - 4,197
+   * - quadrant-cts-1
+     - RTL of 2c8de9e with the DFI command bit tied at the top
+     - quadrant
+     - clock tree
+     - +7.1
+     - -136.1
+     - +2,262
+     - \-
+     - 9,378 hold buffers
+     - \-
+     - \-
+     - 64,854
+     - 9,225
+
 Records:
 
 - `vault-place-1 and vault-place-2 <vault-place.rst>`_
 - `quadrant-place-1 and quadrant-place-2 <quadrant-place.rst>`_
+- `vault-route-1 <vault-route.rst>`_
+- `vault-signoff-1 and vault-signoff-2 <vault-signoff.rst>`_
+- `quadrant-cts-1 <quadrant-cts.rst>`_

@@ -36,9 +36,10 @@ early_check() {
 step vault-function function_checks vault "${CI_VAULT_CHECKS:-lock,design,bench,mutants}" &
 step quadrant-function function_checks quadrant "${CI_QUADRANT_CHECKS:-lock,design,bench}" &
 
-step vault-placement make vault-place
+step vault-placement make vault-place vault-check
 step vault-early early_check vault build/vault/3_place.odb
-step quadrant-synthesis make quadrant-synth vault-abstract
+# the quadrant's early check places the vault by the abstract of its placement, which is all that CI builds
+step quadrant-synthesis make quadrant-synth vault-lef VIEW_STAGE=3_place
 step quadrant-early early_check quadrant build/quadrant/1_synth.v
 step floorplan-scan-targets make check-targets
 wait

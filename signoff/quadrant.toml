@@ -34,6 +34,33 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "mvc_vault"
 lef = "$flow_build/vault/vault.lef"
 
+# scan chains in functional operation: each enters the top on CLK_Q and leaves from a vault's lockup latch on CLK_V
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.040, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# the vault's constant DFI command bit, tied at the top
+[[allow]]
+what = "constant_output"
+names = ["dfi*_command[3]"]
+reason = "the DFI command encoding uses 0 to 7 only, so its top bit is always low"
+
+# lockup latches between clock trees on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan*_lockup_*"]
+reason = "each hop between clock trees and each segment end has a latch, transparent while its launching clock is low, for half a scan period of hold margin"
+
 # every data port in shift, SCAN_CLK on every root, with the functional minimums kept
 [[timing.port]]
 name = ["dfi*"]

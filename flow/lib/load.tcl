@@ -1,20 +1,33 @@
 source flow/lib/platform.tcl
 source $::env(FLOW_SETUP)
+# settings of the stages after placement, kept apart so that a change to them reruns only those stages
+set stage_settings [file join [file dirname $::env(FLOW_SETUP)] stages.tcl]
+if {[file exists $stage_settings]} { source $stage_settings }
 set out_dir [file join $::env(FLOW_BUILD) $design_level]
 if {![info exists blocks]} { set blocks {} }
 
 # scan flops and clock gates may be resized after mapping
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
-proc read_platform {} {
+# corners: SS alone up to placement; SS and FF from the clock tree on, so that hold repair sees the fast corner
+proc read_platform {{corners SS}} {
     # the kit's Liberty has timing groups related to output pins, which OpenSTA skips with a warning each
     suppress_message STA 1212
     read_lef $::tech_lef
     foreach lef [concat [cell_lefs $::repair_vts] [macro_lefs $::macros] [block_lefs $::blocks]] {
         read_lef $lef
     }
-    foreach lib [concat [cell_libs SS $::repair_vts] [macro_libs $::macros] [block_libs SS $::blocks]] {
-        read_liberty $lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib [concat [cell_libs $corner $::repair_vts] [macro_libs $::macros] [block_libs $corner $::blocks]] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
@@ -36,8 +49,8 @@ proc write_stage {name} {
     write_db [file join $::out_dir $name.odb]
 }
 
-proc load_stage {name} {
-    read_platform
+proc load_stage {name {corners SS}} {
+    read_platform $corners
     read_db [file join $::out_dir $name.odb]
     read_constraints
     set_parasitic_estimates

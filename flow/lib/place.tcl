@@ -1,11 +1,11 @@
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 
-load_stage 2_floorplan
-
-# global placement, timing-driven at SS with the real clocks
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+load_stage 3_1_global
 estimate_parasitics -placement
+
+# a buffer at every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs
 
 # electrical repair and legalization
 repair_design

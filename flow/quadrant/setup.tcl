@@ -29,3 +29,9 @@ set top_routing_layer M7
 
 # placement
 set place_density 0.60
+
+# scan, through each vault's four chains
+set scan_block_chains 4
+set scan_stripe 4.32
+# Every segment starts on CLK_Q, which every share of the top holds, so all scan inputs have one clock.
+set scan_tree_order {clk_q clk_r clk_v}

@@ -30,3 +30,9 @@ set top_routing_layer M6
 
 # placement
 set place_density 0.68
+
+# scan
+set scan_chains 4
+set scan_stripe 4.32
+# Chain 0 enters the ring node on CLK_R next to the west edge.
+set scan_tree_order {clk_r clk_v}

@@ -175,8 +175,21 @@ module mvc_quadrant
   logic [4:0]                                 error_tail;
   logic                                       error_full;
   logic [VAULTS-1:0]                          vault_enable;
+  logic [VAULTS-1:0]                          vault_command_high;
 
   assign scan_out = '0;
+
+  // DFI command bit 3
+  // Commands 8 to 15 are never issued, so the top bit is tied here. Taken from the vault, it would leave a port that
+  // no timing arc reaches, since the vault's timing view has none for a constant pin.
+  assign dfi0_command[3] = 1'b0;
+  assign dfi1_command[3] = 1'b0;
+  assign dfi2_command[3] = 1'b0;
+  assign dfi3_command[3] = 1'b0;
+  assign dfi4_command[3] = 1'b0;
+  assign dfi5_command[3] = 1'b0;
+  assign dfi6_command[3] = 1'b0;
+  assign dfi7_command[3] = 1'b0;
 
   // resets
   mvc_clocking u_clocking (
@@ -355,7 +368,7 @@ module mvc_quadrant
     .pool_data         (pool_data),
     .rsp_valid         (rsp_valid[0]),
     .rsp_flit          (rsp_flit[0]),
-    .dfi_command       (dfi0_command),
+    .dfi_command       ({vault_command_high[0], dfi0_command[2:0]}),
     .dfi_bank          (dfi0_bank),
     .dfi_address       (dfi0_address),
     .dfi_wrdata_en     (dfi0_wrdata_en),
@@ -432,7 +445,7 @@ module mvc_quadrant
     .pool_data         (pool_data),
     .rsp_valid         (rsp_valid[1]),
     .rsp_flit          (rsp_flit[1]),
-    .dfi_command       (dfi1_command),
+    .dfi_command       ({vault_command_high[1], dfi1_command[2:0]}),
     .dfi_bank          (dfi1_bank),
     .dfi_address       (dfi1_address),
     .dfi_wrdata_en     (dfi1_wrdata_en),
@@ -509,7 +522,7 @@ module mvc_quadrant
     .pool_data         (pool_data),
     .rsp_valid         (rsp_valid[2]),
     .rsp_flit          (rsp_flit[2]),
-    .dfi_command       (dfi2_command),
+    .dfi_command       ({vault_command_high[2], dfi2_command[2:0]}),
     .dfi_bank          (dfi2_bank),
     .dfi_address       (dfi2_address),
     .dfi_wrdata_en     (dfi2_wrdata_en),
@@ -586,7 +599,7 @@ module mvc_quadrant
     .pool_data         (pool_data),
     .rsp_valid         (rsp_valid[3]),
     .rsp_flit          (rsp_flit[3]),
-    .dfi_command       (dfi3_command),
+    .dfi_command       ({vault_command_high[3], dfi3_command[2:0]}),
     .dfi_bank          (dfi3_bank),
     .dfi_address       (dfi3_address),
     .dfi_wrdata_en     (dfi3_wrdata_en),
@@ -663,7 +676,7 @@ module mvc_quadrant
     .pool_data         (pool_data),
     .rsp_valid         (rsp_valid[4]),
     .rsp_flit          (rsp_flit[4]),
-    .dfi_command       (dfi4_command),
+    .dfi_command       ({vault_command_high[4], dfi4_command[2:0]}),
     .dfi_bank          (dfi4_bank),
     .dfi_address       (dfi4_address),
     .dfi_wrdata_en     (dfi4_wrdata_en),
@@ -740,7 +753,7 @@ module mvc_quadrant
     .pool_data         (pool_data),
     .rsp_valid         (rsp_valid[5]),
     .rsp_flit          (rsp_flit[5]),
-    .dfi_command       (dfi5_command),
+    .dfi_command       ({vault_command_high[5], dfi5_command[2:0]}),
     .dfi_bank          (dfi5_bank),
     .dfi_address       (dfi5_address),
     .dfi_wrdata_en     (dfi5_wrdata_en),
@@ -817,7 +830,7 @@ module mvc_quadrant
     .pool_data         (pool_data),
     .rsp_valid         (rsp_valid[6]),
     .rsp_flit          (rsp_flit[6]),
-    .dfi_command       (dfi6_command),
+    .dfi_command       ({vault_command_high[6], dfi6_command[2:0]}),
     .dfi_bank          (dfi6_bank),
     .dfi_address       (dfi6_address),
     .dfi_wrdata_en     (dfi6_wrdata_en),
@@ -894,7 +907,7 @@ module mvc_quadrant
     .pool_data         (pool_data),
     .rsp_valid         (rsp_valid[7]),
     .rsp_flit          (rsp_flit[7]),
-    .dfi_command       (dfi7_command),
+    .dfi_command       ({vault_command_high[7], dfi7_command[2:0]}),
     .dfi_bank          (dfi7_bank),
     .dfi_address       (dfi7_address),
     .dfi_wrdata_en     (dfi7_wrdata_en),

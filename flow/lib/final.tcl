@@ -1,0 +1,40 @@
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+
+set ::clock_tree_built 1
+load_stage 5_2_route {SS FF}
+
+# fill every row, in each flavour, since a filler takes its neighbours' implant
+set fillers {}
+foreach vt $repair_vts {
+    lappend fillers FILLER_ASAP7_75t_[vt_suffix $vt] FILLERxp5_ASAP7_75t_[vt_suffix $vt]
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# nets named after a port that they don't reach
+# Synthesis ties several constant outputs to one net named after the first of them. Once a scan chain takes that
+# port, the net keeps its name while it drives the others, and the netlist writer would join it to the port. Such a
+# net takes the name of a port that it does drive.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set namesake [$block findBTerm [$net getName]]
+    if {$namesake eq "NULL" || [$namesake getNet] eq $net} continue
+    set ports [$net getBTerms]
+    if {![llength $ports] || [$block findNet [[lindex $ports 0] getName]] ne "NULL"} {
+        error "final: net [$net getName] shadows a port and has no free port name to take"
+    }
+    puts "final: net [$net getName] renamed [[lindex $ports 0] getName]"
+    $net rename [[lindex $ports 0] getName]
+}
+
+# the database and DEF go out before extraction, which drops the router's patches
+write_stage 6_final
+write_def [file join $out_dir 6_final.def]
+write_verilog -remove_cells [list TAPCELL* FILLER*] [file join $out_dir 6_final.v]
+
+# extracted parasitics and the final timing at both corners
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $out_dir 6_final.spef]
+report_stage final
