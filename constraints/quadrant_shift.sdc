@@ -27,7 +27,7 @@ set_case_analysis 1 [get_ports scan_en]
 # In shift every scan flop takes SI, since scan_en holds SE high, and its D input is not captured. The kit's SDFH
 # also states a hold check on D that no condition on SE qualifies, so the functional paths between the clock trees
 # would read as hold misses that shift never has. Paths from the ports keep their hold check.
-set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set scan_data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
 set_false_path -hold -from [all_registers -clock_pins] -to $scan_data_pins
 
 # port drive and load

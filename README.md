@@ -27,17 +27,17 @@ or full quadrant sign-off run exists yet.
 ## Targets against measured results
 
 Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-1 and
-vault-signoff-2 ran on the RTL and benches of 2c8de9e with the flow of this landing (COMMIT1). The following
+vault-signoff-2 ran on the RTL and benches of 2c8de9e with the flow of this landing (4b57950). The following
 commit changes the vault's RTL and bench, so these layouts are older than the RTL from then on.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| vault bench, 9 runs | BENCH PASS | 9 of 9 pass | vault-signoff-2, COMMIT1 | met |
-| vault coverage, lines and branches | 90% | 99.3%, 98.7% | vault-signoff-2, COMMIT1 | met |
-| vault mutants | 26 of 30, 14 of 20 | not measured here: the check's own run without a mutant fails (a race in the bench's reset driver) | vault-signoff-2, COMMIT1 | open |
-| vault gate-level bench | every run from every start state | every run fails at the first reset edge from random and all-ones start states (the bench checks the outputs before the registers take the reset) | vault-signoff-2, COMMIT1 | open |
-| read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-2, COMMIT1 | met |
-| burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-2, COMMIT1 | met |
+| vault bench, 9 runs | BENCH PASS | 9 of 9 pass | vault-signoff-2, 4b57950 | met |
+| vault coverage, lines and branches | 90% | 99.3%, 98.7% | vault-signoff-2, 4b57950 | met |
+| vault mutants | 26 of 30, 14 of 20 | not measured here: the check's own run without a mutant fails (a race in the bench's reset driver) | vault-signoff-2, 4b57950 | open |
+| vault gate-level bench | every run from every start state | every run fails at the first reset edge from random and all-ones start states (the bench checks the outputs before the registers take the reset) | vault-signoff-2, 4b57950 | open |
+| read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-2, 4b57950 | met |
+| burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-2, 4b57950 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
 | quadrant bench, 10 runs | BENCH PASS | 9 of 10 pass; one_vault fails (0.45 against its 0.54 floor), see `signoff/pending` | signoff bench, 4a6e25c | open |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
