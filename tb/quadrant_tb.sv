@@ -800,6 +800,122 @@ module quadrant_tb;
     u_link.credits_prompt();
   endtask
 
+  // reads and writes to fresh blocks, spread over the vaults
+  function automatic void push_mixed(int count);
+    int vault;
+    logic [ADDRESS_WIDTH-1:0] address;
+    for (int i = 0; i < count; i++) begin
+      vault = $urandom_range(VAULTS - 1);
+      if (i % 3 == 0) begin
+        address = fresh_block();
+        u_link.push_write(vault, address, random_block());
+        written_vault.push_back(vault);
+        written_address.push_back(address);
+      end else begin
+        u_link.push_read(vault, pick_address());
+      end
+    end
+  endfunction
+
+  // a CLK_V reset lands in a step of the recovery from an earlier reset: the column flushes, the pool
+  // flush or the walk of the tag table
+  task automatic recovery_sweep(bit first_q, real gaps[$]);
+    traffic_on = 0;
+    foreach (gaps[k]) begin
+      u_link.credits_prompt();
+      wait_quiet();
+      resolve_unknown();
+      push_mixed(8);
+      if (k % 2 == 1) u_link.credits_trickle(2, 8);
+      cycles_q(30 + $urandom_range(60));
+      reset_pulse(first_q, !first_q, 0);
+      #(gaps[k]);
+      fork
+        reset_pulse(0, 1, 0);
+        begin
+          #(RESET_NS - 5);
+          push_after_reset();
+        end
+      join
+    end
+    u_link.credits_prompt();
+  endtask
+
+  // CLK_V resets back to back, each released for a few ns, so that the next one lands in the cycles
+  // in which the column flushes end and the pool flush starts
+  task automatic reset_chain(real gaps[$]);
+    traffic_on = 0;
+    u_link.credits_prompt();
+    wait_quiet();
+    resolve_unknown();
+    push_mixed(8);
+    cycles_q(40);
+    foreach (gaps[k]) begin
+      reset_pulse(0, 1, 0);
+      #(gaps[k]);
+    end
+    fork
+      reset_pulse(0, 1, 0);
+      begin
+        #(RESET_NS - 5);
+        push_after_reset();
+      end
+    join
+  endtask
+
+  // with the credits at zero, finished responses stay in the candidate buffers and hold the recovery from
+  // a CLK_V reset in its drain, where a second CLK_V reset lands while the link port must stay closed
+  task automatic reset_in_drain();
+    int open_cycles;
+    traffic_on = 0;
+    u_link.credits_prompt();
+    wait_quiet();
+    resolve_unknown();
+    u_link.credits_hold();
+    push_mixed(30);
+    wait_settled();
+    if (u_link.design_credits() >= 3) fail($sformatf("packer holds %0d unused credits", u_link.design_credits()));
+    reset_pulse(0, 1, 0);
+    cycles_q(100);
+    open_cycles = 0;
+    fork
+      reset_pulse(0, 1, 0);
+      begin
+        #(RESET_NS - 5);
+        push_after_reset();
+      end
+      begin
+        cycles_q(READY_DROP_CYCLES);
+        repeat (300) begin
+          @(posedge clk_q);
+          if (link_req_ready === 1'b1) open_cycles++;
+        end
+      end
+    join
+    if (open_cycles != 0)
+      fail($sformatf("link_req_ready high for %0d cycles while the recovery waits for credits", open_cycles));
+    u_link.credits_prompt();
+  endtask
+
+  // more writes than pool entries, each read back, once the recoveries have rebuilt the free list
+  task automatic pool_turnover(int writes);
+    int vault;
+    logic [ADDRESS_WIDTH-1:0] address;
+    u_link.credits_prompt();
+    wait_quiet();
+    resolve_unknown();
+    read_back_written();
+    for (int i = 0; i < writes; i++) begin
+      vault = i % VAULTS;
+      address = fresh_block();
+      u_link.push_write(vault, address, random_block());
+      written_vault.push_back(vault);
+      written_address.push_back(address);
+    end
+    wait_quiet();
+    read_back_written();
+  endtask
+
   // checks
 
   // the oldest head goes first: with every vault finished and one credit at a time, each packet
@@ -1128,12 +1244,17 @@ module quadrant_tb;
     vault_timing(6, int'(REG_TWL), 5);
     vault_timing(6, int'(REG_TRFC), 60);
     ring_expect(7, REG_TWL, 16'd5, "tWL of vault 6 in mid-traffic");
+
+    // a write latency long enough that write data follows a read burst with no turnaround gap
+    vault_timing(3, int'(REG_TWL), FAST_TIMING[REG_TRL] + 5);
+    ring_expect(4, REG_TWL, 16'(FAST_TIMING[REG_TRL] + 5), "tWL of vault 3 in mid-traffic");
     ring_read(5, REG_ECC_CORRECTED, value);
     cycles_q(500);
     vault_timing(1, int'(REG_TRCD), FAST_TIMING[REG_TRCD]);
     vault_timing(1, int'(REG_TRL), FAST_TIMING[REG_TRL]);
     vault_timing(6, int'(REG_TWL), FAST_TIMING[REG_TWL]);
     vault_timing(6, int'(REG_TRFC), FAST_TIMING[REG_TRFC]);
+    vault_timing(3, int'(REG_TWL), FAST_TIMING[REG_TWL]);
     cycles_q(500);
     traffic_on = 0;
   endtask
@@ -1314,6 +1435,12 @@ module quadrant_tb;
     reset_pulse(0, 1, 0);
     cycles_q(300);
     reset_sweep(0, 1, 0, 6, 7.3, 0.7);
+
+    // a second CLK_V reset during the recovery from the first
+    recovery_sweep(0, '{6.0, 100.0});
+    reset_in_drain();
+    reset_chain('{5.6, 5.8, 6.0, 6.2, 6.4, 6.6, 6.8, 7.0});
+    pool_turnover(2 * POOL_ENTRIES);
     traffic_on = 1;
     cycles_q(600);
     traffic_on = 0;
@@ -1424,6 +1551,9 @@ module quadrant_tb;
     reset_in_traffic(1, 1, 0, 0);
     cycles_q(500);
     reset_sweep(1, 1, 1, 4, 9.7, 1.1);
+
+    // a CLK_V reset during the recovery from a CLK_Q reset
+    recovery_sweep(1, '{2.0, 6.0, 10.0});
 
     // CLK_V and CLK_R reset together while vault 5 sleeps in self-refresh
     u_link.keep_answers = 1;
@@ -1543,7 +1673,7 @@ module quadrant_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     case (test)
       "workload": watchdog_ns = 20000;
-      "tag_span": watchdog_ns = 40000;
+      "tag_span", "reset_v": watchdog_ns = 40000;
       default: watchdog_ns = 30000;
     endcase
     start();

@@ -12,6 +12,7 @@ module vault_tb;
   localparam int HIT_LATENCY_LIMIT = 6;
   localparam int REQUEST_TIMEOUT = 20000;
   localparam int TIMINGS = 14;
+  localparam int READ_BUFFER_ENTRIES = 6;
 
   typedef struct {
     int id;
@@ -194,6 +195,7 @@ module vault_tb;
   int pool_due_count;
   int pool_search;
   bit pool_hold;
+  int pool_grants;
   int pool_ready_percent;
   bit pipe_valid[3];
   int pipe_index[3];
@@ -365,6 +367,7 @@ module vault_tb;
     end
     pool_due[index] = 0;
     pool_due_count--;
+    if (pool_grants > 0) pool_grants--;
     incoming_valid = 1;
     incoming_index = index;
   endfunction
@@ -521,6 +524,17 @@ module vault_tb;
     foreach (addresses[i]) reference.resolve_block(0, addresses[i], u_dram.peek(addresses[i]));
   endfunction
 
+  // every block that the vault wrote holds the last write accepted to it, with the errors injected since
+  function automatic void check_dram_image();
+    foreach (written_blocks[key]) begin
+      logic [ADDRESS_WIDTH-1:0] address;
+      address = ADDRESS_WIDTH'(key);
+      if (reference.block_known(0, address) &&
+          u_dram.peek(address) !== (encode_block(reference.block_value(0, address)) ^ reference.block_errors(0, address)))
+        fail($sformatf("block 0x%06h in the DRAM is not the last write accepted to it", address));
+    end
+  endfunction
+
   // a write response may share its edge with the second data beat, so it is checked an edge later
   function automatic void check_write_responses();
     while (write_responses.size() != 0) begin
@@ -572,7 +586,7 @@ module vault_tb;
     present_next();
     req_valid <= presenting;
     req_header <= presenting ? presented_header : HEADER_WIDTH'({$urandom, $urandom});
-    pool_req_ready <= !pool_hold && $urandom_range(99) < pool_ready_percent;
+    pool_req_ready <= !pool_hold && pool_grants != 0 && $urandom_range(99) < pool_ready_percent;
 
     if (edge_count % 1024 == 0) begin
       for (int t = 0; t < 512; t++) begin
@@ -608,17 +622,35 @@ module vault_tb;
 
   // resets, driven on their own clocks
 
+  // tasks change the vault's inputs a quarter period after an edge, because the simulator runs a '<=' in a
+  // task as a blocking write, which the other processes of that edge may or may not see
+  task automatic drive_vault_reset(logic value);
+    @(posedge clk_v_free);
+    #(clk_v_period / 4.0);
+    rst_v_n = value;
+  endtask
+
+  task automatic drive_ring_reset(logic value);
+    @(posedge clk_r);
+    #(CLK_R_PERIOD / 4.0);
+    rst_r_n = value;
+  endtask
+
+  task automatic drive_sleep_request(logic value);
+    @(posedge clk_v_free);
+    #(clk_v_period / 4.0);
+    ctl_sleep_request = value;
+  endtask
+
   // rst_v_n has just fallen; a request is presented in the first cycle after the reset
   task automatic hold_vault_reset(int cycles);
     repeat (cycles - 1) @(posedge clk_v_free);
     if (!presenting && send_queue.size() == 0) void'(send_write(address_of(new_row(), $urandom_range(15), 0)));
-    @(posedge clk_v_free);
-    rst_v_n <= 1'b1;
+    drive_vault_reset(1'b1);
   endtask
 
   task automatic reset_vault_domain(int cycles);
-    @(posedge clk_v_free);
-    rst_v_n <= 1'b0;
+    drive_vault_reset(1'b0);
     hold_vault_reset(cycles);
   endtask
 
@@ -630,10 +662,9 @@ module vault_tb;
   endtask
 
   task automatic reset_ring_domain(int cycles);
-    @(posedge clk_r);
-    rst_r_n <= 1'b0;
-    repeat (cycles) @(posedge clk_r);
-    rst_r_n <= 1'b1;
+    drive_ring_reset(1'b0);
+    repeat (cycles - 1) @(posedge clk_r);
+    drive_ring_reset(1'b1);
   endtask
 
   task automatic wait_cycles(int cycles);
@@ -703,6 +734,7 @@ module vault_tb;
 
   int short_timing[TIMINGS] = '{6, 6, 14, 20, 2, 10, 6, 4, 6, 3, 3, 40, 400, 48};
   int other_timing[TIMINGS] = '{7, 5, 15, 21, 3, 12, 7, 5, 7, 4, 4, 44, 500, 52};
+  int long_row_timing[TIMINGS] = '{9, 6, 14, 40, 2, 10, 6, 4, 6, 3, 3, 40, 400, 48};
 
   task automatic write_timing(int index, int value);
     u_dram.set_timing(index, value);
@@ -818,6 +850,31 @@ module vault_tb;
 
   // tests
 
+  // One read per pair across the banks, so that every read misses and the data bus allows one RDA every
+  // four cycles. Refresh at tREFI 1200 takes about 5% of that.
+  task automatic miss_stream(int reads);
+    int row;
+    int start_edge;
+    int start_reads;
+    real cycles_per_read;
+    row = new_row();
+    for (int i = 0; i < reads / 256; i++) void'(new_row());
+    start_edge = 0;
+    start_reads = 0;
+    for (int n = 0; n < reads; n++) begin
+      while (send_queue.size() >= 2) @(posedge clk_v_free);
+      void'(send_read(address_of(row + n / 256, n % BANKS, 2 * ((n / BANKS) % 16))));
+      if (n == reads / 4) begin
+        start_edge = edge_count;
+        start_reads = reads_completed;
+      end
+    end
+    cycles_per_read = real'(edge_count - start_edge) / real'(reads_completed - start_reads);
+    wait_idle();
+    $display("workload: miss stream at %.2f cycles per read", cycles_per_read);
+    if (cycles_per_read > 4.4) fail($sformatf("miss stream at %.2f cycles per read, above 4.4", cycles_per_read));
+  endtask
+
   task automatic test_workload();
     int start_edge;
     int start_beats;
@@ -843,6 +900,7 @@ module vault_tb;
     if (read_enable_cycles == 0 || read_valid_beats != read_enable_cycles)
       fail($sformatf("%0d rddata_en cycles, %0d beats returned", read_enable_cycles, read_valid_beats));
     burst = 16.0 * read_valid_beats / read_enable_cycles;
+    miss_stream(400);
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("FIGURE burst_bytes_per_cycle %.2f", burst);
   endtask
@@ -945,19 +1003,55 @@ module vault_tb;
   endtask
 
   // a small set of pairs under random pool delays, so that reads, writes and fills meet
-  task automatic ordering_conflicts(int requests);
+  task automatic ordering_conflicts(int requests, int banks, int columns);
     int row;
     row = new_row();
     pool_ready_percent = 30;
     for (int n = 0; n < requests; n++) begin
       logic [ADDRESS_WIDTH-1:0] block;
       while (send_queue.size() >= 2) @(posedge clk_v_free);
-      block = address_of(row, $urandom_range(1), $urandom_range(3));
+      block = address_of(row, $urandom_range(banks - 1), $urandom_range(columns - 1));
       if ($urandom_range(99) < 35) void'(send_write(block));
       else void'(send_read(block));
     end
     wait_idle();
     pool_ready_percent = 90;
+  endtask
+
+  // A read waits for an older write to its block in whichever queue entries the two sit. With the pool held,
+  // writes to other pairs take the entries in turn from the lowest, so the write lands in one entry and the
+  // read in the other, after older writes have left where the read's entry is the lower.
+  task automatic ordering_entries(int write_entry, int read_entry);
+    int row;
+    int filler;
+    int older[$];
+    logic [ADDRESS_WIDTH-1:0] block;
+    row = new_row();
+    block = address_of(row, 0, 0);
+    filler = 1;
+    pool_grants = 0;
+    for (int k = 0; k < write_entry; k++) begin
+      older.push_back(send_write(address_of(row, filler % BANKS, 2 * (filler / BANKS))));
+      filler++;
+    end
+    void'(send_write(block));
+    if (read_entry < write_entry) begin
+      pool_grants = write_entry;
+      foreach (older[i]) wait_completed(older[i]);
+      for (int k = 0; k < read_entry; k++) begin
+        void'(send_write(address_of(row, filler % BANKS, 2 * (filler / BANKS))));
+        filler++;
+      end
+    end else begin
+      for (int k = write_entry + 1; k < read_entry; k++) begin
+        void'(send_write(address_of(row, filler % BANKS, 2 * (filler / BANKS))));
+        filler++;
+      end
+    end
+    wait_accepted(send_read(block));
+    wait_cycles(40);
+    pool_grants = -1;
+    wait_idle();
   endtask
 
   task automatic test_ordering();
@@ -969,7 +1063,13 @@ module vault_tb;
     for (int delay = 0; delay < 24; delay++) ordering_fill_race(delay, delay % 2);
     ordering_stream(24);
     ordering_both_halves();
-    ordering_conflicts(600);
+    ordering_conflicts(600, 2, 4);
+
+    for (int write_entry = 0; write_entry < 16; write_entry++) begin
+      for (int read_entry = 0; read_entry < 16; read_entry++) begin
+        if (read_entry != write_entry) ordering_entries(write_entry, read_entry);
+      end
+    end
   endtask
 
   // ECC
@@ -1070,6 +1170,68 @@ module vault_tb;
         fail($sformatf("case 3: %0d DRAM reads for a read that waited on a fill with a double error",
                        reads_of_pair(block) - reads_before));
     end
+
+    // a single error at every data and check bit position of both words of a beat
+    row = new_row();
+    for (int k = 0; k < 36; k++) begin
+      block = address_of(row, k % BANKS, 2 * (k / BANKS));
+      for (int w = 0; w < 4; w++) begin
+        u_dram.inject(block, w, 2 * k + w / 2);
+        reference.inject_error(0, block, w, 2 * k + w / 2);
+      end
+      void'(send_read(block));
+    end
+    wait_idle();
+    read_buffer_replacement();
+  endtask
+
+  // Each DRAM read takes two round-robin entries, requested block first, and a block with a double error
+  // leaves its entry empty. Once the buffer has gone round, a read of the bad partner of a held block takes
+  // the oldest entry and refills the held block in its own entry, and the next reads replace the entries
+  // after it. The eleven entries that one pass takes move the refill through every entry over six passes.
+  task automatic read_buffer_replacement();
+    for (int pass = 0; pass < READ_BUFFER_ENTRIES; pass++) begin
+      int row;
+      logic [ADDRESS_WIDTH-1:0] refilled;
+      logic [ADDRESS_WIDTH-1:0] held[$];
+      row = new_row();
+      refilled = address_of(row, 1, 0);
+      u_dram.inject(refilled ^ 1, 0, 3, 4);
+      reference.inject_error(0, refilled ^ 1, 0, 3, 4);
+      for (int pair = 0; pair < READ_BUFFER_ENTRIES / 2; pair++) begin
+        void'(send_read(address_of(row, pair, 0)));
+        wait_idle();
+      end
+      void'(send_read(refilled ^ 1));
+      wait_idle();
+      held.push_back(address_of(row, 0, 1));
+      held.push_back(refilled);
+      for (int pair = 2; pair < READ_BUFFER_ENTRIES / 2; pair++) begin
+        held.push_back(address_of(row, pair, 0));
+        held.push_back(address_of(row, pair, 1));
+      end
+      expect_hits(held, "after a refill in place");
+      void'(held.pop_front());
+      void'(held.pop_front());
+      void'(held.pop_front());
+      for (int pair = 0; pair < 2; pair++) begin
+        void'(send_read(address_of(row, 8 + pair, 0)));
+        wait_idle();
+        held.push_back(address_of(row, 8 + pair, 0));
+        held.push_back(address_of(row, 8 + pair, 1));
+      end
+      expect_hits(held, "after replacement");
+    end
+  endtask
+
+  task automatic expect_hits(logic [ADDRESS_WIDTH-1:0] blocks[$], string when);
+    int reads_before;
+    reads_before = u_dram.read_count;
+    foreach (blocks[i]) void'(send_read(blocks[i]));
+    wait_idle();
+    if (u_dram.read_count != reads_before)
+      fail($sformatf("%0d of %0d buffered blocks read from the DRAM %s", u_dram.read_count - reads_before,
+                     blocks.size(), when));
   endtask
 
   // refresh and resets
@@ -1206,7 +1368,7 @@ module vault_tb;
     for (int variant = 0; variant < 2; variant++) begin
       void'(send_write(address_of(new_row(), 1, 1)));
       wait_idle();
-      ctl_sleep_request <= 1'b1;
+      drive_sleep_request(1'b1);
       wait_asleep(1);
       gate_may_close = 1;
       wait_cycles(200);
@@ -1215,7 +1377,7 @@ module vault_tb;
         reset_vault_domain(RESET_CYCLES_V);
         begin
           wait_cycles(10);
-          if (variant == 0) ctl_sleep_request <= 1'b0;
+          if (variant == 0) drive_sleep_request(1'b0);
         end
       join
       if (variant == 1) begin
@@ -1224,7 +1386,7 @@ module vault_tb;
         wait_cycles(500);
         gate_may_close = 0;
         wait_cycles(4);
-        ctl_sleep_request <= 1'b0;
+        drive_sleep_request(1'b0);
         wait_asleep(0);
       end
       gate_may_close = 0;
@@ -1283,7 +1445,7 @@ module vault_tb;
       wait_cycles($urandom_range(10));
     end
     traffic_hold = 1;
-    ctl_sleep_request <= 1'b1;
+    drive_sleep_request(1'b1);
     wait_asleep(1);
     if (reference.outstanding(0) != 0 || pool_due_count != 0) fail("ctl_asleep before every request was answered");
     if (!u_dram.self_refresh) fail("ctl_asleep without self-refresh");
@@ -1306,7 +1468,7 @@ module vault_tb;
     // the gate opens before the request falls
     gate_may_close = 0;
     wait_cycles(4);
-    ctl_sleep_request <= 1'b0;
+    drive_sleep_request(1'b0);
     wait_asleep(0);
     if (u_dram.self_refresh_exit_count != exits + 1)
       fail($sformatf("%0d SRX for one wake", u_dram.self_refresh_exit_count - exits));
@@ -1333,9 +1495,9 @@ module vault_tb;
 
     // a request withdrawn early must leave the vault serving
     random_traffic(40, 4, 25, 20, 30);
-    ctl_sleep_request <= 1'b1;
+    drive_sleep_request(1'b1);
     wait_cycles(2);
-    ctl_sleep_request <= 1'b0;
+    drive_sleep_request(1'b0);
     random_traffic(60, 4, 25, 20, 30);
     wait_idle();
     wait_cycles(500);
@@ -1421,6 +1583,17 @@ module vault_tb;
       wait_traffic();
       settle_timing();
     end
+
+    // a tRC well above tRCD + tRTP + tRP, with reads in turn to the rows of two banks
+    program_timing(long_row_timing);
+    settle_timing();
+    row = new_row();
+    void'(new_row());
+    for (int k = 0; k < 32; k++) void'(send_read(address_of(row + k % 4 / 2, k % 2, 2 * (k / 4))));
+    random_traffic(100, 8, 20, 20, 30);
+    wait_idle();
+    program_timing(short_timing);
+    settle_timing();
 
     // CLK_R reset alone in mid-traffic; the vault keeps its CLK_V copy and its ECC counts
     inject_single_error_and_read();
@@ -1531,6 +1704,7 @@ module vault_tb;
     pool_search = 0;
     incoming_index = 0;
     pool_hold = 0;
+    pool_grants = -1;
     pool_ready_percent = 90;
     flit_count = 0;
     hits_checked = 0;
@@ -1572,10 +1746,9 @@ module vault_tb;
     scan_in = '0;
 
     // both domains in reset for longer than the minimum, released on their own clocks
-    repeat (RESET_CYCLES_R + 2) @(posedge clk_r);
-    rst_r_n <= 1'b1;
-    @(posedge clk_v_free);
-    rst_v_n <= 1'b1;
+    repeat (RESET_CYCLES_R + 1) @(posedge clk_r);
+    drive_ring_reset(1'b1);
+    drive_vault_reset(1'b1);
     repeat (2) @(posedge clk_v_free);
     u_ring.flush();
     reset_done = 1;
@@ -1592,6 +1765,7 @@ module vault_tb;
 
     wait_idle();
     drain_dram_logs();
+    check_dram_image();
     if (u_dram.violations != 0) fail($sformatf("%0d DRAM rule violations", u_dram.violations));
     if (u_ring.errors != 0) fail($sformatf("%0d ring errors", u_ring.errors));
     $display("%s: %0d reads, %0d writes, %0d error responses checked; %0d hits, %0d ACT, %0d RDA, %0d REF, %0d vault resets",

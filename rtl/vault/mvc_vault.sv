@@ -45,7 +45,7 @@ module mvc_vault
   output logic [3:0]                   scan_out
 );
 
-  localparam int MISS_ENTRIES = 3;
+  localparam int MISS_ENTRIES = 5;
   localparam int RESPONSE_ENTRIES = 4;
 
   // lookup stage
@@ -77,7 +77,7 @@ module mvc_vault
   logic [3:0]                     write_done_index;
   logic                           write_start;
   logic                           write_start_slot;
-  logic [1:0]                     miss_free;
+  logic [$clog2(MISS_ENTRIES+1)-1:0] miss_free;
   logic                           miss_reserve;
   logic [TAG_WIDTH-1:0]           miss_reserve_tag;
   logic [3:0]                     miss_reserve_index;

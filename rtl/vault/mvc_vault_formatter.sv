@@ -21,7 +21,7 @@ module mvc_vault_formatter
   input  logic [TAG_WIDTH-1:0]           miss_reserve_tag,
   input  logic [3:0]                     miss_reserve_index,
   input  logic [ADDRESS_WIDTH-1:0]       miss_reserve_address,
-  output logic [1:0]                     miss_free,
+  output logic [$clog2(MISS_ENTRIES+1)-1:0] miss_free,
   input  logic                           miss_write,
   input  logic                           miss_half,
   input  logic [BLOCK_WIDTH/2-1:0]       miss_data,
@@ -44,7 +44,8 @@ module mvc_vault_formatter
   output logic                           idle
 );
 
-  localparam int MISS_POINTER_WIDTH = (MISS_ENTRIES <= 2) ? 1 : 2;
+  localparam int MISS_POINTER_WIDTH = (MISS_ENTRIES <= 2) ? 1 : $clog2(MISS_ENTRIES);
+  localparam int MISS_COUNT_WIDTH = $clog2(MISS_ENTRIES + 1);
   localparam int RESPONSE_POINTER_WIDTH = (RESPONSE_ENTRIES <= 2) ? 1 : (RESPONSE_ENTRIES <= 4) ? 2 : 3;
 
   // miss entries, reserved at RDA and filled in the same order
@@ -59,7 +60,7 @@ module mvc_vault_formatter
   logic [MISS_POINTER_WIDTH-1:0] reserve_pointer_q;
   logic [MISS_POINTER_WIDTH-1:0] fill_pointer_q;
   logic [MISS_POINTER_WIDTH-1:0] send_pointer_q;
-  logic [1:0]                    miss_free_q;
+  logic [MISS_COUNT_WIDTH-1:0]   miss_free_q;
 
   // write responses
   logic [TAG_WIDTH-1:0]              response_tag_q [RESPONSE_ENTRIES];
@@ -160,7 +161,7 @@ module mvc_vault_formatter
       reserve_pointer_q <= '0;
       fill_pointer_q <= '0;
       send_pointer_q <= '0;
-      miss_free_q <= 2'(MISS_ENTRIES);
+      miss_free_q <= MISS_COUNT_WIDTH'(MISS_ENTRIES);
     end else begin
       if (miss_reserve) begin
         reserved_q[reserve_pointer_q] <= 1'b1;
@@ -177,7 +178,7 @@ module mvc_vault_formatter
         complete_q[send_pointer_q] <= 1'b0;
         send_pointer_q <= next_miss(send_pointer_q);
       end
-      miss_free_q <= miss_free_q - {1'b0, miss_reserve} + {1'b0, release_miss};
+      miss_free_q <= miss_free_q - MISS_COUNT_WIDTH'(miss_reserve) + MISS_COUNT_WIDTH'(release_miss);
     end
   end
 

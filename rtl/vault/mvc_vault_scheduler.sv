@@ -41,7 +41,7 @@ module mvc_vault_scheduler
   output logic                         write_start,
   output logic                         write_start_slot,
 
-  input  logic [1:0]                   miss_free,
+  input  logic [$clog2(MISS_ENTRIES+1)-1:0] miss_free,
   output logic                         miss_reserve,
   output logic [TAG_WIDTH-1:0]         miss_reserve_tag,
   output logic [3:0]                   miss_reserve_index,
@@ -191,7 +191,7 @@ module mvc_vault_scheduler
     if (open_write_q[0]) begin
       column_ok = column_ok & (write_wait_q <= 7'd1) & response_room;
     end else begin
-      column_ok = column_ok & (read_wait_q <= 7'd1) & (miss_free != 2'd0);
+      column_ok = column_ok & (read_wait_q <= 7'd1) & (miss_free != '0);
     end
   end
 

@@ -32,9 +32,9 @@ commit changes the vault's RTL and bench, so these layouts are older than the RT
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| vault bench, 9 runs | BENCH PASS | 9 of 9 pass | vault-signoff-2, 4b57950 | met |
+| vault bench, 9 runs | BENCH PASS | 9 of 9 pass (13 of 13 items) on 4b57950 and on the commit after 8551b55, whose bench adds an ECC sweep, read-buffer replacement, tRC, every ordered pair of queue entries, a DRAM image check and a miss-stream rate | vault-signoff-2 and the function run after 8551b55 | met |
 | vault coverage, lines and branches | 90% | 99.3%, 98.7% | vault-signoff-2, 4b57950 | met |
-| vault mutants | 26 of 30, 14 of 20 | not measured here: the check's own run without a mutant fails (a race in the bench's reset driver) | vault-signoff-2, 4b57950 | open |
+| vault mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 caught once the bench drives its resets a quarter period after an edge; on 4b57950 the check's own run without a mutant failed (a race in the bench's reset driver) | `signoff run --only lock,design,bench,mutants` on the commit after 8551b55 | met on the RTL that follows the layouts |
 | vault gate-level bench | every run from every start state | every run fails at the first reset edge from random and all-ones start states (the bench checks the outputs before the registers take the reset) | vault-signoff-2, 4b57950 | open |
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-2, 4b57950 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-2, 4b57950 | met |
