@@ -76,6 +76,11 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     # In the flow scan_en is free, launched at the CLK_R edge. The crossing bound below holds it to one CLK_V
     # period at the CLK_V flops, far stricter than shift needs.
     set_input_delay {*}$clock_r 0 [get_ports scan_en]
+    # Shift counts the scan inputs' hold from SCAN_CLK's mean arrival over both trees with no input delay, about
+    # 20 ps tighter than the functional budget above (vault-signoff-2: scan_in[3] missed shift hold by 15.4 ps).
+    # The flow therefore repairs hold at the scan inputs against a budget 45 ps below the functional one.
+    set_input_delay {*}$clock_r -min -45 [get_ports {scan_in[0]}]
+    set_input_delay {*}$clock_v -min -30 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 }
 
 # crossings

@@ -478,7 +478,8 @@ module vault_tb;
 
   function automatic void check_ports();
     if (in_reset) begin
-      if (was_in_reset && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || pool_req_valid !== 1'b0))
+      // the run's first edge applies the synchronous reset to whatever state the registers start in
+      if (was_in_reset && edge_count > 1 && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || pool_req_valid !== 1'b0))
         fail($sformatf("req_ready %b, rsp_valid %b, pool_req_valid %b while rst_v_n is low", req_ready, rsp_valid,
                        pool_req_valid));
       return;
@@ -1509,6 +1510,52 @@ module vault_tb;
 
   logic [7:0] unknown_registers[5] = '{8'h0E, 8'h0F, 8'h12, 8'h40, 8'hFF};
 
+  localparam int COPY_LIMIT_R = 64;
+
+  // A pending set stops new activates, so the vault must take it once the rows already open are done, a
+  // few hundred CLK_V cycles at most. The copy is written just after a REF at tREFI 3120, with reads and
+  // writes to new rows in every bank queued, so a copy that waits for the next refresh keeps
+  // ctl_clock_request high for about 390 CLK_R cycles.
+  task automatic copy_under_backlog(int trcd);
+    int row;
+    int refreshes;
+    int rises;
+    int held;
+    int waited;
+    write_timing(int'(REG_TREFI), RESET_TREFI);
+    settle_timing();
+    refreshes = u_dram.refresh_count;
+    waited = 0;
+    while (u_dram.refresh_count == refreshes && waited < 2 * RESET_TREFI) begin
+      @(posedge clk_v_free);
+      waited++;
+    end
+    if (u_dram.refresh_count == refreshes) fail($sformatf("no REF in %0d cycles at tREFI %0d", waited, RESET_TREFI));
+
+    row = new_row();
+    void'(new_row());
+    for (int k = 0; k < 64; k++) begin
+      if (k % 2) void'(send_write(address_of(row + 1, k % BANKS, 2 * (k / BANKS))));
+      else void'(send_read(address_of(row, k % BANKS, 2 * (k / BANKS))));
+    end
+    wait_cycles(60);
+    held = requests_held();
+    rises = clock_request_rises;
+    write_timing(int'(REG_TRCD), trcd);
+    waited = 0;
+    while ((clock_request_rises == rises || ctl_clock_request !== 1'b0) && waited < 8 * COPY_LIMIT_R) begin
+      @(posedge clk_r);
+      waited++;
+    end
+    if (held < 8) fail($sformatf("only %0d requests held when the copy was written", held));
+    if (waited > COPY_LIMIT_R)
+      fail($sformatf("copy under a backlog taken %0d CLK_R cycles after its acknowledge, limit %0d",
+                     waited, COPY_LIMIT_R));
+    $display("ring: copy under a backlog of %0d requests taken %0d CLK_R cycles after its acknowledge", held, waited);
+    wait_idle();
+    restore_timing();
+  endtask
+
   task automatic test_ring();
     logic [15:0] value;
     int rises;
@@ -1583,6 +1630,7 @@ module vault_tb;
       wait_traffic();
       settle_timing();
     end
+    copy_under_backlog(7);
 
     // a tRC well above tRCD + tRTP + tRP, with reads in turn to the rows of two banks
     program_timing(long_row_timing);

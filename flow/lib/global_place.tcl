@@ -3,6 +3,11 @@ source flow/lib/scan.tcl
 
 load_stage 2_floorplan
 
+# a buffer at every switching port, so that no port meets logic directly
+# They are inserted ahead of the placer, which then counts them in its density and routability estimates. Added after
+# placement, they piled up at the vault's pin edge with its port registers (81% of the south-west corner's area).
+buffer_ports -inputs -outputs
+
 # global placement, timing-driven at SS with the real clocks
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 

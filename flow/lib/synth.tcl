@@ -23,6 +23,11 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design_top
 
+# register arrays to flops
+# Arrays are mapped word by word before coarse synthesis, since its memory pass widens an array whose ports all merge
+# (eight tag_q entries to one word) and the flops would then carry indices that name other bits of the RTL.
+memory -nowiden
+
 # coarse synthesis, keeping the larger units apart
 synth -top $design_top -run :fine
 # kit cells and macros count as one gate each
