@@ -82,6 +82,9 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     # what shift allows instead: a SCAN_CLK period less the tester's 4 ns, with 1 ns kept in reserve.
     set_input_delay {*}$clock_r 0 [get_ports scan_en]
     set_max_delay 5000 -from [get_ports scan_en]
+    # Shift counts the scan inputs' hold from SCAN_CLK's mean arrival over every tree with no input delay, tighter
+    # than the functional 40 ps above, so the flow repairs their hold against a budget 60 ps below it.
+    set_input_delay {*}$clock_q -min -20 [get_ports {scan_in[*]}]
 }
 
 # resets

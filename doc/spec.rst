@@ -461,27 +461,29 @@ Floorplan
 Vault
 -----
 
-The vault is about 4,000 scan flops at 0.36 um\ :sup:`2` (1,440 um\ :sup:`2`) and 22,000 other cells at
-0.075 um\ :sup:`2` (1,650 um\ :sup:`2`), 3,090 um\ :sup:`2` of cells in all. At 58% starting utilization
-its core needs 5,330 um\ :sup:`2`, which at 1:2 is 51.6 x 103.2 um. The core is 52 x 104 um
-(5,408 um\ :sup:`2`, 57% at the estimate).
+The vault's scan netlist has 3,814 um\ :sup:`2` of cells and taps at the floorplan (vault-route-2). At the
+58% starting utilization its core needs 6,576 um\ :sup:`2`, which at 1:2 and on the site grid is
+57.456 x 115.020 um (57.7%). With a 1.08 um margin on each side the die is
+59.616 x 117.180 um (6,986 um\ :sup:`2`). The sketch from the plan's cell estimate (52 x 104 um) grew with
+the five-entry miss FIFO and the scan flops.
 
-All data ports (``req_``, ``pool_``, ``rsp_``, ``dfi_`` and ``ctl_``, 759 pins) are on the 52 um south
-edge, on M3 and M5, with the port registers in a band along that edge. That is one pin per 69 nm. With
-the pins alternating between the layers, each layer has a pin every 138 nm, which is 3.8 M3 pitches or
-2.9 M5 pitches. ``clk_v`` and ``rst_v_n`` are at the middle of the south edge. The ring input, ``clk_r``,
+All data ports (``req_``, ``pool_``, ``rsp_``, ``dfi_`` and ``ctl_``, 759 pins) are on the 57.5 um south
+edge, on M3 and M5, with the port registers in a band along that edge. That is one pin per 76 nm. With
+the pins alternating between the layers, each layer has a pin every 151 nm, which is 4.2 M3 pitches or
+3.2 M5 pitches. ``clk_v`` and ``rst_v_n`` are at the middle of the south edge. The ring input, ``clk_r``,
 ``rst_r_n`` and scan are on the west edge, and the ring output is on the east edge. The vault routes to
-M6, and its grid ends on M6 with its supply pins there.
+M6, and its grid ends on M6 with its supply pins there. M3 and M5 are its only vertical routing layers, so
+global routing keeps back only a tenth of their tracks, against a quarter of the others.
 
 Quadrant
 --------
 
-The eight vaults sit in one row along the north edge, in index order from west to east, with plain 10 um
-channels between them (the limit is 12 um). The row is 8 x 52 + 7 x 10 = 486 um. With a 7 um margin at
-each end the outline is 500 um wide, and at 2.5:1 it is 200 um tall. The vaults take 104 um of that height,
-the spine below them 90 um, and 3 um margins at the north and south edges the remaining 6 um.
+The eight vaults sit in one row along the north edge, in index order from west to east, with plain 10.08 um
+channels between them (the limit is 12 um). The row is 8 x 59.616 + 7 x 10.08 = 547.5 um. With a 7 um
+margin at each end the die is 561.6 um wide and 223.3 um tall (2.52:1): the vault's 117.2 um, the spine
+below it at 100 um, and 3 um margins at the north and south edges.
 
-The spine is 90 um tall in three bands.
+The spine is 100 um tall in four bands.
 
 .. list-table::
    :header-rows: 1
@@ -489,35 +491,39 @@ The spine is 90 um tall in three bands.
    * - band
      - height
      - content and derivation
-   * - north
-     - 38 um
-     - each column's SRAM row just below its vault: the header SRAM (6.08 x 16.8 um) and two staging
-       SRAMs (8.36 x 33.6 um each), pins facing the column's centre, 22.8 um of the column's 52 um, with
-       its clock gate, crossing logic and pool-bus tap. The height is the 33.6 um macro plus a 2.2 um
-       halo above and below.
-   * - middle
+   * - fan-out
+     - 12 um
+     - free of cells (a soft blockage), for the wires that leave each vault's 759 south-edge pins toward the
+       gaps of its SRAM row
+   * - SRAM
+     - 36 um
+     - each column's SRAM row: the header SRAM (6.08 x 16.8 um) and two staging SRAMs (8.36 x 33.6 um each),
+       pins facing the column's centre, 22.8 um of the column's 59.6 um, with its clock gate, crossing logic
+       and pool-bus tap. The height is the 33.6 um macro plus its 2.2 um halo below.
+   * - buses
      - 42 um
      - the east-west buses. At the worst cut, beside the centre, they are four vaults' staging read data
        (512), the pool bus toward that side (256), the shared header write bus (46) and about 100 control
        and pointer bits, about 920 nets. M4 and M6 give 36.4 horizontal tracks per um, and at 60% of
-       them for through buses the band needs 42 um.
+       them for through buses the band needs 42 um. Each vault pin of a net that reaches several vaults
+       (the pool bus) has its own buffer in the top 28 um of this band, each net at its own height, so that
+       the trunks run here and not along the vaults' pin edge, where global routing overflowed.
    * - south
      - 10 um
      - the DFI repeaters, the link port registers at the centre above the link pins, and the reset
        synchronizers
 
 The centre, below vaults 3 and 4, holds the write pool's four SRAMs, the distributor, the packer cluster
-and the top ring node's status logic. The DFI nets of each vault run straight south over the SRAM row on
-M5 and M7 to the south-edge pins. The top ring node sits at the west end of the spine between
-``ring_in_`` and vault 0. The top routes to M7.
+and the top ring node's status logic. The packer is placed at a target density of 0.5, since its muxes
+beside the pool SRAMs overflowed global routing at 0.6 (quadrant-cts-1). The DFI nets of each vault run
+straight south over the SRAM row on M5 and M7 to the south-edge pins. The top ring node sits at the west
+end of the spine between ``ring_in_`` and vault 0. The top routes to M7.
 
 Every wide interface is on the south edge, facing the TSV PHY row and the link layer, in their pin order:
 ``dfi0_`` to ``dfi3_`` west, the link at the centre, and ``dfi4_`` to ``dfi7_`` east. The link has 518 pins
-and each DFI port 312, 3,014 in all. Each DFI group spans 52 um and the link group the middle 70 um, which
-fills the 486 um of the row. Each DFI group is thus shifted away from the centre relative to its vault,
-by 0 um for vaults 0 and 7 up to 30 um for vaults 3 and 4, and the south band's repeaters absorb that
-offset. The densest group, the
-link, has 7.4 pins per um against 36 M5 and M7 tracks per um.
+and each DFI port 312, 3,014 in all. The DFI groups of vaults 0, 1, 2, 5, 6 and 7 lie under their own
+vaults, 5.2 pins per um. The link shares the span under vaults 3 and 4 with ``dfi3_`` and ``dfi4_`` at an
+even density, 1,142 pins over 129.3 um or 8.8 pins per um, against 36 M5 and M7 tracks per um.
 
 The outline, with its exact size from the first synthesis, joins the limits at RTL freeze.
 

@@ -92,6 +92,7 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/.cts.stamp
 
 $$($(1)_DIR)/.grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_DIR)/4_cts.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
+	    $$(wildcard flow/$(1)/bus_taps.tcl) \
 	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/grt.tcl flow/lib/repair.tcl flow/lib/report.tcl
 
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/.grt.stamp

@@ -60,3 +60,71 @@ aimed 345 ps, so the enable path loses the difference. Hold repair then found 6,
 Open from this run: the gating check of the inferred CLK_Q gates (the delay chains should stand ahead of an
 inferred gate, not behind it), CLK_Q insertion above its 350 ps limit, SRAM clock leads outside the 30 to 50
 ps window, and the hold-buffer count. Global routing was started after this record.
+
+Second pass (quadrant-cts-2 and quadrant-route-1)
+=================================================
+
+quadrant-cts-2 rebuilds the quadrant on the vault's new outline (59.616 x 117.180 um), with a 12 um fan-out
+channel under the vaults, a 100 um spine, a placement density of 0.5 and the port buffers ahead of the placer.
+Its floorplan and placement were read with the vault's LEF of vault-route-2's clock tree stage (the same
+outline and pins as the routed vault) and the Liberty of vault-route-1. From the clock tree on it read the
+Liberty of vault-route-2, and its global routing that of vault-route-3. A clean ``make`` reads the final views
+throughout, so its figures can differ by a few picoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - CLK_V
+     - CLK_Q
+     - cells
+   * - placement repair
+     - 143 s
+     - +129.8 ps
+     - +3.1 ps
+     - 50,627
+   * - clock tree, setup and hold repair
+     - 2,416 s
+     - +53.3 ps
+     - -11.5 ps
+     - 63,879
+
+With the delay chains now ahead of each inferred clock gate, setup repair after the tree started from
+-267.0 ps at ``_27804_/ENA`` and ended at -11.4 ps on two endpoints at that enable. Hold repair found 7,272
+endpoints and inserted 10,404 hold buffers.
+
+.. code-block:: text
+
+   clock: CLK_V aimed at 526.4 ps, 48 branches, 643 delay cells
+   clock: CLK_Q aimed at 350.4 ps, 102 branches, 333 delay cells
+   clock: SRAM clock pins -45.4 to 61.6 ps ahead of their launching registers
+
+Global routing (quadrant-route-1) did not converge. A routing pass without extra iterations, with its
+congestion report binned by place, showed where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - total overflow
+     - where
+   * - none
+     - 175,779
+     - the bottom 13 um of every vault and the GCells under them (capacity 0): the write pool's data bus, each
+       bit one net to four vaults' pins, routed its trunk along the pin edge
+   * - a buffer below each column's SRAM row for each vault pin of a shared net, all at one height
+     - 83,211
+     - the row of those buffers, across the whole width
+   * - the same, each net's buffers at its own height over 28 um of the bus band
+     - 17,230
+     - the four pool SRAMs and the packer around them (M4 13,736), where the east-west wires of the centre
+       have only M6 over the macros
+   * - the same, with two sites of padding on every cell
+     - 17,272
+     - unchanged, so the cause is wiring round the macros and not cell density
+
+The bus taps (``flow/quadrant/bus_taps.tcl``, 1,985 buffers on 485 nets) are now part of the global routing
+stage. The flow's global routing with them was stopped after 39 extra iterations without an end. The next
+floorplan moves the pool SRAMs out of the packer's area. No quadrant detailed routing, GDS or sign-off run
+exists yet.

@@ -5,6 +5,11 @@ source flow/lib/repair.tcl
 set ::clock_tree_built 1
 load_stage 4_cts {SS FF}
 
+# a level's own edits ahead of routing
+if {[file exists flow/$design_level/bus_taps.tcl]} {
+    source flow/$design_level/bus_taps.tcl
+}
+
 # global routing
 # A quarter of each layer's tracks is kept back for the detailed router's pin access and vias.
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment

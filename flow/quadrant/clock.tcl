@@ -1,5 +1,6 @@
 # clock tree
-# Clock wires are estimated on M5 and the tree uses large buffers in the flops' flavour, as in the vault.
+# Clock wires are estimated on M5 and the tree uses large buffers in the flops' flavour, as in the vault. The tree's
+# nets take the default rule, since global routing gave up the double-spaced roots in the packer one by one.
 set_wire_rc -clock -layer M5
 set clock_buffer_suffix _ASAP7_75t_[vt_suffix $flop_vt]
 set delay_cell BUFx2$clock_buffer_suffix
@@ -41,7 +42,8 @@ clock_tree_synthesis \
     -root_buf BUFx12f$clock_buffer_suffix \
     -buf_list [list BUFx4$clock_buffer_suffix BUFx8$clock_buffer_suffix BUFx12f$clock_buffer_suffix] \
     -sink_clustering_enable \
-    -repair_clock_nets
+    -repair_clock_nets \
+    -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -178,7 +180,7 @@ proc insert_chain {loads count name} {
 # its input
 proc hang {iterm net name} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::tap_cell] $name]
-    set stub [odb::dbNet_create $::block $name]
+    set stub [odb::dbNet_create $::block ${name}_clk]
     $stub setSigType CLOCK
     $iterm connect $stub
     [$buffer findITerm Y] connect $stub
@@ -321,6 +323,27 @@ proc refine {branch} {
     return $parts
 }
 
+# An inferred gate takes its branch's delay ahead of its clock pin, so that the pin is as late as the registers that
+# launch its enable (quadrant-cts-1: a chain behind the link port's skid gate cost its enable 136 ps). A column gate
+# keeps the delay behind it, since its vault hangs between gate and delay.
+proc inferred_gate {branch} {
+    set inst [$::block findInst [lindex $branch 0]]
+    if {$inst eq "NULL" || ![is_gate $inst]} { return "" }
+    if {[string match u_column*.u_clock_gate.u_icg [$inst getName]]} { return "" }
+    return $inst
+}
+
+proc chain_loads {branch} {
+    set gate [inferred_gate $branch]
+    if {$gate ne ""} { return [list [$gate findITerm CLK]] }
+    return [lindex $branch 1]
+}
+
+proc split_branch {branch} {
+    if {[inferred_gate $branch] ne ""} { return [list $branch] }
+    return [refine $branch]
+}
+
 proc branch_mean {branch} {
     return [mean_arrival [branch_registers [lindex $branch 1]]]
 }
@@ -354,7 +377,7 @@ proc chains {clock branches target} {
         set registers [branch_registers $branch_loads]
         set before [mean_arrival $registers]
         set count [expr {int(($target - $before) / 20.0)}]
-        if {$count > 0} { insert_chain $branch_loads $count clkdelay_${clock}_$index }
+        if {$count > 0} { insert_chain [chain_loads $branch] $count clkdelay_${clock}_$index }
         lappend state [list $registers $before $count]
         incr index
     }
@@ -371,7 +394,7 @@ proc trim {clock branches state target} {
         set after [mean_arrival $registers]
         set step [expr {$count > 0 ? max(10.0, ($after - $before) / $count) : 17.0}]
         set extra [expr {max(0, round(($target - $after) / $step))}]
-        if {$extra > 0} { insert_chain $branch_loads $extra clkdelay_${clock}_${index}_trim }
+        if {$extra > 0} { insert_chain [chain_loads $branch] $extra clkdelay_${clock}_${index}_trim }
         incr total [expr {$count + $extra}]
         incr index
     }
@@ -391,7 +414,7 @@ foreach index [dict keys $vault_pins] {
 set gate_arrivals [lmap gate [dict values $column_gates] { iterm_arrival [$gate findITerm GCLK] }]
 puts "clock: column gates at [lmap time $gate_arrivals { format %.1f $time }] ps"
 set target_v [expr {[tcl::mathfunc::max {*}$gate_arrivals] + $tap_delay + $vault_insertion}]
-set branches_v [concat {*}[lmap branch [branches [$block findNet clk_v]] { refine $branch }]]
+set branches_v [concat {*}[lmap branch [branches [$block findNet clk_v]] { split_branch $branch }]]
 foreach branch $branches_v {
     set target_v [expr {max($target_v, [branch_mean $branch])}]
 }
@@ -400,7 +423,7 @@ set state_v [chains CLK_V $branches_v $target_v]
 # CLK_Q
 # The target is the slowest branch that reaches no gate. Gates whose trees come later are moved up the trunk.
 set clk_q [$block findNet clk_q]
-set branches_q [concat {*}[lmap branch [branches $clk_q] { refine $branch }]]
+set branches_q [concat {*}[lmap branch [branches $clk_q] { split_branch $branch }]]
 set target_q 0.0
 foreach branch $branches_q {
     set gate [[[[lindex [lindex $branch 1] 0] getNet] getFirstOutput] getInst]

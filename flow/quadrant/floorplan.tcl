@@ -50,15 +50,16 @@ set header_height [to_um [$header_master getHeight]]
 
 # outline
 # The vault row sets the width: eight vaults with channels of about 10 um and 7 um beyond the outer vaults. The
-# height is the vault, the 90 um spine and 3 um at the north and south edges. The spine holds a 38 um band of SRAM
-# rows (the 33.6 um macro and its halos), 42 um of east-west buses and 10 um of port registers and DFI repeaters.
+# height is the vault, the 100 um spine and 3 um at the north and south edges. The spine holds a 12 um fan-out
+# channel under the vaults, a 36 um band of SRAM rows (the 33.6 um macro and its halo), 42 um of east-west buses and
+# 10 um of port registers and DFI repeaters.
 # Vaults and SRAMs stand on multiples of 0.144 um in x and 0.048 um in y, so that their M3, M4 and M5 pins lie on the
 # top's tracks. The vault pitch is rounded up to a multiple of 0.144 um for that, which widens each channel by up
 # to 0.144 um.
 set row_height 0.27
 set end_margin 7.0
 set edge_margin 3.0
-set spine_height 90.0
+set spine_height 100.0
 set vault_pitch [snap_up [expr {$vault_width + 10.0}] 0.144]
 set channel [expr {$vault_pitch - $vault_width}]
 set row_width [expr {8 * $vault_width + 7 * $channel}]
@@ -89,13 +90,16 @@ dict for {index vault} $vaults {
 }
 
 # column SRAM rows
-# Each column's three SRAMs hang just below its vault, tops aligned, with their pin edges toward the column's
-# centre line: staging SRAM 0 mirrored west of it, the header SRAM east of it under the vault's request pins, and
-# staging SRAM 1 beyond the header with its own pin channel.
+# Each column's three SRAMs hang below its vault, tops aligned, with their pin edges toward the column's centre
+# line: staging SRAM 0 mirrored west of it, the header SRAM east of it under the vault's request pins, and staging
+# SRAM 1 beyond the header with its own pin channel. The vault's 760 south-edge pins fan out sideways to the gaps
+# between the SRAMs, so their tops stand 12 um below the vault. With 2.2 um there, global routing overflowed along
+# every vault's edge (quadrant-cts-1).
 set halo 2.2
 set centre_gap 10.0
 set pin_channel 8.0
-set sram_top [expr {$vault_south - $halo}]
+set fanout_channel 12.0
+set sram_top [expr {$vault_south - $fanout_channel}]
 dict for {index vault} $vaults {
     set centre [expr {$row_west + $index * $vault_pitch + $vault_width / 2}]
     set header_x [snap [expr {$centre + $centre_gap / 2}] 0.144]
@@ -152,6 +156,14 @@ for {set index 0} {$index < 7} {incr index} {
     set east [expr {[to_um [[[dict get $staging_srams [expr {$index + 1}] 0] getBBox] xMin]] - $halo}]
     set south [expr {[to_um [[[dict get $staging_srams $index 1] getBBox] yMin]] - $halo}]
     create_blockage -region [list $west $south $east $vault_south] -soft
+}
+
+# fan-out channels
+# The strip under each vault is left to the wires that leave its pins. A soft blockage keeps the global placer out,
+# while repair may still put buffers there.
+dict for {index vault} $vaults {
+    set box [$vault getBBox]
+    create_blockage -region [list [to_um [$box xMin]] [expr {$sram_top + $halo}] [to_um [$box xMax]] $vault_south] -soft
 }
 
 # taps, with the rows cut round every macro by its halo

@@ -28,7 +28,8 @@ set core_margin 1.08
 set top_routing_layer M7
 
 # placement
-set place_density 0.60
+# The packer's muxes beside the pool SRAMs overflowed global routing at 0.60 (quadrant-cts-1), and the top has room
+set place_density 0.50
 
 # scan, through each vault's four chains
 set scan_block_chains 4
