@@ -16,9 +16,9 @@ REPORT_PHYSICAL = hold_buffers slvt_share utilization
 REPORT_MODES = func shift
 REPORT_CORNERS = SS TT FF
 
-.PHONY: report report-physical report-clock report-flat report-bad
+.PHONY: report report-physical report-clock report-flat report-packer report-bad
 
-report: report-physical report-clock report-flat
+report: report-physical report-clock report-flat report-packer
 
 # each report keeps its log and prints its verdicts; a report without a verdict line fails too
 define physical_report
@@ -51,6 +51,13 @@ report-flat: report-flat-$(1)-$(2)
 endef
 $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call flat_report,$(mode),$(corner)))))
 
+# setup of the packer's select at SS by path group, with the vault as the timing view that the quadrant was built with
+REPORT_VAULT_LIB ?= $(FLOW_BUILD)/vault/vault_SS.lib
+PACKER_REPORT = REPORT_CORNER=SS REPORT_VAULT_LIB=$(REPORT_VAULT_LIB) $(STA) scripts/report/packer_select.tcl
+report-packer: $(FLOW_PLATFORM_LIBS)/.unpacked
+	@mkdir -p $(REPORT_BUILD)
+	$(PACKER_REPORT) 2>&1 | tee $(REPORT_BUILD)/packer_select.log | grep '^report:'
+
 # netlist and estimated parasitics of a flow database, in place of the sign-off output before sign-off
 VIEW_DB ?= $(FLOW_BUILD)/vault/4_cts.odb
 VIEW_LEVEL ?= vault
@@ -67,7 +74,8 @@ BAD = $(REPORT_BUILD)/bad
 expect_fail = grep -q '^report: FAIL $(2)' $(1) && echo "report: bad input fails $(2), as it must" \
     || { grep '^report:' $(1); echo "report: bad input did not fail $(2)"; exit 1; }
 
-report-bad: report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat report-bad-input
+report-bad: report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat report-bad-packer \
+    report-bad-input
 
 report-bad-hold: $(FLOW_PLATFORM_LIBS)/.unpacked
 	@mkdir -p $(BAD)
@@ -103,6 +111,17 @@ report-bad-flat: $(BAD)/slow_clock_leaf/layout/final.v
 	! REPORT_VAULT_OUT=$(BAD)/slow_clock_leaf $(STA) scripts/report/flat_timing.tcl > $(BAD)/flat_timing.log 2>&1
 	@$(call expect_fail,$(BAD)/flat_timing.log,port_spread/SS/u_vault0)
 
+# the packer's select against a CLK_Q that is too fast, and with its registers looked for in another instance; both
+# read the quadrant named by REPORT_QUADRANT_OUT
+report-bad-packer: $(FLOW_PLATFORM_LIBS)/.unpacked
+	@mkdir -p $(BAD)
+	SOURCE_SDC=constraints/quadrant_func.sdc BAD_SDC=$(BAD)/packer_fast_clock.sdc $(STA) tests/cases/report_packer_fast_clock.tcl \
+	    > $(BAD)/packer_fast_clock_build.log 2>&1
+	! REPORT_SDC=$(BAD)/packer_fast_clock.sdc $(PACKER_REPORT) > $(BAD)/packer_fast_clock.log 2>&1
+	@$(call expect_fail,$(BAD)/packer_fast_clock.log,packer/SS/packer_select -)
+	! REPORT_PACKER=u_distributor $(PACKER_REPORT) > $(BAD)/packer_scope.log 2>&1
+	@$(call expect_fail,$(BAD)/packer_scope.log,packer_select stopped: no register)
+
 # inputs that can't be read: a missing database and an empty SPEF
 report-bad-input: $(BAD)/slow_clock_leaf/layout/final.v
 	! REPORT_LEVEL=vault REPORT_DB=$(BAD)/missing.odb $(OPENROAD) scripts/report/hold_buffers.tcl > $(BAD)/missing_db.log 2>&1
@@ -114,4 +133,5 @@ report-bad-input: $(BAD)/slow_clock_leaf/layout/final.v
 	! REPORT_LEVEL=vault REPORT_VAULT_OUT=$(BAD)/empty_spef $(STA) scripts/report/clock_tree.tcl > $(BAD)/empty_spef.log 2>&1
 	@$(call expect_fail,$(BAD)/empty_spef.log,clock_tree stopped)
 
-.PHONY: report-views report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat report-bad-input
+.PHONY: report-views report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat report-bad-packer \
+    report-bad-input
