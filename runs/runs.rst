@@ -115,6 +115,58 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - \-
      - 64,854
      - 9,225
+   * - vault-route-3
+     - 872760c
+     - vault
+     - GDS
+     - +18.8 (global route)
+     - \-
+     - +4,882
+     - 0
+     - 10 ps margin
+     - none
+     - \-
+     - 28,709
+     - 4,598
+   * - vault-signoff-4
+     - 872760c
+     - vault
+     - sign-off, PASS
+     - +16.6
+     - \-
+     - \-
+     - 0
+     - +4.6 (FF)
+     - \-
+     - clean
+     - 28,709
+     - 4,598
+   * - quadrant-cts-2
+     - 04ce2ea
+     - quadrant
+     - clock tree
+     - +53.3
+     - -11.5
+     - +3,131
+     - \-
+     - 10,404 hold buffers
+     - \-
+     - \-
+     - 63,879
+     - 9,045
+   * - quadrant-route-1
+     - 04ce2ea
+     - quadrant
+     - global routing, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17,230 (pass without extra iterations)
+     - \-
+     - \-
+     - \-
 
 Records:
 
@@ -122,4 +174,5 @@ Records:
 - `quadrant-place-1 and quadrant-place-2 <quadrant-place.rst>`_
 - `vault-route-1 <vault-route.rst>`_
 - `vault-signoff-1 and vault-signoff-2 <vault-signoff.rst>`_
-- `quadrant-cts-1 <quadrant-cts.rst>`_
+- `quadrant-cts-1, quadrant-cts-2 and quadrant-route-1 <quadrant-cts.rst>`_
+- `vault-route-2, vault-route-3, vault-signoff-3 and vault-signoff-4 <vault-closure.rst>`_

@@ -10,57 +10,61 @@ the project's own Tcl on Yosys and OpenROAD.
 
 <img src="runs/vault_route.png" width="150" alt="routed vault, cells coloured by unit">
 
-The routed vault (run vault-route-1): write path at the south-west beside the pool pins, read path at the
+The routed vault (run vault-route-3): write path at the south-west beside the pool pins, read path at the
 south-east beside the DFI read pins, the read buffer above them, the request queue in the middle and the
 scheduler and ring node at the north.
 
 <img src="runs/quadrant_place.png" width="600" alt="placed quadrant: eight vaults in a row, the spine with SRAM rows and the centre logic">
 
-The quadrant after global placement (run quadrant-place-2): the eight vaults in a row at the north edge, each
-column's header and staging SRAMs below its vault, the pool SRAMs and the packer (blue) at the centre above
-the link pins, the distributor (orange) west of it.
+The quadrant after global placement (run quadrant-place-2, on the earlier vault outline): the eight vaults in a
+row at the north edge, each column's header and staging SRAMs below its vault, the pool SRAMs and the packer
+(blue) at the centre above the link pins, the distributor (orange) west of it.
 
-**Status: not signed off.** The vault is routed, streamed and run through `signoff` in full (SIGNOFF FAIL, five
-checks, all listed below and in `signoff/pending`). The quadrant has reached its clock tree. No quadrant GDS
-or full quadrant sign-off run exists yet.
+**Status: the vault is signed off, the quadrant is not.** `signoff run signoff/vault.toml` reads SIGNOFF PASS
+on vault-route-3 (vault-signoff-4, commit 872760c's flow and RTL, with the bench before the survivor-29 check).
+The quadrant has its clock tree on the new vault outline, and its global routing does not converge yet. No
+quadrant GDS or quadrant sign-off run exists.
 
 ## Targets against measured results
 
-Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-1 and
-vault-signoff-2 ran on the RTL and benches of 2c8de9e with the flow of this landing (4b57950). The following
-commit changes the vault's RTL and bench, so these layouts are older than the RTL from then on.
+Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-3 and
+vault-signoff-4 ran on the RTL of 5e10fc0 with the flow of 872760c. quadrant-cts-2 ran with the flow of 04ce2ea.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| vault bench, 9 runs | BENCH PASS | 9 of 9 pass (13 of 13 items) on 4b57950 and on the commit after 8551b55, whose bench adds an ECC sweep, read-buffer replacement, tRC, every ordered pair of queue entries, a DRAM image check and a miss-stream rate | vault-signoff-2 and the function run after 8551b55 | met |
-| vault coverage, lines and branches | 90% | 99.3%, 98.7% | vault-signoff-2, 4b57950 | met |
-| vault mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 caught once the bench drives its resets a quarter period after an edge; on 4b57950 the check's own run without a mutant failed (a race in the bench's reset driver) | `signoff run --only lock,design,bench,mutants` on the commit after 8551b55 | met on the RTL that follows the layouts |
-| vault gate-level bench | every run from every start state | every run fails at the first reset edge from random and all-ones start states (the bench checks the outputs before the registers take the reset) | vault-signoff-2, 4b57950 | open |
-| read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-2, 4b57950 | met |
-| burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-2, 4b57950 | met |
+| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | vault-signoff-4, 872760c | met |
+| vault bench, 9 runs | BENCH PASS | 9 of 9 pass (13 of 13 items) | vault-signoff-4 | met |
+| vault coverage, lines and branches | 90% | 99.3%, 98.7% | vault-signoff-4 | met |
+| vault mutants | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%); survivors 13 and 27 listed in runs/vault-closure.rst, survivor 29 killed by a check added after the run (shown by hand, not by the check's own draw) | vault-signoff-4; the bench of 872760c | met, survivors open |
+| vault gate-level bench | every run from every start state | 18 of 18 items pass | vault-signoff-4 | met |
+| vault against its RTL | pass | 6 of 6 items; 19 of 19,807 points rest on 20,000 random cycles | vault-signoff-4 | met |
+| read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-4 | met |
+| burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-4 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
 | quadrant bench, 10 runs | BENCH PASS | 9 of 10 pass; one_vault fails (0.45 against its 0.54 floor), see `signoff/pending` | signoff bench, 4a6e25c | open |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
-| vault cells | about 26,000 planned, ceiling 52,000 | 20,706 synthesized, 25,213 placed and routed | vault-signoff-2 | within ceiling |
-| quadrant own cells | about 17,000 planned, ceiling 34,000 | 40,363 synthesized (11,702 flops), 51,470 placed | quadrant-cts-1 | over the plan and the ceiling, within 1.5 x ceiling |
-| vault outline | 1:2, 58% start | core 55.5 x 111.2 um, die 57.7 x 113.4 um (6,540 um2), 57.5% at floorplan, 68.6% routed | vault-signoff-2 | met |
-| quadrant outline | about 2.5:1, channels at most 12 um | die 545.6 x 209.5 um (2.6:1), 10.0 um channels | quadrant-cts-1 | met |
-| vault setup, func, SS/TT/FF | 0 ps | +17.1 / +170.2 / +197.5 ps | vault-signoff-2 | met |
-| vault hold, func, SS/TT/FF | 0 ps | +4.2 / +6.7 / +1.8 ps | vault-signoff-2 | met |
-| vault setup, shift | 0 ps | +780 ps | vault-signoff-2 | met |
-| vault hold, shift, SS/TT/FF | 0 ps | -15.4 / -10.2 / -9.2 ps, one scan input (`scan_in[3]`) | vault-signoff-2 | open |
-| vault hold buffers | at most 8% of cell area | 5.4% (3,903 HB1xp67) | vault-route-1, `make report-physical` | met |
-| vault SLVT share | at most 35% | 0.4% | vault-route-1, `make report-physical` | met |
-| vault CLK_V insertion, SS | about 300 ps, at most 350 | 227 ps latest register (own script), 236 ps mean (sign-off figure) | vault-signoff-2, `make report-clock-vault` | met |
-| vault CLK_V skew | at most 80 ps | 55.5 ps between register arrivals (own script); sign-off's `clock_skew_ns` figure reads 106 ps | vault-signoff-2 | open until the two agree |
-| vault static IR drop | 0.5% | 0.24% (1.7 mV) at 5.74 mW | vault-signoff-2 | met |
-| vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-2 | met |
-| vault equivalence, crossings, structure | pass | pass (141 crossings, all listed) | vault-signoff-2 | met |
-| vault against its RTL | pass | 110 of 5,853 registers differ from the RTL as read by slang (`u_queue.pool_q` and others), while the netlist equals its synthesis | vault-signoff-2 | open |
-| vault port buffers | a buffer at each switching port | 51 ports meet logic directly | vault-signoff-2 | open (the flow now buffers every port) |
-| vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,472 shift; no unknown output in 4,000 cycles | `make gatesim-scan-vault gatesim-reset-vault` on vault-route-1 | met |
-| quadrant setup after the tree, SS | 0 ps | CLK_V +7.1 ps, CLK_Q -136.1 ps (an inferred clock gate's enable) | quadrant-cts-1 | open |
-| quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 506 ps, CLK_Q at 346 ps; SRAM clock leads -15 to 106 ps against 30 to 50 | quadrant-cts-1 | open |
+| vault cells | about 26,000 planned, ceiling 52,000 | 21,575 synthesized, 28,709 placed and routed | vault-signoff-4 | within ceiling |
+| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,818 synthesized, 50,627 placed, 63,879 after the tree | quadrant-cts-2 | over the plan and the ceiling, within 1.5 x ceiling |
+| vault outline | 1:2, 58% start | core 57.456 x 115.020 um, die 59.616 x 117.180 um (6,986 um2), 57.7% at floorplan, 70.1% routed | vault-signoff-4 | met |
+| quadrant outline | about 2.5:1, channels at most 12 um | die 561.6 x 223.3 um (2.52:1), 10.08 um channels | quadrant-cts-2 | met |
+| vault setup, func, SS/TT/FF | 0 ps | +16.6 / +107.1 / +147.5 ps | vault-signoff-4 | met |
+| vault hold, func, SS/TT/FF | 0 ps | +14.6 / +14.1 / +4.6 ps | vault-signoff-4 | met |
+| vault setup, shift, SS | 0 ps | +695 ps | vault-signoff-4 | met |
+| vault hold, shift, SS/TT/FF | 0 ps | +10.6 / +13.7 / +4.6 ps | vault-signoff-4 | met |
+| vault hold buffers | at most 8% of cell area | 7.06% | vault-route-3, `make report-physical` | met |
+| vault SLVT share | at most 35% | 0.5% | vault-route-3, `make report-physical` | met |
+| vault CLK_V insertion, SS | about 300 ps, at most 350 | 286.0 ps latest register, 249.2 ps mean (own script); 256 ps (sign-off's clock_latency_ns) | vault-signoff-4, `make report-clock-vault` | met |
+| vault CLK_V skew | at most 80 ps | 71.2 ps between register arrivals (own script); sign-off's `clock_skew_ns` reads 150 ps | vault-signoff-4 | open until the two agree |
+| vault clock slew | 60 ps (sign-off) | 25.3 ps | vault-signoff-4 | met |
+| vault static IR drop | 0.5% | 0.22% (1.53 mV) at 6.28 mW | vault-signoff-4 | met |
+| vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-4 | met |
+| vault equivalence, crossings, structure, port buffers | pass | pass (141 crossings, all listed; every port buffered) | vault-signoff-4 | met |
+| vault scan shift and four-state reset | every chain shifts, no unknown control output | passed on vault-route-1; not rerun on vault-route-3 (sign-off's gatesim passed on it) | `make gatesim-scan-vault gatesim-reset-vault` | open on the new layout |
+| quadrant setup after the tree, SS | 0 ps | CLK_V +53.3 ps, CLK_Q -11.5 ps (one inferred gate's enable) | quadrant-cts-2 | open |
+| quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 526 ps, CLK_Q at 350 ps; SRAM clock leads -45 to 62 ps against 30 to 50 | quadrant-cts-2 | open |
+| quadrant global routing | no overflow | 17,230 GCells' overflow in a pass without extra iterations, round the pool SRAMs | quadrant-route-1 | open |
+| quadrant crossings | every crossing listed | 325 in 12 entries, PASS on the synthesis netlist | `signoff run --only crossings` on quadrant-cts-2's netlist | met before layout |
+| packer select slack, SS (R12) | 0 ps | +5.6 ps with estimated parasitics on quadrant-cts-1 | `make report-packer` | not run on a routed quadrant |
 | setup and hold, both modes, flat, SS/TT/FF | 0 ps | not run on a routed quadrant | | open |
 | quadrant hold buffers, SLVT, IR, DRC, LVS | 10%, 35%, 2.5%, clean | not run | | open |
 
@@ -96,7 +100,7 @@ SIGNOFF PASS is signed off.
 | `make vault-views` | the vault's hand-off views: LEF, Liberty at SS, TT and FF (one corner a session), GDS |
 | `make LEVEL-check`, `make check-targets` | the placement check and the floorplan and scan target check |
 | `make early` | `signoff run --early` on both levels |
-| `make report-physical`, `report-clock`, `report-flat` | hold-buffer and SLVT share, utilization, clock trees, flat timing; `make report-bad` shows each failing on a bad input |
+| `make report-physical`, `report-clock`, `report-flat`, `report-packer` | hold-buffer and SLVT share, utilization, clock trees, flat timing, the packer select by path group; `make report-bad` shows each failing on a bad input |
 | `make gatesim-scan-LEVEL`, `gatesim-reset-LEVEL` | scan shift and four-state reset simulations; `make gatesim-bad` shows each failing on a bad input |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the gate-level and physical reports on the final netlists |
 
@@ -105,6 +109,7 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`. Beyond those: the quadrant's routing, GDS and sign-off, its CLK_Q gating checks
-and SRAM clock leads, flat timing on routed netlists, the vault's next run on the five-entry miss FIFO with
-port buffers and shift hold repair at the scan inputs, and RTL freeze.
+Listed in `signoff/pending`. Beyond those: the quadrant's routing (the pool SRAMs sit in the packer's area and
+leave it only M6 for its east-west wires), GDS and sign-off, its CLK_Q gating check and SRAM clock leads, flat
+timing on routed netlists, the vault's own scan and reset simulations on vault-route-3, the mutant survivors
+13 and 27, and RTL freeze.
