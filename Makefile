@@ -7,7 +7,7 @@ include flow/flow.mk
 include scripts/report/report.mk
 include scripts/gatesim/gatesim.mk
 
-.PHONY: all model bench bench-vault bench-quadrant early ci check-targets clean signoff
+.PHONY: all model bench bench-vault bench-quadrant early ci check-targets clean signoff quadrant-bumps
 
 all: vault-views quadrant-gds
 
@@ -40,6 +40,12 @@ signoff: vault-views quadrant-gds
 	    GATESIM_QUADRANT_NETLIST=$(SIGNOFF_OUT)/quadrant/layout/final.v || status=1; \
 	$(MAKE) -k report REPORT_VAULT_OUT=$(SIGNOFF_OUT)/vault REPORT_QUADRANT_OUT=$(SIGNOFF_OUT)/quadrant || status=1; \
 	exit $$status
+
+# the quadrant's micro-bumps as sign-off's IR feed points, from the floorplan's M9 straps
+quadrant-bumps: $(FLOW_BUILD)/quadrant/2_floorplan.odb
+	env FLOW_LEVEL=quadrant FLOW_SETUP=flow/quadrant/setup.tcl BUMP_FILE=signoff/quadrant_bumps.toml \
+	    $(OPENROAD) flow/quadrant/bumps.tcl > $(FLOW_BUILD)/quadrant/bumps.log 2>&1
+	grep '^bumps:' $(FLOW_BUILD)/quadrant/bumps.log
 
 clean:
 	rm -rf build/vault build/quadrant build/signoff build/ci

@@ -499,7 +499,8 @@ The spine is 100 um tall in four bands.
      - 36 um
      - each column's SRAM row: the header SRAM (6.08 x 16.8 um) and two staging SRAMs (8.36 x 33.6 um each),
        pins facing the column's centre, 22.8 um of the column's 59.6 um, with its clock gate, crossing logic
-       and pool-bus tap. The height is the 33.6 um macro plus its 2.2 um halo below.
+       and pool-bus tap. Between the rows of columns 3 and 4 stand the write pool's four SRAMs. The height
+       is the 33.6 um macro plus its 2.2 um halo below.
    * - buses
      - 42 um
      - the east-west buses. At the worst cut, beside the centre, they are four vaults' staging read data
@@ -514,8 +515,11 @@ The spine is 100 um tall in four bands.
        synchronizers
 
 The centre, below vaults 3 and 4, holds the write pool's four SRAMs, the distributor, the packer cluster
-and the top ring node's status logic. The packer is placed at a target density of 0.5, since its muxes
-beside the pool SRAMs overflowed global routing at 0.6 (quadrant-cts-1). The DFI nets of each vault run
+and the top ring node's status logic. The pool SRAMs stand in the SRAM band as two mirrored pairs, each pair
+facing a 10 um pin channel, and the rows of columns 3 and 4 move 19 um outward to make room. The packer
+fills the buses and south bands below them at a target density of 0.5. With the pool SRAMs in the bus band, where the
+first floorplans had them, the packer's east-west wires had only M6 over the macros and global routing
+overflowed there (quadrant-route-1). The DFI nets of each vault run
 straight south over the SRAM row on M5 and M7 to the south-edge pins. The top ring node sits at the west
 end of the spine between ``ring_in_`` and vault 0. The top routes to M7.
 
@@ -535,9 +539,10 @@ The vault's grid has M1 and M2 rails under M5 and M6 straps, with its supply pin
 M8 and M9 straps over the whole outline, connects M7 to the vaults' M6 pins, and crosses the M4 supply
 rails of each SRAM with M5 straps at a pitch that lands at least two on the narrowest macro (6.08 um).
 
-The top is fed at micro-bumps on a 50 um pitch per rail, which is 40 bumps per rail over the outline, with
-one more per rail over the write pool and one over each column's SRAM row. The IR analysis takes each bump
-as the set of strap points under its pad. The SRAM clusters set the density. The four pool SRAMs draw
+The top is fed at micro-bumps on a 50 um pitch per rail, the VSS grid offset by half a pitch in both
+directions, which gives 48 VDD and 44 VSS bumps over the outline, with one more per rail over the write
+pool and one over each column's SRAM row. The IR analysis takes each bump as three points on the M9 strap
+under its 16 um pad (``make quadrant-bumps`` writes them from the floorplan's grid). The SRAM clusters set the density. The four pool SRAMs draw
 6 mW in 1,124 um\ :sup:`2`, and a column's SRAM row 3.5 mW in 664 um\ :sup:`2`, both about
 5.3 W/mm\ :sup:`2`, with 1.5 mW per ``fakeregfile_128x64`` and 0.5 mW per ``fakeregfile_32x46``.
 

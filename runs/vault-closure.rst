@@ -130,3 +130,62 @@ request with command 0, which the interface never sends to a vault, so no test f
 reaches it. Survivor 27 (``slot_q[11]`` cleared on insert) is taken to be equivalent, since the slot bit is
 written again when the write's data arrives and before any use. That is an argument from reading the RTL and
 an instrumented run, not a proof.
+
+Gate-level scan and reset on vault-route-3
+==========================================
+
+The project's own scan shift and four-state reset simulations ran on the final netlist that vault-signoff-4
+exported (``make gatesim-scan-vault gatesim-reset-vault`` with ``GATESIM_VAULT_NETLIST`` set to it).
+
+.. code-block:: text
+
+   GATESIM PASS reset vault: no unknown control output in 4000 CLK_V cycles after reset
+   GATESIM chain 0: 1621 cycles, inverting, 747 bits checked
+   GATESIM chain 3: 1621 cycles, inverting, 747 bits checked
+   GATESIM PASS scan: 4 chains shift their pattern with the traced length and polarity
+
+Their bad-input cases (``make gatesim-bad``) were not rerun on this netlist.
+
+Mutant survivors
+================
+
+A later run of the mutants check on the bench of this commit (``--only lock,design,bench,mutants``) caught 28
+of 30 in the full draw and 17 of 20 in the control draw (102 equivalent); survivor 29 is now caught by
+``test=ring +seed=2``. No test was added for the five that survive, because none of them changes an outcome
+that the specification defines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test kills it
+   * - 13
+     - ``req_header[45]`` stuck at 1 in the queue's read decode
+     - differs only for command 0, which the distributor answers itself and never sends to a vault; the
+       interface defines no outcome for it at ``req_``
+   * - 27
+     - ``slot_q[11]`` cleared on insertion
+     - the slot is read only for a write's column command, and a write is activated only after its data
+       has arrived, which sets the slot in both designs
+   * - 95
+     - age bits of entries 3 and 5 written without ``stage_insert``
+     - written only while entry 3 is empty, where every use is masked by its valid bit; the next insertion
+       writes the same values in both designs
+   * - 99
+     - the clear handshake's source not busy during the acknowledge
+     - a second count clear within two CLK_R edges gets a one-cycle request, which is still eight CLK_V
+       cycles at the specified clocks; differs only with CLK_V slower than CLK_R
+   * - 109
+     - the clear handshake's held data loaded in every cycle but the start
+     - the held data is the constant 1
+
+27, 95 and 109 were also run as k-induction or PDR proofs (SymbiYosys) on the module alone with free inputs,
+which passed; those scripts are not in the repository. 99 was probed with two clear frames at spacings of 0
+to 13 CLK_R cycles, with the clock running and gated, and the ring reads matched the clean design.
+
+The same probe found that a count clear to a gated vault lowers ``ctl_asleep`` briefly on the clean design,
+without a self-refresh exit, until a snapshot taken after the clear reaches CLK_R. The interface says that
+the gate opens for the handshake and closes again and that the vault stays in self-refresh, and does not say
+whether ``ctl_asleep`` may drop. No bench run clears the counts of a gated vault, so nothing fails today;
+the point is open.

@@ -1,4 +1,4 @@
-include = "signoff/quadrant.limits.toml"
+include = ["signoff/quadrant.limits.toml", "signoff/quadrant_bumps.toml"]
 design = "design.json"
 
 [vars]

@@ -89,19 +89,50 @@ dict for {index vault} $vaults {
     place_fixed $vault [snap [expr {$row_west + $index * $vault_pitch}] 0.144] $vault_south R0
 }
 
-# column SRAM rows
-# Each column's three SRAMs hang below its vault, tops aligned, with their pin edges toward the column's centre
-# line: staging SRAM 0 mirrored west of it, the header SRAM east of it under the vault's request pins, and staging
-# SRAM 1 beyond the header with its own pin channel. The vault's 760 south-edge pins fan out sideways to the gaps
-# between the SRAMs, so their tops stand 12 um below the vault. With 2.2 um there, global routing overflowed along
-# every vault's edge (quadrant-cts-1).
+# SRAM band: macro halo, pin channels, and the 12 um fan-out channel between the vaults and the SRAMs' tops
 set halo 2.2
 set centre_gap 10.0
 set pin_channel 8.0
 set fanout_channel 12.0
 set sram_top [expr {$vault_south - $fanout_channel}]
+
+# write pool
+# The four pool SRAMs stand in the SRAM band at the centre, between the rows of columns 3 and 4, as two pairs
+# whose pins face a shared 10 um channel, the pairs back to back. Columns 3 and 4 move their rows apart by 19 um
+# each to make room, which leaves 10 um between the rows of columns 2 and 3, and of columns 4 and 5. In the band below, where the pool stood at first
+# (quadrant-cts-2), the packer's east-west wires had only M6 over the SRAMs, and global routing overflowed there
+# (quadrant-route-1).
+set middle [expr {$die_width / 2}]
+set row_west_offset [expr {-$centre_gap / 2 - $staging_width}]
+set row_east_offset [expr {$centre_gap / 2 + $header_width + $pin_channel + $staging_width}]
+proc column_centre {index} {
+    return [expr {$::row_west + $index * $::vault_pitch + $::vault_width / 2}]
+}
+set pool_width [expr {4 * $staging_width + 2 * $centre_gap + 2 * $halo}]
+set pool_west [expr {([column_centre 3] + $row_east_offset + [column_centre 4] + $row_west_offset - $pool_width) / 2}]
+set pool_x [list \
+    $pool_west \
+    [expr {$pool_west + $staging_width + $centre_gap}] \
+    [expr {$pool_west + 2 * $staging_width + $centre_gap + 2 * $halo}] \
+    [expr {$pool_west + 3 * $staging_width + 2 * $centre_gap + 2 * $halo}]]
+set pool_south [snap [expr {$sram_top - $staging_height}] 0.048]
+foreach index {0 1 2 3} orientation {MY R0 MY R0} {
+    place_fixed [dict get $pool_srams $index] [snap [lindex $pool_x $index] 0.144] $pool_south $orientation
+}
+
+# column SRAM rows
+# Each column's three SRAMs hang below its vault, tops aligned, with their pin edges toward the column's centre
+# line: staging SRAM 0 mirrored west of it, the header SRAM east of it under the vault's request pins, and staging
+# SRAM 1 beyond the header with its own pin channel. The vault's 760 south-edge pins fan out sideways to the gaps
+# between the SRAMs, so their tops stand 12 um below the vault. With 2.2 um there, global routing overflowed along
+# every vault's edge (quadrant-cts-1). Columns 3 and 4 keep two halos from the pool.
 dict for {index vault} $vaults {
-    set centre [expr {$row_west + $index * $vault_pitch + $vault_width / 2}]
+    set centre [column_centre $index]
+    if {$index == 3} {
+        set centre [expr {min($centre, $pool_west - 2 * $halo - $row_east_offset)}]
+    } elseif {$index == 4} {
+        set centre [expr {max($centre, $pool_west + $pool_width + 2 * $halo - $row_west_offset)}]
+    }
     set header_x [snap [expr {$centre + $centre_gap / 2}] 0.144]
     place_fixed [dict get $staging_srams $index 0] \
         [snap [expr {$centre - $centre_gap / 2 - $staging_width}] 0.144] \
@@ -110,20 +141,6 @@ dict for {index vault} $vaults {
     place_fixed [dict get $staging_srams $index 1] \
         [snap [expr {$header_x + $header_width + $pin_channel}] 0.144] \
         [snap [expr {$sram_top - $staging_height}] 0.048] R0
-}
-
-# write pool
-# The four pool SRAMs stand at the centre, under vaults 3 and 4, just above the south band: two mirrored west of
-# the centre line and two east of it, each with a pin channel on the side toward the centre.
-set middle [expr {$die_width / 2}]
-set pool_south [snap_up [expr {$spine_south + 10.0 + $halo}] 0.048]
-set pool_x [list \
-    [expr {$middle - $centre_gap / 2 - 2 * $staging_width - $pin_channel}] \
-    [expr {$middle - $centre_gap / 2 - $staging_width}] \
-    [expr {$middle + $centre_gap / 2}] \
-    [expr {$middle + $centre_gap / 2 + $staging_width + $pin_channel}]]
-foreach index {0 1 2 3} orientation {MY MY R0 R0} {
-    place_fixed [dict get $pool_srams $index] [snap [lindex $pool_x $index] 0.144] $pool_south $orientation
 }
 
 # vault band
@@ -151,7 +168,9 @@ create_blockage -region [list $core_west $vault_north $core_east $core_north]
 # channel mouths
 # Soft blockages over the gaps between neighbouring columns' SRAM rows, below each vault channel, keep the global
 # placer from packing them while repair may still put buffers there.
+# The mouth between columns 3 and 4 holds the pool.
 for {set index 0} {$index < 7} {incr index} {
+    if {$index == 3} continue
     set west [expr {[to_um [[[dict get $staging_srams $index 1] getBBox] xMax]] + $halo}]
     set east [expr {[to_um [[[dict get $staging_srams [expr {$index + 1}] 0] getBBox] xMin]] - $halo}]
     set south [expr {[to_um [[[dict get $staging_srams $index 1] getBBox] yMin]] - $halo}]

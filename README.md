@@ -59,7 +59,7 @@ vault-signoff-4 ran on the RTL of 5e10fc0 with the flow of 872760c. quadrant-cts
 | vault static IR drop | 0.5% | 0.22% (1.53 mV) at 6.28 mW | vault-signoff-4 | met |
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-4 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass (141 crossings, all listed; every port buffered) | vault-signoff-4 | met |
-| vault scan shift and four-state reset | every chain shifts, no unknown control output | passed on vault-route-1; not rerun on vault-route-3 (sign-off's gatesim passed on it) | `make gatesim-scan-vault gatesim-reset-vault` | open on the new layout |
+| vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 747 bits shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-route-3's final netlist (vault-signoff-4), `make gatesim-scan-vault gatesim-reset-vault` | met |
 | quadrant setup after the tree, SS | 0 ps | CLK_V +53.3 ps, CLK_Q -11.5 ps (one inferred gate's enable) | quadrant-cts-2 | open |
 | quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 526 ps, CLK_Q at 350 ps; SRAM clock leads -45 to 62 ps against 30 to 50 | quadrant-cts-2 | open |
 | quadrant global routing | no overflow | 17,230 GCells' overflow in a pass without extra iterations, round the pool SRAMs | quadrant-route-1 | open |
