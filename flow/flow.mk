@@ -98,14 +98,35 @@ $$($(1)_DIR)/.grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/.grt.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/grt.tcl,$$($(1)_DIR)/5_1_grt.log)
 
-$$($(1)_DIR)/.drt.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
-	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_DIR)/5_1_grt.odb $$($(1)_SETUP) flow/lib/platform.tcl flow/lib/load.tcl flow/lib/drt.tcl
+# a level's own edits after global routing, where it has them
+$(1)_ROUTE_START = $$($(1)_DIR)/$$(if $$(wildcard flow/$(1)/pre_route.tcl),5_1_pre_route,5_1_grt).odb
+
+$$($(1)_DIR)/.pre_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/5_1_grt.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) $$(wildcard flow/$(1)/pre_route.tcl) \
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/pre_route.tcl
+
+$$($(1)_DIR)/5_1_pre_route.odb: $$($(1)_DIR)/.pre_route.stamp
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/pre_route.tcl,$$($(1)_DIR)/5_1_pre_route.log)
+
+$$($(1)_DIR)/.drt.stamp: $$($(1)_ROUTE_START) FORCE
+	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_ROUTE_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/drt.tcl flow/lib/repair.tcl flow/lib/report.tcl
 
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/.drt.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/drt.tcl,$$($(1)_DIR)/5_2_route.log)
 
-$$($(1)_DIR)/.final.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_DIR)/5_2_route.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
+# a repair of the routed design, where the level asks for one
+$(1)_FINAL_START = $$($(1)_DIR)/$$(if $$(wildcard flow/$(1)/eco.tcl),5_3_eco,5_2_route).odb
+
+$$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/5_2_route.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) $$(wildcard flow/$(1)/eco.tcl) \
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/repair.tcl flow/lib/report.tcl
+
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco.log)
+
+$$($(1)_DIR)/.final.stamp: $$($(1)_FINAL_START) FORCE
+	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_FINAL_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
 	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/.final.stamp

@@ -167,6 +167,32 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - \-
      - \-
      - \-
+   * - quadrant-route-2
+     - this record's commit
+     - quadrant
+     - GDS
+     - +160.9
+     - +146.4
+     - +3,776
+     - \-
+     - 185 hold buffers before routing
+     - 0
+     - 0
+     - 66,526
+     - 9,503
+   * - quadrant-signoff-2
+     - this record's commit
+     - quadrant
+     - sign-off, FAIL
+     - see record
+     - see record
+     - \-
+     - \-
+     - see record
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records:
 
@@ -176,3 +202,5 @@ Records:
 - `vault-signoff-1 and vault-signoff-2 <vault-signoff.rst>`_
 - `quadrant-cts-1, quadrant-cts-2 and quadrant-route-1 <quadrant-cts.rst>`_
 - `vault-route-2, vault-route-3, vault-signoff-3 and vault-signoff-4 <vault-closure.rst>`_
+- `quadrant-route-2, quadrant-signoff-1 and quadrant-signoff-2 <quadrant-route.rst>`_
+- `one-vault sequential stream <one-vault-stream.rst>`_

@@ -1,5 +1,7 @@
 include = ["signoff/quadrant.limits.toml", "signoff/quadrant_bumps.toml"]
 design = "design.json"
+# the top is over a million instances with its fill, so every tool gets four times its time-out
+patience = 4
 
 [vars]
 flow_build = "build"
@@ -167,3 +169,10 @@ load_ff = 5
 [[timing.port]]
 name = ["clk_v", "clk_q", "clk_r", "rst_v_n", "rst_q_n", "rst_r_n", "scan_en"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# each chain's last hop into its vault, whose chain 0 starts on CLK_R
+[[crossing]]
+scheme = "other"
+from = ["scan*_lockup_end"]
+to = ["u_vault*.scan_in"]
+reason = "scan path from the top's last lockup latch (CLK_V) into the vault's first chain, whose first flops are on CLK_R; it is captured only in shift, where SCAN_CLK drives every tree and the latch gives half a period of hold, and in functional operation scan_en holds every SI deselected"

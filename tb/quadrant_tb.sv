@@ -179,7 +179,7 @@ module quadrant_tb;
   injection_t injections[VAULTS][$];
 
   // the DRAM model sees the vaults' reset where their flops do: two synchronizer flops, then one edge
-  logic [2:0] dram_reset = '0;
+  logic [2:0] dram_reset = '1;
 
   always @(posedge clk_v) begin
     dram_reset <= {dram_reset[1:0], rst_v_n};

@@ -2,7 +2,8 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 
 set ::clock_tree_built 1
-load_stage 5_2_route {SS FF}
+# after the routed repair, where the level has one
+load_stage [expr {[file exists flow/$design_level/eco.tcl] ? "5_3_eco" : "5_2_route"}] {SS FF}
 
 # fill every row, in each flavour, since a filler takes its neighbours' implant
 set fillers {}
@@ -28,6 +29,8 @@ foreach net [$block getNets] {
     puts "final: net [$net getName] renamed [[lindex $ports 0] getName]"
     $net rename [[lindex $ports 0] getName]
 }
+
+rename_instance_nets
 
 # the database and DEF go out before extraction, which drops the router's patches
 write_stage 6_final

@@ -56,3 +56,21 @@ proc load_stage {name {corners SS}} {
     set_parasitic_estimates
     set_dont_use $::repair_dont_use
 }
+
+# nets named like an instance
+# The clock tree's delay chains and the bus taps give a buffer and its output net one name, which netlist and SPEF
+# readers then take for one object. Such a net takes a suffix.
+proc rename_instance_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] eq "NULL"} continue
+        set name [$net getName]_net
+        while {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+            append name _
+        }
+        $net rename $name
+        incr renamed
+    }
+    puts "nets named like an instance: $renamed renamed"
+}

@@ -1,0 +1,65 @@
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/lib/repair.tcl
+
+# repair of the routed design with its extracted parasitics; only the nets that the repair changes are routed again
+set ::clock_tree_built 1
+load_stage 5_2_route {SS FF}
+rename_instance_nets
+source flow/$design_level/eco.tcl
+
+# extracted parasitics, read for each corner
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $out_dir 5_3_eco_routed.spef]
+write_spef $spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+}
+report_stage eco_routed
+
+# what each net connects, and where
+proc net_connections {} {
+    set connections {}
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+set before [net_connections]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+set hold_margin $eco_hold_margin
+repair_hold
+detailed_placement
+
+# nets whose pins changed or moved lose their wires
+set changed 0
+set block [ord::get_db_block]
+dict for {name pins} [net_connections] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+global_connect
+check_placement
+
+detailed_route \
+    -output_drc [file join $out_dir 5_3_eco_drc.rpt] \
+    -save_guide_updates \
+    -verbose 1
+puts "eco: [detailed_route_num_drvs] violations"
+
+write_stage 5_3_eco
+file delete $spef

@@ -1,0 +1,32 @@
+# late clock for gates whose enable misses setup
+# The link port's inferred gates on CLK_Q stand early in the tree, ahead of the subtrees of their 256 registers,
+# and their enables come from the distributor's accept decision. A gate that still misses after repair gets
+# delay cells ahead of its clock pin, one for each 15 ps that it misses plus 5 ps of margin, which moves its
+# registers later by as much. Their input paths have over 150 ps of setup slack, and hold is repaired after.
+set delay_cell BUFx2_ASAP7_75t_[vt_suffix $flop_vt]
+set block [ord::get_db_block]
+set late_gates 0
+foreach gate [get_cells -filter "ref_name =~ ICGx*"] {
+    set name [get_full_name $gate]
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    if {$slack eq "INF" || $slack >= 0.0} continue
+    set count [expr {int(ceil((5.0 - $slack) / 15.0))}]
+    set location [[$block findInst $name] getLocation]
+    # cells made in the database, since insert_buffer stops in its legalizer in this session
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    for {set index 0} {$index < $count} {incr index} {
+        set source_net [$clock_pin getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] gatedelay_${late_gates}_$index]
+        set net [odb::dbNet_create $block gatedelay_${late_gates}_$index]
+        $net setSigType CLOCK
+        $clock_pin disconnect
+        [$delay findITerm A] connect $source_net
+        [$delay findITerm Y] connect $net
+        $clock_pin connect $net
+        $delay setLocation [lindex $location 0] [lindex $location 1]
+        $delay setPlacementStatus PLACED
+    }
+    puts [format "pre-route: %s enable at %.1f ps, %d delay cells ahead of its clock" $name $slack $count]
+    incr late_gates
+}
+puts "pre-route: $late_gates clock gates delayed"

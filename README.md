@@ -14,28 +14,34 @@ The routed vault (run vault-route-3): write path at the south-west beside the po
 south-east beside the DFI read pins, the read buffer above them, the request queue in the middle and the
 scheduler and ring node at the north.
 
-<img src="runs/quadrant_place.png" width="600" alt="placed quadrant: eight vaults in a row, the spine with SRAM rows and the centre logic">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant: eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The quadrant after global placement (run quadrant-place-2, on the earlier vault outline): the eight vaults in a
-row at the north edge, each column's header and staging SRAMs below its vault, the pool SRAMs and the packer
-(blue) at the centre above the link pins, the distributor (orange) west of it.
+The routed quadrant (run quadrant-route-2): the eight vaults in a row at the north edge, each column's header
+and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
+in the bus and south bands below them above the link pins, the distributor (orange) west of it and the link
+port (green) at the south edge.
 
 **Status: the vault is signed off, the quadrant is not.** `signoff run signoff/vault.toml` reads SIGNOFF PASS
-on vault-route-3 (vault-signoff-4, commit 872760c's flow and RTL, with the bench before the survivor-29 check).
-The quadrant has its clock tree on the new vault outline, and its global routing does not converge yet. No
-quadrant GDS or quadrant sign-off run exists.
+on vault-route-3 (vault-signoff-4, commit 872760c's flow and RTL). The quadrant is routed (quadrant-route-2, no
+overflow, no router violations) and streamed to GDS, and its first sign-off runs fail on crossings (the scan
+stitching puts lockup latches after synchronizer first stages), on hold in functional operation and on the
+one-vault bench run; see the table and `signoff/pending`. A repair of the routed quadrant (the ECO stage) was
+still running when this was written.
 
 ## Targets against measured results
 
 Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-3 and
 vault-signoff-4 ran on the RTL of 5e10fc0 with the flow of 872760c. quadrant-cts-2 ran with the flow of 04ce2ea.
+quadrant-route-2 and quadrant-signoff-2 ran with the flow of the commit that adds runs/quadrant-route.rst, whose
+final stage read the routed database directly. The routed repair (`flow/lib/eco.tcl`) came with it, runs
+for a level that has its own `flow/LEVEL/eco.tcl`, which no level has yet, and has not finished a run.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | vault-signoff-4, 872760c | met |
 | vault bench, 9 runs | BENCH PASS | 9 of 9 pass (13 of 13 items) | vault-signoff-4 | met |
 | vault coverage, lines and branches | 90% | 99.3%, 98.7% | vault-signoff-4 | met |
-| vault mutants | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%); survivors 13 and 27 listed in runs/vault-closure.rst, survivor 29 killed by a check added after the run (shown by hand, not by the check's own draw) | vault-signoff-4; the bench of 872760c | met, survivors open |
+| vault mutants | 85% and 70% | 28 of 30 (93%) and 17 of 20 (85%), 102 equivalent; survivors 13, 27, 95, 99 and 109 change no outcome that the specification defines (runs/vault-closure.rst) | mutants check on the bench of c0b4598 | met, survivors listed |
 | vault gate-level bench | every run from every start state | 18 of 18 items pass | vault-signoff-4 | met |
 | vault against its RTL | pass | 6 of 6 items; 19 of 19,807 points rest on 20,000 random cycles | vault-signoff-4 | met |
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-4 | met |
@@ -60,14 +66,16 @@ vault-signoff-4 ran on the RTL of 5e10fc0 with the flow of 872760c. quadrant-cts
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-4 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass (141 crossings, all listed; every port buffered) | vault-signoff-4 | met |
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 747 bits shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-route-3's final netlist (vault-signoff-4), `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant setup after the tree, SS | 0 ps | CLK_V +53.3 ps, CLK_Q -11.5 ps (one inferred gate's enable) | quadrant-cts-2 | open |
-| quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 526 ps, CLK_Q at 350 ps; SRAM clock leads -45 to 62 ps against 30 to 50 | quadrant-cts-2 | open |
-| quadrant global routing | no overflow | 17,230 GCells' overflow in a pass without extra iterations, round the pool SRAMs | quadrant-route-1 | open |
-| quadrant crossings | every crossing listed | 325 in 12 entries, PASS on the synthesis netlist | `signoff run --only crossings` on quadrant-cts-2's netlist | met before layout |
 | packer select slack, SS (R12) | 0 ps | +5.6 ps with estimated parasitics on quadrant-cts-1 | `make report-packer` | not run on a routed quadrant |
-| setup and hold, both modes, flat, SS/TT/FF | 0 ps | not run on a routed quadrant | | open |
-| quadrant hold buffers, SLVT, IR, DRC, LVS | 10%, 35%, 2.5%, clean | not run | | open |
-
+| quadrant global routing | no overflow | 0 after three extra iterations (1,094 in a pass without them on the placed database) | quadrant-route-2 | met |
+| quadrant detailed routing | no violations | 0 | quadrant-route-2 | met |
+| quadrant setup, SS, flow's own report | 0 ps | CLK_V +160.9 ps, CLK_Q +146.4 ps (final stage, extracted) | quadrant-route-2 | see sign-off |
+| quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 555.7 ps, CLK_Q at 361.9 ps; SRAM clock leads 7.8 to 45.9 ps against 30 to 50 | quadrant-route-2 | CLK_Q aim and SRAM leads open |
+| quadrant sign-off | SIGNOFF PASS | quadrant-signoff-1 (stopped): netlist and SPEF readers confused nets named like instances; hold in functional operation 16 to 22 ps short (312 endpoints at FF), setup -19 ps on 22 packer paths, slew 0.377 ns on 10 bus-tap inputs. quadrant-signoff-2 (names fixed): lock, size, design, structure, placement, grid, LVS pass; crossings fail (lockup latches after synchronizer first stages); equiv fails on the vaults' scan_in pins; bench, coverage, gatesim and mutants stop at one_vault | quadrant-signoff-1 and -2 on quadrant-route-2 | open |
+| quadrant crossings | every crossing listed and built as listed | 9 of 14 items; 4 synchronizer groups whose first stages also feed scan lockup latches | quadrant-signoff-2 | open |
+| quadrant hold-buffer share | 10% of cell area | 7.77% (12,661 buffers, 738 of 9,503 um2) | quadrant-route-2, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 2.3% | quadrant-route-2 | met |
+| quadrant scan shift and four-state reset, flat timing, R10, R11, R12 on the routed quadrant | as the issue states | not run | | open |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -109,7 +117,10 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`. Beyond those: the quadrant's routing (the pool SRAMs sit in the packer's area and
-leave it only M6 for its east-west wires), GDS and sign-off, its CLK_Q gating check and SRAM clock leads, flat
-timing on routed netlists, the vault's own scan and reset simulations on vault-route-3, the mutant survivors
-13 and 27, and RTL freeze.
+Listed in `signoff/pending`. Beyond those: the routed repair of the quadrant (its first run stopped in
+detailed routing with over a million markers at 60% of the first pass, not yet understood), hold and setup of
+the routed quadrant at sign-off, the bus-tap slew, the scan restitching that the crossings call for, the
+vaults' scan_in pins in the equivalence check, the CLK_Q aim and SRAM clock leads, flat timing and the
+project's own scan, reset, R10, R11 and R12 reports on the routed quadrant, the one-vault stream (which needs
+a vault change, see runs/one-vault-stream.rst), a count clear to a gated vault briefly lowering `ctl_asleep`,
+and RTL freeze, which waits for that change.
