@@ -30,15 +30,6 @@ set_case_analysis 1 [get_ports scan_en]
 set scan_data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
 set_false_path -hold -from [all_registers -clock_pins] -to $scan_data_pins
 
-# functional inputs of the vaults
-set vault_data_pins [get_pins -filter "direction == input" \
-    {u_vault*/req_* u_vault*/pool_* u_vault*/dfi_rddata* u_vault*/ring_in_* u_vault*/ctl_sleep_request}]
-# The vaults are timing views, so these inputs end on D pins inside them, which shift never captures.
-set_false_path -hold -to $vault_data_pins
-# The link, DFI and ring inputs reach only D pins, of the top's flops or through the vaults, so they lose their
-# hold check in shift as well. scan_in, scan_en, the clocks and the resets keep theirs.
-set_false_path -hold -from [get_ports {link_req_valid link_req_flit[*] link_rsp_credit[*] dfi*_rddata_valid dfi*_rddata[*] ring_in_valid ring_in_data[*]}]
-
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports {link_req_ready link_rsp_valid[*] link_rsp_flit0[*] link_rsp_flit1[*]}]

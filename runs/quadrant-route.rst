@@ -97,20 +97,29 @@ Figures of quadrant-signoff-1 that the renaming does not change:
 
 Hold in functional operation misses by up to 22 ps where the flow's repair at global routing had aimed 5 ps
 beyond zero. In shift, the misses ran from the link, DFI and ring inputs and into the vaults' functional
-inputs, which end on D pins that shift never captures; ``constraints/quadrant_shift.sdc`` now drops those
-hold checks, with its reason, as it already did for the top's own D pins.
+inputs, which end on D pins that shift never captures. quadrant-signoff-2 ran with those hold checks dropped
+in the shift SDC, and the shift misses fell to 43 endpoints at FF, all from the resets. The constrained check
+of the early run then refused the cut (276 ports timed for setup with their hold cut), so the cut was taken
+out again. The shift budgets of these ports are measured from the mean SCAN_CLK arrival over all three trees,
+about 170 ps before the vaults' own registers; a reference on the CLK_V tree, as in functional operation, is
+the fix to try next.
 
-quadrant-signoff-2 ran on the renamed database. Results at the time of this record:
+quadrant-signoff-2 ran on the renamed database. Results at the time of this record (IR, DRC and routing had
+not reported):
 
 .. code-block:: text
 
-   PASS  lock, size, design, structure, placement, grid, lvs
+   PASS  lock, size, design, structure, placement, grid, lvs, parasitics, corners, power
    FAIL  crossings    9 of 14 items passed
    FAIL  equiv        5 of 6 items passed (macros: 32 of 7600 macro inputs differ, the vaults' scan_in pins)
    OPEN  bench        14 of 15 items passed (one_vault)
    OPEN  coverage     1 of 2 items passed (stops at one_vault)
    ERROR mutants      needs one_vault to pass on the clean RTL
    FAIL  gatesim      18 of 20 items passed (one_vault on both netlists)
+   FAIL  electrical   slew: 10 bus-tap inputs over 0.32 ns, worst 0.3766 ns
+   FAIL  slack        setup/func/SS -18.4 ps (15 endpoints, packer candidate to link_rsp_flit0 register)
+                      hold/func/SS -6.1 ps (5), TT -14.4 ps (13), FF -19.2 ps (88), worst in column 7's flush
+                      hold/shift/SS -87.7 ps, FF -77.3 ps (43), all from rst_r_n, with the shift cut above
 
 The crossings check found two faults of the scan stitching. Each chain's hop from the top's last CLK_V
 lockup latch into its vault's chain 0, which starts on CLK_R, had no entry; it is now listed with its reason.
