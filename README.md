@@ -71,7 +71,7 @@ for a level that has its own `flow/LEVEL/eco.tcl`, which no level has yet, and h
 | quadrant detailed routing | no violations | 0 | quadrant-route-2 | met |
 | quadrant setup, SS, flow's own report | 0 ps | CLK_V +160.9 ps, CLK_Q +146.4 ps (final stage, extracted) | quadrant-route-2 | see sign-off |
 | quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 555.7 ps, CLK_Q at 361.9 ps; SRAM clock leads 7.8 to 45.9 ps against 30 to 50 | quadrant-route-2 | CLK_Q aim and SRAM leads open |
-| quadrant sign-off | SIGNOFF PASS | quadrant-signoff-1 (stopped): netlist and SPEF readers confused nets named like instances; hold in functional operation 16 to 22 ps short (312 endpoints at FF), setup -19 ps on 22 packer paths, slew 0.377 ns on 10 bus-tap inputs. quadrant-signoff-2 (names fixed): lock, size, design, structure, placement, grid, LVS, parasitics, corners, power pass; crossings fail (lockup latches after synchronizer first stages); equiv fails on the vaults' scan_in pins; setup -18.4 ps (15 endpoints), hold in functional operation -19.2 ps at FF (88), bus-tap slew; bench, coverage, gatesim and mutants stop at one_vault; IR, DRC and routing had not reported when this was written | quadrant-signoff-1 and -2 on quadrant-route-2 | open |
+| quadrant sign-off | SIGNOFF PASS | quadrant-signoff-1 (stopped): netlist and SPEF readers confused nets named like instances; hold in functional operation 16 to 22 ps short (312 endpoints at FF), setup -19 ps on 22 packer paths, slew 0.377 ns on 10 bus-tap inputs. quadrant-signoff-2 (names fixed): lock, size, design, structure, placement, grid, LVS, parasitics, corners, power pass; crossings fail (lockup latches after synchronizer first stages); equiv fails on the vaults' scan_in pins; rtl fails on 138 column registers that synthesis merged or renamed; setup -18.4 ps (15 endpoints), hold in functional operation -19.2 ps at FF (88), bus-tap slew; bench, coverage, gatesim and mutants stop at one_vault; IR, DRC and routing had not reported when this was written | quadrant-signoff-1 and -2 on quadrant-route-2 | open |
 | quadrant crossings | every crossing listed and built as listed | 9 of 14 items; 4 synchronizer groups whose first stages also feed scan lockup latches | quadrant-signoff-2 | open |
 | quadrant hold-buffer share | 10% of cell area | 7.77% (12,661 buffers, 738 of 9,503 um2) | quadrant-route-2, `make report-physical` | met |
 | quadrant SLVT share | 35% of cells | 2.3% | quadrant-route-2 | met |
