@@ -56,3 +56,12 @@ set_output_delay {*}$scan_clock -max 4000 [concat $link_outputs $dfi_outputs $sl
 set_output_delay {*}$scan_clock -min 40 $link_outputs
 set_output_delay {*}$scan_clock -min 60 $dfi_outputs
 set_output_delay {*}$scan_clock -min 0 $slow_outputs
+
+# functional inputs in shift
+# Every register of both levels takes SI while scan_en holds SE high, and every clock gate is open, so nothing that
+# a functional input reaches is captured in shift: the tester holds them, and only scan_in carries data. Their paths
+# end on the D pins of 575 of the top's flops, the enables of three clock gates, and the vaults' DFI read inputs,
+# which reach only 145 D pins of scan flops in each vault but whose Liberty checks hold as in functional operation
+# (the endpoints of both synthesis netlists, found by get_fanout). None of them is timed in shift.
+set_false_path -from [concat $link_inputs $dfi_inputs [get_ports {ring_in_valid ring_in_data[*] rst_v_n rst_q_n rst_r_n}]]
+

@@ -769,6 +769,12 @@ SDC removes the hold check at the D pins of the scan flops (``set_false_path -ho
 The gate-level scan shift simulation shows every flop taking SI through a whole load. The scan paths
 themselves keep their checks, and each hop between trees has its lockup latch.
 
+At the quadrant the same holds for the functional inputs: the link, DFI and ring inputs and the resets
+reach only D pins (the top's flops, and inside each vault the flops behind its DFI read inputs) and three
+clock-gate enables, none of which shift captures, so the quadrant's shift SDC takes every path from them
+out of timing (``set_false_path -from``), setup and hold alike. Their budgets stay set, and the tester
+holds them still during a shift. Only ``scan_in`` carries data in shift.
+
 
 Resets
 ======

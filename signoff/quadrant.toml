@@ -20,10 +20,10 @@ name = "shift"
 sdc = ["constraints/quadrant_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "mvc_vault/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after synthesis"
+reason = "scan flops replace the flops after synthesis, and the top's chains then drive the vaults' scan inputs, which synthesis tied low; with scan_en at 0 the vaults' scan flops and clock gates ignore them"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -78,36 +78,36 @@ reason = "each asynchronous reset enters a two-flop mvc_reset_sync on its own cl
 # header FIFO pointers, CLK_Q to CLK_V and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_column*.header_write_gray", "u_column*.header_read_gray"]
+from = ["u_column*.u_centre_side.header_write_gray", "u_column*.u_vault_side.header_read_gray"]
 reason = "the write and read pointers of each vault's header FIFO are Gray coded, and every bit passes a two-flop synchronizer on the other side. The header words stay inside the two-clock SRAM"
 
 # staging FIFO write pointer, CLK_V to CLK_Q
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_column*.staging_write_gray"]
+from = ["u_column*.u_vault_side.staging_write_gray"]
 reason = "the write pointer of each vault's staging FIFO is Gray coded and passes a two-flop synchronizer into CLK_Q, and the FLITs stay inside the two-clock SRAMs. The read side returns no pointer, because the distributor reserves staging room at admission"
 
 # freed pool indices, CLK_V to CLK_Q
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pool.u_freed_fifo.u_write_sync.gray_in"]
+from = ["u_pool.u_freed_fifo.write_gray"]
 reason = "the Gray write pointer of the freed-index FIFO passes a two-flop synchronizer into CLK_Q"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_pool.u_freed_fifo.entry"]
-to = ["free_index"]
+to = ["u_pool.u_freed_fifo.free_index"]
 reason = "CLK_Q reads a freed-index entry only after its write pointer has crossed. The pool frees at most one index a CLK_V cycle and CLK_Q pops one a cycle, so the eight entries cover the synchronizer delay and an entry is never rewritten before it is read"
 
 # flush handshakes of the vault columns and the write pool
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_column*.u_flush.request", "u_column*.u_flush.acknowledge", "u_column*.u_flush.u_v_reset_sync.async_in"]
+from = ["u_column*.u_flush.request", "u_column*.u_flush.acknowledge", "u_column*.u_flush.v_reset_pending"]
 reason = "the flush request, its acknowledge and the pending CLK_V reset of each column's FIFO flush are levels that stay until the other side answers, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pool.u_flush.request", "u_pool.u_flush.acknowledge", "u_pool.u_flush.u_v_reset_sync.async_in"]
+from = ["u_pool.u_flush.request", "u_pool.u_flush.acknowledge", "u_pool.u_flush.v_reset_pending"]
 reason = "the write pool's flush request, its acknowledge and the pending CLK_V reset are levels that stay until the other side answers, each through a two-flop synchronizer"
 
 # vault sleep and clock gate control
@@ -119,7 +119,7 @@ reason = "the distributor's sleep request into CLK_V, the vault's asleep flag in
 # quadrant ring node status and enables
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_distributor.u_enable_sync.async_in", "u_column*.awake", "admission_enabled"]
+from = ["u_ring_node.vault_enable", "u_column*.awake", "u_distributor.admission_enabled"]
 reason = "VAULT_ENABLE into CLK_Q, and VAULT_AWAKE and the admission flag into CLK_R, are independent levels, and every bit passes its own two-flop synchronizer"
 
 # error response count snapshot, CLK_R and CLK_Q
@@ -130,14 +130,14 @@ reason = "the request and acknowledge of the free-running four-phase snapshot ha
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.u_error_counter.clear_at_q"]
+from = ["u_ring_node.u_error_counter.u_snapshot.held"]
 to = ["u_ring_node.u_error_counter.running_count"]
 reason = "the clear flag is held in CLK_R while the snapshot handshake is pending, and the CLK_Q counter takes it only on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_error_counter.held_count"]
-to = ["u_ring_node.error_count"]
+to = ["u_ring_node.u_error_counter.count"]
 reason = "the count is held in CLK_Q from the snapshot until the next request has crossed, and CLK_R takes it only after its synchronized acknowledge has risen and fallen"
 
 # every data port in shift, SCAN_CLK on every root, with the functional minimums kept

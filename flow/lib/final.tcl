@@ -39,5 +39,21 @@ write_verilog -remove_cells [list TAPCELL* FILLER*] [file join $out_dir 6_final.
 
 # extracted parasitics and the final timing at both corners
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $out_dir 6_final.spef]
+set spef [file join $out_dir 6_final.spef]
+write_spef $spef
+# The report reads the extracted parasitics back at each corner, as sign-off does. Without them the timer kept its
+# estimates, and the final report read +146 to +161 ps of setup slack where sign-off found -18 (quadrant-route-2).
+foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+}
 report_stage final
+# worst hold slack of each clock over both corners, beside the stage report's setup figures
+set handle [open [file join $out_dir final_report.txt] a]
+foreach clock [all_clocks] {
+    set paths [find_timing_paths -path_group [get_name $clock] -path_delay min -group_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "none"}]
+    puts "hold_wns_[get_name $clock]_ps $slack"
+    puts $handle "hold_wns_[get_name $clock]_ps $slack"
+}
+close $handle
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> [file join $out_dir final_timing.txt]

@@ -26,7 +26,13 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 
 # repair with global-route parasitics, then legalize and reroute what moved
-repair_design
+# A level may repair slew and capacitance with a margin (percent of the limit), where extraction reads long nets
+# slower than the global-route estimate.
+if {[info exists repair_slew_margin]} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+} else {
+    repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

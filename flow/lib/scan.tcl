@@ -206,6 +206,72 @@ proc is_first_sync_stage {inst} {
     return [string match *_sync.stage1* [$inst getName]]
 }
 
+# the second stage of a synchronizer: the one flop whose D its first stage's output reaches through at most three
+# gates (an inverter, the second stage's synchronous reset). A first stage feeds its second stage and nothing else,
+# so any other outcome leaves the stage unpaired.
+proc sync_partner {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    set seen [dict create]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        set flops {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set load [$pin getInst]
+                if {$load eq $inst || [dict exists $seen $load]} continue
+                dict set seen $load 1
+                set master [$load getMaster]
+                if {[string match SDFH* [$master getName]]} {
+                    if {[[$pin getMTerm] getName] eq "D"} { lappend flops $load }
+                    continue
+                }
+                if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        if {[llength $flops] == 1 && [llength $next] == 0} { return [lindex $flops 0] }
+        if {[llength $flops] > 0} { return "" }
+        set nets $next
+    }
+    return ""
+}
+
+# Synchronizer first stages are taken out of the order, to be stitched right ahead of their own second stage, so that
+# a first stage never feeds a lockup latch or the end of a chain. Returns the remaining order and a dictionary from
+# each second stage to its first stages.
+proc take_first_stages {registers} {
+    set present [dict create]
+    foreach inst $registers { dict set present $inst 1 }
+    set ahead [dict create]
+    set remaining {}
+    set unpaired 0
+    foreach inst $registers {
+        if {[is_first_sync_stage $inst]} {
+            set partner [sync_partner $inst]
+            if {$partner ne "" && [dict exists $present $partner] && ![is_first_sync_stage $partner]} {
+                dict lappend ahead $partner $inst
+                continue
+            }
+            incr unpaired
+        }
+        lappend remaining $inst
+    }
+    incr ::scan_unpaired_stages $unpaired
+    return [list $remaining $ahead]
+}
+
+proc put_first_stages {registers ahead} {
+    set ordered {}
+    foreach inst $registers {
+        if {[dict exists $ahead $inst]} { lappend ordered {*}[dict get $ahead $inst] }
+        lappend ordered $inst
+    }
+    return $ordered
+}
+
 # registers of the level, sorted by tree
 proc scan_registers {} {
     set registers {}
@@ -278,7 +344,9 @@ proc scan_stitch_block {chains stripe} {
 }
 
 # stitching of the top: chain N runs through a share of the top's registers near vault N, then through vault N's
-# chains in series. The partitions are the blocks with scan ports, which the register files lack.
+# chains in series. Each synchronizer's first stage is stitched right ahead of its second stage, since the top's
+# chains change tree often among its many synchronizers and a first stage must feed nothing else (quadrant-signoff-2).
+# The vault's chains keep their plain order, in which no first stage meets a hop (vault-signoff-4). The partitions are the blocks with scan ports, which the register files lack.
 proc scan_stitch_top {block_chains stripe} {
     set ::scan_lockups 0
     set block [ord::get_db_block]
@@ -295,10 +363,12 @@ proc scan_stitch_top {block_chains stripe} {
         lindex $item 1
     }]
 
+    set ::scan_unpaired_stages 0
+    lassign [take_first_stages $by_x] by_x ahead
     set slices [chain_slices $by_x [llength $blocks]]
     foreach slice $slices partition $blocks {
         regexp {([0-9]+)$} [$partition getName] -> chain
-        set segment [settle_segment_end [sort_by_tree $slice $stripe]]
+        set segment [settle_segment_end [put_first_stages [sort_by_tree $slice $stripe] $ahead]]
         set net [stitch_segment scan$chain [port_net scan_in\[$chain\]] $segment]
 
         for {set index 0} {$index < $block_chains} {incr index} {
@@ -312,5 +382,6 @@ proc scan_stitch_top {block_chains stripe} {
         puts "scan_stitch: chain $chain, [llength $segment] registers and [$partition getName]"
     }
     remove_idle_ties
-    puts "scan_stitch: [llength $registers] registers, $::scan_lockups lockup latches"
+    puts "scan_stitch: [llength $registers] registers, $::scan_lockups lockup latches,\
+        [dict size $ahead] synchronizers stitched first stage to second, $::scan_unpaired_stages first stages unpaired"
 }

@@ -29,7 +29,16 @@ hierarchy -check -top $design_top
 memory -nowiden
 
 # coarse synthesis, keeping the larger units apart
-synth -top $design_top -run :fine
+synth -top $design_top -run :coarse
+yosys proc
+# Where a level asks for it, each register's own wire is marked before flattening, so that the name cleanup prefers it
+# over the wires that it drives higher up (a synchronizer's second stage over the pointer decoded from it), and the
+# flops carry the RTL's register names.
+if {[info exists register_wire_names] && $register_wire_names} {
+    setattr -set mvc_register 1 {*}{t:$*dff* %co:+[Q] w:* %i}
+    select -count {*}{w:* a:mvc_register %i}
+}
+synth -top $design_top -run coarse:fine
 # kit cells and macros count as one gate each
 setattr -mod -set gate_cost_equivalent 1 =A:blackbox
 keep_hierarchy -min_cost $keep_hierarchy_cost

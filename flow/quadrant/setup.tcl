@@ -36,3 +36,7 @@ set scan_block_chains 4
 set scan_stripe 4.32
 # Every segment starts on CLK_Q, which every share of the top holds, so all scan inputs have one clock.
 set scan_tree_order {clk_q clk_r clk_v}
+
+# flops named after the RTL's own registers, for the register-by-register proofs (the vault's netlist is kept as its
+# hardened run built it)
+set register_wire_names 1

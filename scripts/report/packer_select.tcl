@@ -10,8 +10,9 @@ set select_sources {
 }
 set select_targets {
     active* remaining* credit[* link_rsp_valid* link_rsp_flit* release_valid* release_tag* candidate_release*
-    g_candidate*.u_candidate.head_valid* g_candidate*.u_candidate.send_odd* g_candidate*.u_candidate.odd_index*
-    g_candidate*.u_candidate.held_count* u_error_source.head_valid* error_last_flit*
+    g_candidate*.u_candidate.head_valid* g_candidate*.u_candidate.send_position*
+    g_candidate*.u_candidate.held_count* u_error_source.head_valid* u_error_source.head_kind* u_error_source.head_tag*
+    u_error_source.active_tail*
 }
 
 proc packer_registers {scope patterns} {
