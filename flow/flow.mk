@@ -92,8 +92,8 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/.cts.stamp
 
 $$($(1)_DIR)/.grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_DIR)/4_cts.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
-	    $$(wildcard flow/$(1)/bus_taps.tcl) \
-	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/grt.tcl flow/lib/repair.tcl flow/lib/report.tcl
+	    $$(wildcard flow/$(1)/bus_taps.tcl) $$(wildcard flow/$(1)/end_hold.tcl) \
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/grt.tcl flow/lib/repair.tcl flow/lib/end_hold.tcl flow/lib/report.tcl
 
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/.grt.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/grt.tcl,$$($(1)_DIR)/5_1_grt.log)
@@ -109,8 +109,8 @@ $$($(1)_DIR)/5_1_pre_route.odb: $$($(1)_DIR)/.pre_route.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/pre_route.tcl,$$($(1)_DIR)/5_1_pre_route.log)
 
 $$($(1)_DIR)/.drt.stamp: $$($(1)_ROUTE_START) FORCE
-	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_ROUTE_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
-	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/drt.tcl flow/lib/repair.tcl flow/lib/report.tcl
+	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_ROUTE_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) $$(wildcard flow/$(1)/end_hold.tcl) \
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/drt.tcl flow/lib/repair.tcl flow/lib/end_hold.tcl flow/lib/report.tcl
 
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/.drt.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/drt.tcl,$$($(1)_DIR)/5_2_route.log)

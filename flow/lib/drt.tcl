@@ -8,6 +8,7 @@ if {![file exists flow/$design_level/pre_route.tcl]} {
     # after a level's own edits: global routing again, hold repaired at FF, and the moved cells rerouted
     load_stage 5_1_pre_route {SS FF}
     source flow/lib/repair.tcl
+    source flow/lib/end_hold.tcl
     set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
     if {[info exists routing_layer_adjustments]} {
         foreach {layers adjustment} $routing_layer_adjustments {
@@ -16,7 +17,7 @@ if {![file exists flow/$design_level/pre_route.tcl]} {
     }
     global_route -congestion_iterations 50 -verbose
     estimate_parasitics -global_routing
-    repair_hold
+    level_repair_hold
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental

@@ -1,6 +1,7 @@
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/lib/repair.tcl
+source flow/lib/end_hold.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts {SS FF}
@@ -39,7 +40,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_hold
+level_repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,0 +1,62 @@
+# hold at the endpoints that the timing repair leaves short
+# After the quadrant's tree the repair left scan hops 100 ps short, where neighbouring registers of a chain hang on
+# distant leaves, and the ring's input registers 30 ps short, making no progress over thousands of iterations
+# (quadrant-route-3). Such endpoints have most of a period of setup slack, so delay cells go straight in front of
+# the pin, one at a time, until its hold slack reaches the margin. A pin takes a cell only while its setup slack
+# stays above the floor, so no setup path is made to fail.
+proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12}} {
+    set margin [sta::time_ui_sta $margin_ps]
+    set floor [sta::time_ui_sta $setup_floor_ps]
+    set cell [get_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]]
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    # the registers' data and scan inputs, and the macros' inputs
+    set candidates [all_registers -data_pins]
+    foreach macro [get_cells -quiet -filter "ref_name =~ fakeregfile*"] {
+        lappend candidates {*}[get_pins -quiet -of_objects $macro -filter "direction == input"]
+    }
+    set short {}
+    foreach pin $candidates {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "INF" || $slack >= $margin} continue
+        lappend short [get_full_name $pin]
+    }
+    set short [lsort -unique $short]
+    puts "end hold: [llength $short] endpoints short of [format %.1f $margin_ps] ps"
+    set inserted 0
+    set left 0
+    set setup_bound 0
+    foreach name $short {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+        for {set count 0} {$count < $max_cells && [get_property $pin slack_min] < $margin} {incr count} {
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup < $floor} {
+                incr setup_bound
+                break
+            }
+            set buffer endhold_$inserted
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net -location $location
+            incr inserted
+        }
+        if {[get_property $pin slack_min] < $margin} { incr left }
+    }
+    puts "end hold: $inserted delay cells, $left endpoints still short, $setup_bound of them held back by setup"
+    return $inserted
+}
+
+# hold repair of a stage: the timing repair alone, or for a level with its own flow/LEVEL/end_hold.tcl, delay cells
+# at the endpoints first, then the timing repair for the rest, then the endpoints that it left
+proc level_repair_hold {} {
+    set level_file flow/$::design_level/end_hold.tcl
+    if {![file exists $level_file]} {
+        repair_hold
+        return
+    }
+    source $level_file
+    repair_end_hold $::hold_margin $::end_hold_setup_floor_ps
+    repair_hold
+    repair_end_hold $::hold_margin $::end_hold_setup_floor_ps
+}
