@@ -15,6 +15,7 @@ if {![file exists flow/$design_level/pre_route.tcl]} {
             set_global_routing_layer_adjustment $layers $adjustment
         }
     }
+    level_end_hold
     global_route -congestion_iterations 50 -verbose
     estimate_parasitics -global_routing
     level_repair_hold

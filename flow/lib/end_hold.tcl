@@ -5,6 +5,10 @@
 # the pin, one at a time, until its hold slack reaches the margin. A pin takes a cell only while its setup slack
 # stays above the floor, so no setup path is made to fail.
 proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12}} {
+    # Slack is read after every cell. With global-route parasitics each read took seconds (twenty endpoints had not
+    # finished in six minutes at the quadrant's global routing), so the cells are chosen with placement parasitics,
+    # and the caller estimates again.
+    estimate_parasitics -placement
     set margin [sta::time_ui_sta $margin_ps]
     set floor [sta::time_ui_sta $setup_floor_ps]
     set cell [get_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]]
@@ -47,16 +51,27 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12}} {
     return $inserted
 }
 
-# hold repair of a stage: the timing repair alone, or for a level with its own flow/LEVEL/end_hold.tcl, delay cells
-# at the endpoints first, then the timing repair for the rest, then the endpoints that it left
-proc level_repair_hold {} {
+# A level with its own flow/LEVEL/end_hold.tcl puts delay cells at the endpoints before the stage's global route,
+# and legalizes them, so that the route takes their nets; the timing repair crashed in the router's net
+# bookkeeping (GlobalRouter::addDirtyNet) on nets made after a route and outside an incremental one.
+proc level_end_hold {} {
     set level_file flow/$::design_level/end_hold.tcl
-    if {![file exists $level_file]} {
-        repair_hold
-        return
-    }
+    if {![file exists $level_file]} return
     source $level_file
     repair_end_hold $::hold_margin $::end_hold_setup_floor_ps
+    detailed_placement
+}
+
+# hold repair of a stage after its global route: the timing repair, then for such a level the endpoints that it
+# left, legalized inside an incremental route as the stages' other edits are
+proc level_repair_hold {} {
     repair_hold
+    set level_file flow/$::design_level/end_hold.tcl
+    if {![file exists $level_file]} return
+    source $level_file
+    global_route -start_incremental
     repair_end_hold $::hold_margin $::end_hold_setup_floor_ps
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
 }

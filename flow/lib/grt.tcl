@@ -11,6 +11,9 @@ if {[file exists flow/$design_level/bus_taps.tcl]} {
     source flow/$design_level/bus_taps.tcl
 }
 
+# delay cells at the endpoints, where the level asks for them
+level_end_hold
+
 # global routing
 # A quarter of each layer's tracks is kept back for the detailed router's pin access and vias.
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment

@@ -1,0 +1,120 @@
+===========================================================
+The rebuilt vault, and the quadrant's third routed run
+===========================================================
+
+The build cache of the earlier runs was gone at the start of this work, so both levels were built again from
+the committed flow. Each run below names the commit whose flow it ran.
+
+vault-route-4 and vault-signoff-5
+=================================
+
+vault-route-4 is ``make vault-views`` from a clean build on 11 threads (flow of f4c252a: the vault's stages are
+those of vault-route-3; the changed synthesis, stitching and final-report scripts leave its netlist, chains and
+database as they were, which the stamps confirmed by skipping placement, tree and global routing on the second
+start). Synthesis 33 s, floorplan 9 s, global placement 71 s, placement 22 s, tree 98 s, global routing 59 s,
+detailed routing 588 s (0 violations), then fill, extraction, GDS and the three timing views, one corner a
+session. The final stage, which now reads the extracted SPEF back at both corners, reported:
+
+.. code-block:: text
+
+   setup_wns_CLK_V_ps 16.6
+   setup_wns_CLK_R_ps 4886.6
+   hold_wns_CLK_V_ps 4.6
+   hold_wns_CLK_R_ps 10.1
+
+vault-signoff-5 (``signoff run signoff/vault.toml -j 3``) read the same figures as vault-signoff-4:
+
+.. code-block:: text
+
+   SIGNOFF PASS vault: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.016643 hold_slack_ns=0.004588 timed_endpoints=26806 ... power_mw=6.2819
+
+quadrant-logic-1: crossings, equiv and rtl on the placed quadrant
+=================================================================
+
+Three changes for the quadrant's logic checks (commit f4c252a), judged on the placed database of
+quadrant-route-3 with ``signoff run --only crossings,equiv,rtl`` (``files.odb`` pointed at ``3_place.odb``):
+
+- Synthesis marks each register's own wire before flattening (``register_wire_names`` in the quadrant's setup),
+  so that the flops carry the RTL's register names: a synchronizer's second stage had taken the name of the
+  pointer decoded from it (``header_read_pointer[5]``), and column registers the names of the column's wires.
+  The netlist is otherwise the same (11,676 flops); the vault's netlist is byte for byte unchanged.
+- The top's stitching puts each synchronizer's first stage right ahead of its own second stage, found by
+  connectivity: 234 paired, none unpaired, 47 lockup latches.
+- The vaults' ``scan_in`` pins are held at 0 in the comparisons, beside ``scan_en``.
+
+.. code-block:: text
+
+   FAIL  crossings    15 of 19 items passed    (the 4 fails: pending rows that nothing fails under any more)
+   FAIL  equiv        6 of 7 items passed      (the fail: the pending row for the vaults' scan_in pins)
+   FAIL  rtl          7 of 9 items passed      (the fails: the pending rows for registers and macros)
+         note: not a full proof: 12 of 44355 compare points rest on 20000 random cycles
+
+The five rows were taken out of ``signoff/pending``. These checks ran on the placed database; the routed one is
+judged again by the sign-off run below.
+
+The quadrant's shift constraints
+================================
+
+With SCAN_CLK on every root, the functional inputs' shift budgets count from the mean arrival over all trees
+and read up to 148 ps of hold misses at the vaults' DFI inputs (quadrant-signoff-1). A hold cut alone was
+refused by the constrained check (276 ports timed for setup with their hold cut). The shift SDC now takes every
+path from the link, DFI and ring inputs and the resets out of timing, setup and hold alike. ``get_fanout`` on both
+synthesis netlists found what they reach: 575 D pins of the top's flops, three clock-gate enables and the
+vaults' DFI read inputs, which reach 145 D pins in each vault; all are scan flops in shift. The early run
+accepted it:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+
+Hold repair after the tree
+==========================
+
+quadrant-route-3's tree stage (setup margin 20 ps, hold margin 15 ps) left hold at -100.8 ps, and its global
+routing stage's hold repair ran an hour without a second progress line, so it was stopped. Its paths, read on
+``4_cts.odb`` with placement parasitics: scan hops between neighbouring registers of a chain on distant leaves
+(``u_column3.u_centre_side.fill_flit[84]/SI``, -99.4 ps at SS: its launching packer register's clock arrives at
+304.9 ps and its own at 474.5 ps, behind a leaf buffer of 142 ps), ring input registers (-94 ps at FF), and
+column 7's header SRAM write address (-145.9 ps at FF). Variants on the same database, one thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - hold WNS after
+     - CLK_Q setup after
+   * - repair_timing -hold, as the flow runs it
+     - -66.1 ps
+     - (not read)
+   * - the same with -max_passes 500
+     - -111.4 ps
+     - (not read)
+   * - the same with -allow_setup_violations
+     - +15.0 ps
+     - -238.5 ps (from -55.2)
+   * - delay cells at short scan inputs first, then the repair
+     - -32.0 ps
+     - -54.9 ps
+   * - delay cells at every short register, scan and SRAM input whose setup slack stays above 100 ps, then the
+       repair, then the delay cells again (``flow/lib/end_hold.tcl``)
+     - +15.0 ps
+     - -54.9 ps
+
+The last became the quadrant's hold step at global routing and before routing (commit b82f6b9). In the
+global routing stage its slack reads with global-route parasitics took seconds each (twenty endpoints had not
+finished in six minutes on a copy), so the cells are now chosen with placement parasitics. The stage then
+crashed in the timing repair that followed (segmentation fault in ``GlobalRouter::addDirtyNet``, reached from
+``RepairHold::makeHoldDelay``), on nets that the delay cells had made after the global route and outside an incremental one. Put inside an
+incremental route on a copy, the route's maze stage then ran over ten minutes on the unlegalized cells, so the
+cells now go in before each stage's global route and are legalized there; after the timing repair, what it
+left gets cells inside an incremental route with legalization, as the stages' other edits do. The repair's own
+count of inserted buffers is not reliable in this OpenROAD: it fell from 13,865 to 450 where insertions were
+rolled back, while the database gained 5,152 and 4,853; the project's hold-buffer report counts the database.
+
+quadrant-route-3
+================
+
+Flow of b82f6b9 from global routing on (f4c252a before), 12 threads, on the vault views of vault-route-4.
