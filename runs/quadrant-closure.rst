@@ -110,7 +110,15 @@ crashed in the timing repair that followed (segmentation fault in ``GlobalRouter
 ``RepairHold::makeHoldDelay``), on nets that the delay cells had made after the global route and outside an incremental one. Put inside an
 incremental route on a copy, the route's maze stage then ran over ten minutes on the unlegalized cells, so the
 cells now go in before each stage's global route and are legalized there; after the timing repair, what it
-left gets cells inside an incremental route with legalization, as the stages' other edits do. The repair's own
+left gets cells inside an incremental route with legalization, as the stages' other edits do.
+
+The third attempt of the global routing stage got through the endpoint cells before the route (5,708 cells,
+45 endpoints still short, 19 of them held back by setup) and through setup repair (-37.0 ps at the link-port
+gate's enable, 2 endpoints inside the 20 ps margin). Its hold repair, run with placement parasitics, reached
+the 15 ps margin in minutes (7,367 endpoints at the start, -39.8 ps worst), and the legalization after it
+crashed in the router once more (``GlobalRouter::addDirtyNet`` from ``dbInst::setLocation``): with placement
+parasitics the repair does not tell the router of its new nets. The incremental route now starts ahead of the
+repair. A fourth attempt was running when this was written. The repair's own
 count of inserted buffers is not reliable in this OpenROAD: it fell from 13,865 to 450 where insertions were
 rolled back, while the database gained 5,152 and 4,853; the project's hold-buffer report counts the database.
 

@@ -193,6 +193,45 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - \-
      - \-
      - \-
+   * - vault-route-4
+     - f4c252a
+     - vault
+     - GDS and views (rebuild of vault-route-3)
+     - +16.6 (final, extracted)
+     - \-
+     - +4,886.6
+     - \-
+     - +4.6 (FF)
+     - 0
+     - \-
+     - 28,709
+     - 4,598
+   * - vault-signoff-5
+     - f4c252a
+     - vault
+     - sign-off, PASS
+     - +16.6
+     - \-
+     - \-
+     - 0
+     - +4.6 (FF)
+     - \-
+     - clean
+     - 28,709
+     - 4,598
+   * - quadrant-logic-1
+     - f4c252a
+     - quadrant
+     - crossings, equiv, rtl on the placed database of quadrant-route-3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records:
 
@@ -204,3 +243,4 @@ Records:
 - `vault-route-2, vault-route-3, vault-signoff-3 and vault-signoff-4 <vault-closure.rst>`_
 - `quadrant-route-2, quadrant-signoff-1 and quadrant-signoff-2 <quadrant-route.rst>`_
 - `one-vault sequential stream <one-vault-stream.rst>`_
+- `vault-route-4, vault-signoff-5, quadrant-logic-1, quadrant-route-3 and quadrant-signoff-3 <quadrant-closure.rst>`_

@@ -14,11 +14,10 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12}} {
     set cell [get_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]]
     set block [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
-    # the registers' data and scan inputs, and the macros' inputs
+    # The registers' data and scan inputs. SRAM inputs are left to the timing repair, which weighs their setup:
+    # at quadrant-route-3's global routing, cells at an SRAM's write enable read 229 ps of setup lost once
+    # legalized and routed, which the setup repair of that stage took back.
     set candidates [all_registers -data_pins]
-    foreach macro [get_cells -quiet -filter "ref_name =~ fakeregfile*"] {
-        lappend candidates {*}[get_pins -quiet -of_objects $macro -filter "direction == input"]
-    }
     set short {}
     foreach pin $candidates {
         set slack [get_property $pin slack_min]
@@ -62,14 +61,23 @@ proc level_end_hold {} {
     detailed_placement
 }
 
-# hold repair of a stage after its global route: the timing repair, then for such a level the endpoints that it
-# left, legalized inside an incremental route as the stages' other edits are
+# hold repair of a stage after its global route: the timing repair, and for such a level the endpoints that it
+# left, legalized inside an incremental route as the stages' other edits are. Such a level's timing repair reads
+# placement parasitics: with global-route ones it had not finished 4,576 endpoints in ten minutes, nor 5,706 in an
+# hour, at the quadrant's global routing, where with placement ones it took minutes.
 proc level_repair_hold {} {
-    repair_hold
     set level_file flow/$::design_level/end_hold.tcl
-    if {![file exists $level_file]} return
+    if {![file exists $level_file]} {
+        repair_hold
+        return
+    }
     source $level_file
+    # The incremental route starts ahead of the repair, so that the router knows every net that the repair makes:
+    # with placement parasitics the repair does not tell it, and legalization then crashed in the router
+    # (GlobalRouter::addDirtyNet from dbInst::setLocation).
     global_route -start_incremental
+    estimate_parasitics -placement
+    repair_hold
     repair_end_hold $::hold_margin $::end_hold_setup_floor_ps
     detailed_placement
     global_route -end_incremental

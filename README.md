@@ -21,12 +21,16 @@ and staging SRAMs below its vault with the write pool's four SRAMs between colum
 in the bus and south bands below them above the link pins, the distributor (orange) west of it and the link
 port (green) at the south edge.
 
-**Status: the vault is signed off, the quadrant is not.** `signoff run signoff/vault.toml` reads SIGNOFF PASS
-on vault-route-3 (vault-signoff-4, commit 872760c's flow and RTL). The quadrant is routed (quadrant-route-2, no
-overflow, no router violations) and streamed to GDS, and its first sign-off runs fail on crossings (the scan
-stitching puts lockup latches after synchronizer first stages), on hold in functional operation and on the
-one-vault bench run; see the table and `signoff/pending`. A repair of the routed quadrant (the ECO stage) was
-still running when this was written.
+**Status: the vault is signed off, the quadrant is not.** The build cache was rebuilt from the committed
+flow: vault-route-4 reproduced vault-route-3's database, and `signoff run signoff/vault.toml` reads SIGNOFF
+PASS on it (vault-signoff-5, flow of f4c252a). The quadrant's third routed run (quadrant-route-3) carries the
+fixes that quadrant-signoff-2 called for: flops named after the RTL's registers, synchronizer first stages
+stitched ahead of their second stages, the vaults' scan_in pins held in the comparisons (crossings, equiv and
+rtl now pass on its placed database, quadrant-logic-1), functional inputs out of shift timing, larger repair
+margins, and delay cells at the endpoints that the hold repair leaves short (`flow/lib/end_hold.tcl`). Its
+placement and tree are done; its global routing stage was being run again after two crashes of the hold step
+inside the router (runs/quadrant-closure.rst) when this was written, so the routed quadrant figures below are
+still quadrant-route-2's. The one-vault bench run still fails (see `signoff/pending`).
 
 ## Targets against measured results
 
@@ -38,7 +42,7 @@ for a level that has its own `flow/LEVEL/eco.tcl`, which no level has yet, and h
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | vault-signoff-4, 872760c | met |
+| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (27 in vault-signoff-4) | vault-signoff-5 on vault-route-4, f4c252a | met |
 | vault bench, 9 runs | BENCH PASS | 9 of 9 pass (13 of 13 items) | vault-signoff-4 | met |
 | vault coverage, lines and branches | 90% | 99.3%, 98.7% | vault-signoff-4 | met |
 | vault mutants | 85% and 70% | 28 of 30 (93%) and 17 of 20 (85%), 102 equivalent; survivors 13, 27, 95, 99 and 109 change no outcome that the specification defines (runs/vault-closure.rst) | mutants check on the bench of c0b4598 | met, survivors listed |
@@ -69,13 +73,15 @@ for a level that has its own `flow/LEVEL/eco.tcl`, which no level has yet, and h
 | packer select slack, SS (R12) | 0 ps | +5.6 ps with estimated parasitics on quadrant-cts-1 | `make report-packer` | not run on a routed quadrant |
 | quadrant global routing | no overflow | 0 after three extra iterations (1,094 in a pass without them on the placed database) | quadrant-route-2 | met |
 | quadrant detailed routing | no violations | 0 | quadrant-route-2 | met |
-| quadrant setup, SS, flow's own report | 0 ps | CLK_V +160.9 ps, CLK_Q +146.4 ps (final stage, extracted) | quadrant-route-2 | see sign-off |
+| quadrant setup, SS, flow's own report | 0 ps | CLK_V +160.9 ps, CLK_Q +146.4 ps (final stage; it had not read the extracted SPEF back, which the final stage now does, and which on the vault gives sign-off's own +16.6 / +4.6 ps) | quadrant-route-2 | see sign-off |
 | quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 555.7 ps, CLK_Q at 361.9 ps; SRAM clock leads 7.8 to 45.9 ps against 30 to 50 | quadrant-route-2 | CLK_Q aim and SRAM leads open |
 | quadrant sign-off | SIGNOFF PASS | quadrant-signoff-1 (stopped): netlist and SPEF readers confused nets named like instances; hold in functional operation 16 to 22 ps short (312 endpoints at FF), setup -19 ps on 22 packer paths, slew 0.377 ns on 10 bus-tap inputs. quadrant-signoff-2 (names fixed): lock, size, design, structure, placement, grid, LVS, parasitics, corners, power pass; crossings fail (lockup latches after synchronizer first stages); equiv fails on the vaults' scan_in pins; rtl fails on 138 column registers that synthesis merged or renamed; setup -18.4 ps (15 endpoints), hold in functional operation -19.2 ps at FF (88), bus-tap slew; bench, coverage, gatesim and mutants stop at one_vault; IR, DRC and routing had not reported when this was written | quadrant-signoff-1 and -2 on quadrant-route-2 | open |
-| quadrant crossings | every crossing listed and built as listed | 9 of 14 items; 4 synchronizer groups whose first stages also feed scan lockup latches | quadrant-signoff-2 | open |
+| quadrant crossings | every crossing listed and built as listed | 15 of 15 items on the placed quadrant (quadrant-signoff-2: 9 of 14, first stages feeding lockup latches), after first stages were stitched ahead of their second stages | quadrant-logic-1 on quadrant-route-3's placement, f4c252a | met at placement |
+| quadrant equivalence and RTL match | pass | equiv 6 of 6, rtl 7 of 7 on the placed quadrant (12 of 44,355 points rest on random cycles); the vaults' scan_in pins held at 0, flops named after the RTL's registers | quadrant-logic-1, f4c252a | met at placement |
 | quadrant hold-buffer share | 10% of cell area | 7.77% (12,661 buffers, 738 of 9,503 um2) | quadrant-route-2, `make report-physical` | met |
 | quadrant SLVT share | 35% of cells | 2.3% | quadrant-route-2 | met |
-| quadrant scan shift and four-state reset, flat timing, R10, R11, R12 on the routed quadrant | as the issue states | not run | | open |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-route-3's placed netlist with vault-route-4's final one, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met at placement; routed netlist not run |
+| quadrant flat timing, R10, R11, R12 on the routed quadrant | as the issue states | not run | | open |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -117,10 +123,11 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`. Beyond those: the routed repair of the quadrant (its first run stopped in
-detailed routing with over a million markers at 60% of the first pass, not yet understood), hold and setup of
-the routed quadrant at sign-off, the bus-tap slew, the scan restitching that the crossings call for, the
-vaults' scan_in pins in the equivalence check, the CLK_Q aim and SRAM clock leads, flat timing and the
-project's own scan, reset, R10, R11 and R12 reports on the routed quadrant, the one-vault stream (which needs
-a vault change, see runs/one-vault-stream.rst), a count clear to a gated vault briefly lowering `ctl_asleep`,
-and RTL freeze, which waits for that change.
+Listed in `signoff/pending`. Beyond those: quadrant-route-3 to GDS and its sign-off (the crossings, equiv
+and rtl results above are on its placed database); the routed repair of the quadrant (its first run stopped in
+detailed routing with over a million markers at 60% of the first pass, not yet understood); the tree's outliers
+that the endpoint hold step works round (a CLK_Q leaf 142 ps slow at column 3's fill registers, column 7's
+header SRAM clocked late: SRAM clock leads -2.5 to 75.3 ps against 30 to 50, CLK_Q aimed at 356.8 ps against
+350); the quadrant's hold-buffer share with the endpoint cells; flat timing and the R10, R11 and R12 reports on
+the routed quadrant; the one-vault stream (which needs a vault change, see runs/one-vault-stream.rst); a count
+clear to a gated vault briefly lowering `ctl_asleep`; and RTL freeze, which waits for that change.
