@@ -118,7 +118,64 @@ gate's enable, 2 endpoints inside the 20 ps margin). Its hold repair, run with p
 the 15 ps margin in minutes (7,367 endpoints at the start, -39.8 ps worst), and the legalization after it
 crashed in the router once more (``GlobalRouter::addDirtyNet`` from ``dbInst::setLocation``): with placement
 parasitics the repair does not tell the router of its new nets. The incremental route now starts ahead of the
-repair. A fourth attempt was running when this was written. The repair's own
+repair (commit bb02900), and the fourth attempt went through.
+
+quadrant-route-3
+================
+
+Flow of f4c252a up to the tree, of bb02900 from global routing on, 12 threads, on the views of vault-route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - CLK_V / CLK_Q setup, SS
+     - notes
+   * - synthesis
+     - 43 s
+     - \-
+     - 11,676 flops, named after the RTL's registers
+   * - floorplan, global placement and stitching
+     - 26 s, 421 s
+     - \-
+     - 234 synchronizers stitched first stage to second, 47 lockup latches
+   * - placement
+     - 55 s
+     - +130.8 / +2.1 ps
+     - 46,621 cells
+   * - clock tree and repair
+     - 1,421 s
+     - +21.4 / -20.1 ps
+     - CLK_V aimed at 556.5 ps, CLK_Q at 356.8 ps; SRAM clock pins -2.5 to 75.3 ps ahead of their launching
+       registers; the hold repair left -100.8 ps
+   * - global routing and repair
+     - 1,444 s
+     - +19.8 / -69.0 ps
+     - 0 overflow; 1,902 bus taps; 5,708 endpoint cells before the route, setup repair to -37.0 ps, hold
+       repair to +15.0 ps with placement parasitics
+   * - pre-route
+     - 32 s
+     - \-
+     - three delay cells ahead of each of the link port's two skid gates (enables at -28.1 and -37.8 ps)
+   * - global routing again, hold
+     - (in the routing stage)
+     - +25.9 / -82.5 ps
+     - 1,322 endpoint cells, then the repair to +15.0 ps with placement parasitics
+   * - detailed routing
+     - 1,428 s for the stage
+     - \-
+     - 0 violations after the third optimization pass
+   * - final, extraction
+     - 174 s
+     - +32.6 / -78.6 ps
+     - hold from the extracted SPEF: CLK_V -30.1, CLK_Q -20.2, CLK_R -91.6 ps; GDS streamed in 24 s
+
+CLK_Q setup fell from -37.0 ps after the setup repair to -69.0 ps once the hold repair had run with placement
+parasitics and the route was read again: the repair weighs setup with the parasitics it was given. The worst
+paths are the packer's ``head_long`` to ``link_rsp_flit1`` and column 7's reset synchronizer to its header
+SRAM. The next run should give the hold repair a setup margin, or read global-route parasitics on the few
+hundred endpoints left after the endpoint cells. The repair's own
 count of inserted buffers is not reliable in this OpenROAD: it fell from 13,865 to 450 where insertions were
 rolled back, while the database gained 5,152 and 4,853; the project's hold-buffer report counts the database.
 
@@ -126,3 +183,16 @@ quadrant-route-3
 ================
 
 Flow of b82f6b9 from global routing on (f4c252a before), 12 threads, on the vault views of vault-route-4.
+
+The final stage now reads the extracted SPEF back, so its figures are sign-off's kind: setup CLK_V +32.6 ps,
+CLK_Q -78.6 ps; hold misses by up to 91.6 ps on CLK_R (the ring node's scan hops, which the repair judged with
+placement parasitics at +15 ps and global-route parasitics already read at -52 ps on a copy). The project's own
+reports on the final database (``make report-physical``): hold cells 14.79% of cell area (26,188 cells,
+1,527.8 of 10,331.6 um2; 19,134 HB1xp67 in RVT from the repair, 7,020 in LVT from the endpoint step) against
+the 10% limit, FAIL; SLVT 1.5% of cells, PASS; 16.8% of the free core, PASS.
+
+quadrant-route-3 is therefore not better than quadrant-route-2 on setup or on the hold-cell share. What it
+shows: the endpoint step removes the repair's stalls and crashes, but hold judged with placement parasitics
+costs setup (CLK_Q -37 to -79 ps) and leaves misses once routed, and a 15 ps margin on top of the tree's
+outliers (a 142 ps CLK_Q leaf, column 7's late header SRAM clock) costs cells. The cause to fix is the tree:
+the outliers that make neighbouring chain registers and the ring node's registers 100 ps apart.

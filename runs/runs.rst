@@ -232,6 +232,19 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - \-
      - \-
      - \-
+   * - quadrant-route-3
+     - bb02900 (f4c252a up to the tree)
+     - quadrant
+     - GDS
+     - +32.6 (final, extracted)
+     - -78.6
+     - +3,454.2
+     - \-
+     - -91.6 (CLK_R, final, extracted); 14.79% hold cells
+     - 0
+     - 0
+     - 80,254
+     - 10,332
 
 Records:
 

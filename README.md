@@ -14,9 +14,9 @@ The routed vault (run vault-route-3): write path at the south-west beside the po
 south-east beside the DFI read pins, the read buffer above them, the request queue in the middle and the
 scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant: eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-3): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-2): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-3): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 in the bus and south bands below them above the link pins, the distributor (orange) west of it and the link
 port (green) at the south edge.
@@ -27,10 +27,12 @@ PASS on it (vault-signoff-5, flow of f4c252a). The quadrant's third routed run (
 fixes that quadrant-signoff-2 called for: flops named after the RTL's registers, synchronizer first stages
 stitched ahead of their second stages, the vaults' scan_in pins held in the comparisons (crossings, equiv and
 rtl now pass on its placed database, quadrant-logic-1), functional inputs out of shift timing, larger repair
-margins, and delay cells at the endpoints that the hold repair leaves short (`flow/lib/end_hold.tcl`). Its
-placement and tree are done; its global routing stage was being run again after two crashes of the hold step
-inside the router (runs/quadrant-closure.rst) when this was written, so the routed quadrant figures below are
-still quadrant-route-2's. The one-vault bench run still fails (see `signoff/pending`).
+margins, and delay cells at the endpoints that the hold repair leaves short (`flow/lib/end_hold.tcl`). It
+reached GDS with no overflow and no router violations, but its own extracted report misses setup on CLK_Q
+(-78.6 ps) and hold (up to -91.6 ps on CLK_R), and its hold cells take 14.79% of the cell area against 10%:
+the hold repair now finishes, but judged with placement parasitics it costs setup, and the tree's outliers
+(a 142 ps CLK_Q leaf, column 7's late header SRAM clock) drive the cell count (runs/quadrant-closure.rst).
+Its sign-off run (quadrant-signoff-3) was running when this was written. The one-vault bench run still fails (see `signoff/pending`).
 
 ## Targets against measured results
 
@@ -78,8 +80,10 @@ for a level that has its own `flow/LEVEL/eco.tcl`, which no level has yet, and h
 | quadrant sign-off | SIGNOFF PASS | quadrant-signoff-1 (stopped): netlist and SPEF readers confused nets named like instances; hold in functional operation 16 to 22 ps short (312 endpoints at FF), setup -19 ps on 22 packer paths, slew 0.377 ns on 10 bus-tap inputs. quadrant-signoff-2 (names fixed): lock, size, design, structure, placement, grid, LVS, parasitics, corners, power pass; crossings fail (lockup latches after synchronizer first stages); equiv fails on the vaults' scan_in pins; rtl fails on 138 column registers that synthesis merged or renamed; setup -18.4 ps (15 endpoints), hold in functional operation -19.2 ps at FF (88), bus-tap slew; bench, coverage, gatesim and mutants stop at one_vault; IR, DRC and routing had not reported when this was written | quadrant-signoff-1 and -2 on quadrant-route-2 | open |
 | quadrant crossings | every crossing listed and built as listed | 15 of 15 items on the placed quadrant (quadrant-signoff-2: 9 of 14, first stages feeding lockup latches), after first stages were stitched ahead of their second stages | quadrant-logic-1 on quadrant-route-3's placement, f4c252a | met at placement |
 | quadrant equivalence and RTL match | pass | equiv 6 of 6, rtl 7 of 7 on the placed quadrant (12 of 44,355 points rest on random cycles); the vaults' scan_in pins held at 0, flops named after the RTL's registers | quadrant-logic-1, f4c252a | met at placement |
+| quadrant-route-3, flow's own extracted report | 0 ps setup and hold | setup CLK_V +32.6, CLK_Q -78.6 ps; hold CLK_V -30.1, CLK_Q -20.2, CLK_R -91.6 ps; 0 overflow, 0 router violations | quadrant-route-3, bb02900 | open |
+| quadrant hold-buffer share, quadrant-route-3 | 10% of cell area | 14.79% (26,188 cells, 1,527.8 of 10,331.6 um2) | quadrant-route-3, `make report-physical` | open |
 | quadrant hold-buffer share | 10% of cell area | 7.77% (12,661 buffers, 738 of 9,503 um2) | quadrant-route-2, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 2.3% | quadrant-route-2 | met |
+| quadrant SLVT share | 35% of cells | 2.3% (quadrant-route-2), 1.5% (quadrant-route-3) | quadrant-route-2 and -3 | met |
 | quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-route-3's placed netlist with vault-route-4's final one, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met at placement; routed netlist not run |
 | quadrant flat timing, R10, R11, R12 on the routed quadrant | as the issue states | not run | | open |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
