@@ -196,3 +196,32 @@ shows: the endpoint step removes the repair's stalls and crashes, but hold judge
 costs setup (CLK_Q -37 to -79 ps) and leaves misses once routed, and a 15 ps margin on top of the tree's
 outliers (a 142 ps CLK_Q leaf, column 7's late header SRAM clock) costs cells. The cause to fix is the tree:
 the outliers that make neighbouring chain registers and the ring node's registers 100 ps apart.
+
+quadrant-signoff-3
+==================
+
+``signoff run signoff/quadrant.toml -j 12`` on quadrant-route-3 (commit d2cd898). The checks that had reported
+when this record was written:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, lvs, grid, parasitics, corners, drc
+   PASS  crossings    15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   OPEN  bench        14 of 15 items passed (one_vault, 0.449 FLITs a cycle against 0.54)
+   OPEN  coverage, mutants, gatesim (one_vault)
+   fail slew/func/SS: 6 pins over; worst endhold_117335177/A 0.399 ns (at most 0.32), hold48357/Y 0.3967 ns
+   fail setup/func/SS: -0.078574 ns, u_clocking.u_reset_sync_q.stage2/QN to u_column7.u_header_sram.u_macro/wen_in;
+        411 of 29237 endpoints miss
+   fail hold/func/SS: -0.091631 ns, u_ring_node.u_stage.out_data[5]/QN to u_ring_node.u_error_counter.busy_seen/SI;
+        47 of 29021 endpoints miss (TT -63.4 ps on 6, FF -45.6 ps on 10)
+   fail hold/shift/SS: -0.091631 ns, the same path; 6 of 16408 endpoints miss
+
+Crossings, equivalence and the RTL match now pass on the routed quadrant, as they did on its placement, and in
+shift only the six ring-node scan hops miss hold: the functional inputs' misses of quadrant-signoff-1 (up to
+148 ps at the vaults' DFI inputs) are gone. The pending rows carry these figures. Setup, hold and the hold-cell
+share are worse than quadrant-route-2's, for the reasons above. The project's gate-level runs on the routed
+netlist (``make gatesim-scan-quadrant gatesim-reset-quadrant`` on the final database) pass: 8 chains of 7,916 to
+7,986 cycles shift their pattern with the traced length and polarity, and no control output is unknown in 799
+CLK_V cycles after reset.

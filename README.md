@@ -32,7 +32,7 @@ reached GDS with no overflow and no router violations, but its own extracted rep
 (-78.6 ps) and hold (up to -91.6 ps on CLK_R), and its hold cells take 14.79% of the cell area against 10%:
 the hold repair now finishes, but judged with placement parasitics it costs setup, and the tree's outliers
 (a 142 ps CLK_Q leaf, column 7's late header SRAM clock) drive the cell count (runs/quadrant-closure.rst).
-Its sign-off run (quadrant-signoff-3) was running when this was written. The one-vault bench run still fails (see `signoff/pending`).
+Its sign-off run (quadrant-signoff-3) passes crossings, equiv, rtl, LVS and DRC, and fails slack and slew as the flow's report foretold; it had not finished when this was written. The one-vault bench run still fails (see `signoff/pending`).
 
 ## Targets against measured results
 
@@ -77,14 +77,14 @@ for a level that has its own `flow/LEVEL/eco.tcl`, which no level has yet, and h
 | quadrant detailed routing | no violations | 0 | quadrant-route-2 | met |
 | quadrant setup, SS, flow's own report | 0 ps | CLK_V +160.9 ps, CLK_Q +146.4 ps (final stage; it had not read the extracted SPEF back, which the final stage now does, and which on the vault gives sign-off's own +16.6 / +4.6 ps) | quadrant-route-2 | see sign-off |
 | quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 555.7 ps, CLK_Q at 361.9 ps; SRAM clock leads 7.8 to 45.9 ps against 30 to 50 | quadrant-route-2 | CLK_Q aim and SRAM leads open |
-| quadrant sign-off | SIGNOFF PASS | quadrant-signoff-1 (stopped): netlist and SPEF readers confused nets named like instances; hold in functional operation 16 to 22 ps short (312 endpoints at FF), setup -19 ps on 22 packer paths, slew 0.377 ns on 10 bus-tap inputs. quadrant-signoff-2 (names fixed): lock, size, design, structure, placement, grid, LVS, parasitics, corners, power pass; crossings fail (lockup latches after synchronizer first stages); equiv fails on the vaults' scan_in pins; rtl fails on 138 column registers that synthesis merged or renamed; setup -18.4 ps (15 endpoints), hold in functional operation -19.2 ps at FF (88), bus-tap slew; bench, coverage, gatesim and mutants stop at one_vault; IR, DRC and routing had not reported when this was written | quadrant-signoff-1 and -2 on quadrant-route-2 | open |
+| quadrant sign-off | SIGNOFF PASS | quadrant-signoff-3 on quadrant-route-3 (checks reported by this writing): lock, size, structure, design, placement, LVS, grid, crossings (15 of 15), equiv (6 of 6), rtl (7 of 7), parasitics, corners and DRC pass; slack fails (setup -78.6 ps on 411 endpoints; hold -91.6 ps on 47 ring-node scan hops at SS, shift hold only on the same 6 hops), electrical fails (6 slew pins at hold cells, 0.399 ns); bench, coverage, gatesim and mutants stop at one_vault; power, IR, routing, clocks and the constraint checks had not reported. Earlier: quadrant-signoff-2 on quadrant-route-2 (setup -18.4 ps, hold -19.2 ps at FF, crossings, equiv and rtl failing) | quadrant-signoff-3, d2cd898 | open |
 | quadrant crossings | every crossing listed and built as listed | 15 of 15 items on the placed quadrant (quadrant-signoff-2: 9 of 14, first stages feeding lockup latches), after first stages were stitched ahead of their second stages | quadrant-logic-1 on quadrant-route-3's placement, f4c252a | met at placement |
 | quadrant equivalence and RTL match | pass | equiv 6 of 6, rtl 7 of 7 on the placed quadrant (12 of 44,355 points rest on random cycles); the vaults' scan_in pins held at 0, flops named after the RTL's registers | quadrant-logic-1, f4c252a | met at placement |
 | quadrant-route-3, flow's own extracted report | 0 ps setup and hold | setup CLK_V +32.6, CLK_Q -78.6 ps; hold CLK_V -30.1, CLK_Q -20.2, CLK_R -91.6 ps; 0 overflow, 0 router violations | quadrant-route-3, bb02900 | open |
 | quadrant hold-buffer share, quadrant-route-3 | 10% of cell area | 14.79% (26,188 cells, 1,527.8 of 10,331.6 um2) | quadrant-route-3, `make report-physical` | open |
 | quadrant hold-buffer share | 10% of cell area | 7.77% (12,661 buffers, 738 of 9,503 um2) | quadrant-route-2, `make report-physical` | met |
 | quadrant SLVT share | 35% of cells | 2.3% (quadrant-route-2), 1.5% (quadrant-route-3) | quadrant-route-2 and -3 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-route-3's placed netlist with vault-route-4's final one, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met at placement; routed netlist not run |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 7,916 to 7,986 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-route-3's final netlist with vault-route-4's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
 | quadrant flat timing, R10, R11, R12 on the routed quadrant | as the issue states | not run | | open |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
