@@ -200,8 +200,8 @@ the outliers that make neighbouring chain registers and the ring node's register
 quadrant-signoff-3
 ==================
 
-``signoff run signoff/quadrant.toml -j 12`` on quadrant-route-3 (commit d2cd898). The checks that had reported
-when this record was written:
+``signoff run signoff/quadrant.toml -j 12`` on quadrant-route-3 (commit d2cd898), 4,820 s in all. The first
+commit of this record was made while it ran; its end:
 
 .. code-block:: text
 
@@ -225,3 +225,21 @@ share are worse than quadrant-route-2's, for the reasons above. The project's ga
 netlist (``make gatesim-scan-quadrant gatesim-reset-quadrant`` on the final database) pass: 8 chains of 7,916 to
 7,986 cycles shift their pattern with the traced length and polarity, and no control output is unknown in 799
 CLK_V cycles after reset.
+
+The run's end (4,820 s):
+
+.. code-block:: text
+
+   PASS  macros 15 of 15, clocks 13 of 13, constrained 19 of 19, exceptions 3 of 3, sdc 22 of 22,
+         power 5 of 5, routing 5 of 5, levels, goals
+   FAIL  ir           0 of 2 items passed
+         fail drop/VSS: 3.7567 % (at most 2.5), 26.3 mV at u_column4.u_header_sram.u_macro (342.448, 82.08)
+         fail drop/VDD: 3.6099 % (at most 2.5), 25.3 mV at clksram_hang11 (108.648, 75.87)
+   ERROR record       runs/signoff.csv has no row for quadrant: run once with --record, and commit it
+   figures: ... power_mw=249.84 period_ns=1.25 setup_slack_ns=-0.078574 ...
+   SIGNOFF FAIL quadrant (not signed off): 22 passed; failed: ir, record; open: bench, coverage, mutants,
+   gatesim, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+This is the first sign-off run of the quadrant whose IR check reported. Both rails drop most in the SRAM band
+(static, with the 57 VDD and 53 VSS bumps as sources, three points each); the grid over the SRAM rows is the
+next thing to read. Both failures are listed in ``signoff/pending``.

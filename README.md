@@ -32,7 +32,7 @@ reached GDS with no overflow and no router violations, but its own extracted rep
 (-78.6 ps) and hold (up to -91.6 ps on CLK_R), and its hold cells take 14.79% of the cell area against 10%:
 the hold repair now finishes, but judged with placement parasitics it costs setup, and the tree's outliers
 (a 142 ps CLK_Q leaf, column 7's late header SRAM clock) drive the cell count (runs/quadrant-closure.rst).
-Its sign-off run (quadrant-signoff-3) passes crossings, equiv, rtl, LVS and DRC, and fails slack and slew as the flow's report foretold; it had not finished when this was written. The one-vault bench run still fails (see `signoff/pending`).
+Its sign-off run (quadrant-signoff-3) passes 22 checks, crossings, equiv, rtl, LVS and DRC among them; slack and slew fail as the flow's report foretold, and static IR drop reads 3.76% against 2.5%. The one-vault bench run still fails (see `signoff/pending`).
 
 ## Targets against measured results
 
@@ -77,7 +77,7 @@ for a level that has its own `flow/LEVEL/eco.tcl`, which no level has yet, and h
 | quadrant detailed routing | no violations | 0 | quadrant-route-2 | met |
 | quadrant setup, SS, flow's own report | 0 ps | CLK_V +160.9 ps, CLK_Q +146.4 ps (final stage; it had not read the extracted SPEF back, which the final stage now does, and which on the vault gives sign-off's own +16.6 / +4.6 ps) | quadrant-route-2 | see sign-off |
 | quadrant CLK_V and CLK_Q trees | 600 / 100 ps, 350 / 80 ps | CLK_V aimed at 555.7 ps, CLK_Q at 361.9 ps; SRAM clock leads 7.8 to 45.9 ps against 30 to 50 | quadrant-route-2 | CLK_Q aim and SRAM leads open |
-| quadrant sign-off | SIGNOFF PASS | quadrant-signoff-3 on quadrant-route-3 (checks reported by this writing): lock, size, structure, design, placement, LVS, grid, crossings (15 of 15), equiv (6 of 6), rtl (7 of 7), parasitics, corners and DRC pass; slack fails (setup -78.6 ps on 411 endpoints; hold -91.6 ps on 47 ring-node scan hops at SS, shift hold only on the same 6 hops), electrical fails (6 slew pins at hold cells, 0.399 ns); bench, coverage, gatesim and mutants stop at one_vault; power, IR, routing, clocks and the constraint checks had not reported. Earlier: quadrant-signoff-2 on quadrant-route-2 (setup -18.4 ps, hold -19.2 ps at FF, crossings, equiv and rtl failing) | quadrant-signoff-3, d2cd898 | open |
+| quadrant sign-off | SIGNOFF PASS | quadrant-signoff-3 on quadrant-route-3: SIGNOFF FAIL, 22 checks passed (lock, size, structure, design, placement, LVS, grid, crossings 15 of 15, equiv, rtl, macros, parasitics, corners, DRC, routing, clocks, constrained, exceptions, sdc, power 249.8 mW, levels, goals); open: slack (setup -78.6 ps on 411 endpoints; hold -91.6 ps on 47 ring-node scan hops, shift hold only on 6 of them), electrical (6 slew pins at hold cells, 0.399 ns), and bench, coverage, gatesim, mutants at one_vault; failed: IR (VSS 3.76%, VDD 3.61% against 2.5%, near column 4's header SRAM and a clock cell by column 1's SRAMs) and record (no quadrant row in runs/signoff.csv), both now listed in `signoff/pending`. Earlier: quadrant-signoff-2 on quadrant-route-2 (setup -18.4 ps, hold -19.2 ps at FF, crossings, equiv and rtl failing) | quadrant-signoff-3, d2cd898 | open |
 | quadrant crossings | every crossing listed and built as listed | 15 of 15 items on the placed quadrant (quadrant-signoff-2: 9 of 14, first stages feeding lockup latches), after first stages were stitched ahead of their second stages | quadrant-logic-1 on quadrant-route-3's placement, f4c252a | met at placement |
 | quadrant equivalence and RTL match | pass | equiv 6 of 6, rtl 7 of 7 on the placed quadrant (12 of 44,355 points rest on random cycles); the vaults' scan_in pins held at 0, flops named after the RTL's registers | quadrant-logic-1, f4c252a | met at placement |
 | quadrant-route-3, flow's own extracted report | 0 ps setup and hold | setup CLK_V +32.6, CLK_Q -78.6 ps; hold CLK_V -30.1, CLK_Q -20.2, CLK_R -91.6 ps; 0 overflow, 0 router violations | quadrant-route-3, bb02900 | open |
