@@ -885,8 +885,12 @@ same block always go to the same vault.
      - the block is not installed if the write was pending when the read was issued or was accepted
        before the install, whatever their relative age (the R3 and S1 cases of the design review).
    * - a read of the other half while a read of the pair is outstanding
-     - the read waits for that fill, looks up the read buffer again and is answered from it, with no
-       second activation, so a sequential stream gives one ACT per pair.
+     - the read waits for that fill, with no second activation, so a sequential stream gives one ACT per
+       pair. If it is linked at the RDA (it is the next request to the pair and two miss FIFO entries are
+       free), the fill answers it with a miss response right after the first read's. Otherwise it looks
+       up the read buffer again and is answered from it.
+   * - a linked read whose block has an uncorrectable word
+     - the linked read's response carries the block as read and tail bit 1, as a read of its own would.
    * - a waiting read whose fill did not install
      - the block had an uncorrectable word, was dropped by a write, or was replaced or invalidated. The
        read is issued as an ordinary DRAM read, behind older and ahead of younger writes to its pair, and

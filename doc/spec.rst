@@ -246,6 +246,20 @@ Waiting reads
   ones. Waiting reads look up again one at a time, lowest queue index first, and share with new reads
   the pace of one read every three cycles. A sequential stream of reads therefore activates each row once.
 
+Linked reads
+  A waiting read can instead be answered from the fill that it waits for. When a read's RDA is chosen,
+  the waiting read of its pair with the lowest queue index is linked to it if that read is the only
+  older request to the pair still in the queue, so that no write to the pair lies between the two. The
+  RDA then needs two free miss FIFO entries and reserves both, the first for the read and the next for
+  the linked read. The fill writes into each entry the block that its read asked for (the same block or
+  the other half), with that block's own corrected and uncorrectable flags, and both reads leave the
+  queue when the fill is done. The linked read's response is an ordinary miss response that follows the
+  read's. Its data is what a DRAM read of its own would have returned, because every write older than
+  the linked read is older than the read as well, and no younger write to the pair is issued while
+  either read is in the queue. Whether the fill installs its blocks does not matter to a linked read.
+  A waiting read that is not linked, because it was accepted after the RDA, a write lies between, or it
+  is not the lowest-indexed one, looks up again as above.
+
 Response port
   Hits go first, and no column command is issued without a place for its response (see "Vault
   scheduling"). The FLITs of a response leave on consecutive cycles.
@@ -271,7 +285,8 @@ No activate choice is made in the cycle of an ACT, so at most one ACT is issued 
 puts its row on a list of up to four open rows, and the column commands (RDA, WRA) go out in ACT order
 from the head of that list. A column command has priority over an ACT in the same cycle. It goes out once
 tRCD has passed and the data bus allows it, and only with room for its response: an RDA reserves an entry
-of the five-entry miss FIFO, and a WRA an entry of the four-entry write-response queue. No ACT is issued
+of the five-entry miss FIFO (two with a linked read), and a WRA an entry of the four-entry write-response
+queue. No ACT is issued
 while four rows are open.
 
 The scheduler keeps per-bank timers and the bus turnaround with the distances below, which it derives
@@ -299,7 +314,8 @@ A refresh is due tREFI cycles after the last REF, counting only outside self-ref
 issued, the open rows finish their column commands, and REF goes out once every bank is precharged and
 ready. ACTs resume tRFC after the REF.
 
-The requested block's beats are corrected and written into the miss FIFO entry of their RDA. A miss
+The requested block's beats are corrected and written into the miss FIFO entry of their RDA, and a
+linked read's block into the next entry. A miss
 response starts only when both beats of its block are in, and its FIFO entry is released when its third
 FLIT is loaded into the formatter's output register. A write response is queued as the write's second
 data beat goes out on the DFI, in the entry its WRA reserved. The formatter starts a pending hit first.
@@ -313,10 +329,13 @@ together are at most 12 cycles. At slower timing a miss stream runs at five read
 cycles, which is one read every 5.6 cycles at the reset value of tRL and a latency of 4.
 
 A stream of reads to new pairs (a miss stream) therefore reaches one read every four cycles, or 0.6 FLIT
-per CLK_Q cycle before refresh. A sequential stream, which reads both halves of each pair in turn, is
-slower. The second read of a pair waits for the first one's fill and then looks up the buffer again, so
-each pair takes three slots of the request port's pace of one read every three cycles. That is two reads
-every nine cycles, or 0.53 FLIT per CLK_Q cycle before refresh, with one activation per pair.
+per CLK_Q cycle before refresh. A sequential stream reads both halves of each pair in turn. The second
+read of a pair is normally accepted before the first one's RDA and is linked to it, so each pair takes
+two slots of the request port's pace, one RDA and one activation. The miss FIFO then limits the stream.
+A pair holds its first entry for tRL + latency + 8 cycles and its second for three cycles more, 35 to 39
+entry-cycles at a tRL of 6, so five entries carry a pair every 7 to 7.8 cycles. That is 0.62 to 0.69 FLIT
+per CLK_Q cycle before refresh. Without the link, each pair would take a third slot for the look-up
+again, which is two reads every nine cycles, or 0.53 FLIT per CLK_Q cycle.
 
 
 Packer
