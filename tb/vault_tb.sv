@@ -13,6 +13,8 @@ module vault_tb;
   localparam int REQUEST_TIMEOUT = 20000;
   localparam int TIMINGS = 14;
   localparam int READ_BUFFER_ENTRIES = 6;
+  localparam int LINK_MARGIN = 6;
+  localparam int MISS_FIFO_ENTRIES = 5;
 
   typedef struct {
     int id;
@@ -186,6 +188,12 @@ module vault_tb;
   bit tag_live[512];
   bit id_accepted[int];
   bit id_completed[int];
+  int id_accept_edge[int];
+  int id_complete_edge[int];
+  int id_response_index[int];
+  int responses_seen;
+  int block_read_edge[int];
+  int bank_act_edge[BANKS];
   int last_read_accept;
   bit accepted_last_edge;
 
@@ -332,6 +340,7 @@ module vault_tb;
     tag_accept_edge[tag] = edge_count;
     tag_live[tag] = 1;
     id_accepted[presented.id] = 1;
+    id_accept_edge[presented.id] = edge_count;
     if (presented.write) begin
       message = reference.accept_write(0, presented_tag, presented.address, presented.data);
       pool_due[presented_index] = 1;
@@ -407,6 +416,9 @@ module vault_tb;
     end
     tag_live[tag] = 0;
     id_completed[tag_id[tag]] = 1;
+    id_complete_edge[tag_id[tag]] = edge_count;
+    id_response_index[tag_id[tag]] = responses_seen;
+    responses_seen++;
     latency = edge_count - tag_accept_edge[tag];
     if (!read) begin
       writes_completed++;
@@ -459,6 +471,7 @@ module vault_tb;
       else pair_reads[pair_key(address)] = 1;
       if (block_reads.exists(int'(address))) block_reads[int'(address)]++;
       else block_reads[int'(address)] = 1;
+      block_read_edge[int'(address)] = edge_count;
     end
     while (u_dram.write_log.size() != 0) begin
       logic [ADDRESS_WIDTH-1:0] address;
@@ -602,6 +615,7 @@ module vault_tb;
     if (rst_v_n === 1'b1) begin
       if (dfi_rddata_en === 1'b1) read_enable_cycles++;
       if (dfi_rddata_valid === 1'b1) read_valid_beats++;
+      if (dfi_command === DFI_ACT) bank_act_edge[int'(dfi_bank)] = edge_count;
     end
   end
 
@@ -729,6 +743,14 @@ module vault_tb;
 
   function automatic int reads_of_pair(logic [ADDRESS_WIDTH-1:0] address);
     return pair_reads.exists(pair_key(address)) ? pair_reads[pair_key(address)] : 0;
+  endfunction
+
+  function automatic int bank_of(logic [ADDRESS_WIDTH-1:0] address);
+    return int'(address[COLUMN_WIDTH +: BANK_WIDTH]);
+  endfunction
+
+  function automatic bit queued_before(int id, int rda_edge);
+    return id_accepted.exists(id) && rda_edge - id_accept_edge[id] >= LINK_MARGIN;
   endfunction
 
   // DRAM timing through the ring
@@ -876,6 +898,60 @@ module vault_tb;
     if (cycles_per_read > 4.4) fail($sformatf("miss stream at %.2f cycles per read, above 4.4", cycles_per_read));
   endtask
 
+  // Both halves of each pair in turn, with the pairs spread over the banks so that tRC does not pace them.
+  // A linked pair holds its two miss FIFO entries for 35 to 39 cycles at tRL 6 and a PHY latency of 2 to 4,
+  // so five entries carry a pair every 7 to 7.8 cycles before refresh. The limit of 8.5 leaves about 9%
+  // over that, and a pair whose second read looks up again takes 9.
+  localparam real PAIR_CYCLES_LIMIT = 8.5;
+
+  task automatic sequential_stream(int pairs);
+    int row;
+    int refreshes;
+    int acts_before;
+    int reads_before;
+    int waited;
+    int skipped;
+    int seconds[$];
+    real cycles_per_pair;
+    row = new_row();
+    skipped = pairs / 10;
+
+    // start just after a REF
+    wait_idle();
+    refreshes = u_dram.refresh_count;
+    waited = 0;
+    while (u_dram.refresh_count == refreshes && waited < 4000) begin
+      @(posedge clk_v_free);
+      waited++;
+    end
+    if (u_dram.refresh_count == refreshes) fail("no REF ahead of the sequential stream");
+    refreshes = u_dram.refresh_count;
+    acts_before = u_dram.act_count;
+    reads_before = u_dram.read_count;
+
+    for (int p = 0; p < pairs; p++) begin
+      logic [ADDRESS_WIDTH-1:0] block;
+      block = address_of(row, p % BANKS, 2 * (p / BANKS));
+      while (send_queue.size() >= 2) @(posedge clk_v_free);
+      void'(send_read(block));
+      while (send_queue.size() >= 2) @(posedge clk_v_free);
+      seconds.push_back(send_read(block ^ 1));
+    end
+    foreach (seconds[p]) wait_completed(seconds[p], 4000);
+    if (u_dram.refresh_count != refreshes) fail("REF inside the sequential stream's window");
+    cycles_per_pair = real'(id_complete_edge[seconds[pairs-1]] - id_complete_edge[seconds[skipped]]) /
+                      real'(pairs - 1 - skipped);
+    wait_idle();
+    $display("workload: sequential stream at %.2f cycles per pair, %0d ACT and %0d RDA for %0d pairs",
+             cycles_per_pair, u_dram.act_count - acts_before, u_dram.read_count - reads_before, pairs);
+    if (cycles_per_pair > PAIR_CYCLES_LIMIT)
+      fail($sformatf("sequential stream at %.2f cycles per pair, above %.1f", cycles_per_pair, PAIR_CYCLES_LIMIT));
+    if (u_dram.act_count - acts_before != pairs)
+      fail($sformatf("%0d ACT for a sequential stream of %0d pairs", u_dram.act_count - acts_before, pairs));
+    if (u_dram.read_count - reads_before != pairs)
+      fail($sformatf("%0d RDA for a sequential stream of %0d pairs", u_dram.read_count - reads_before, pairs));
+  endtask
+
   task automatic test_workload();
     int start_edge;
     int start_beats;
@@ -904,6 +980,7 @@ module vault_tb;
     miss_stream(400);
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("FIGURE burst_bytes_per_cycle %.2f", burst);
+    sequential_stream(80);
   endtask
 
   // design review R3: the write waits for pool data while a read of the other half is queued
@@ -1055,6 +1132,135 @@ module vault_tb;
     wait_idle();
   endtask
 
+  // The first read waits behind a read of another row in its bank, so that the second read is queued long
+  // before the first one's RDA and must be linked to it.
+  task automatic linked_pair(logic [ADDRESS_WIDTH-1:0] first_block, logic [ADDRESS_WIDTH-1:0] second_block,
+                             bit third, string what);
+    int first;
+    int second;
+    int acts_before;
+    int pair_reads_before;
+    int block_reads_before;
+    wait_idle();
+    acts_before = u_dram.act_count;
+    pair_reads_before = reads_of_pair(first_block);
+    block_reads_before = reads_of_block(first_block);
+    void'(send_read(address_of(new_row(), bank_of(first_block), 31)));
+    first = send_read(first_block);
+    second = send_read(second_block);
+    if (third) void'(send_read(second_block ^ 1));
+    wait_block_read(first_block, block_reads_before);
+    if (!queued_before(second, edge_count))
+      fail($sformatf("%s: the second read was not queued %0d cycles ahead of the RDA", what, LINK_MARGIN));
+    wait_idle();
+    if (reads_of_pair(first_block) != pair_reads_before + 1)
+      fail($sformatf("%s: %0d RDA for a linked pair", what, reads_of_pair(first_block) - pair_reads_before));
+    if (u_dram.act_count - acts_before != 2)
+      fail($sformatf("%s: %0d ACT for a linked pair and the read ahead of it", what, u_dram.act_count - acts_before));
+    if (id_completed.exists(first) && id_completed.exists(second) &&
+        id_response_index[second] != id_response_index[first] + 1)
+      fail($sformatf("%s: the linked read's response is %0d responses after the first read's", what,
+                     id_response_index[second] - id_response_index[first]));
+  endtask
+
+  // a write to the pair between the two reads rules the link out, and the second read returns its data
+  task automatic linked_write_between(bit same_block, bit hold_pool);
+    int second;
+    int block_reads_before;
+    logic [ADDRESS_WIDTH-1:0] block;
+    logic [ADDRESS_WIDTH-1:0] second_block;
+    wait_idle();
+    block = address_of(new_row(), 4 + 2 * hold_pool + same_block, 6);
+    second_block = same_block ? block : block ^ 1;
+    block_reads_before = reads_of_block(block);
+    void'(send_read(address_of(new_row(), bank_of(block), 31)));
+    void'(send_read(block));
+    pool_hold = hold_pool;
+    void'(send_write(second_block));
+    second = send_read(second_block);
+    wait_block_read(block, block_reads_before);
+    if (!queued_before(second, edge_count))
+      fail($sformatf("write between: the second read was not queued %0d cycles ahead of the RDA", LINK_MARGIN));
+    wait_cycles(30);
+    pool_hold = 0;
+    wait_idle();
+  endtask
+
+  // taken after its partner's RDA, the second read is not linked and looks the buffer up again
+  task automatic read_after_rda(int delay, bit same_block);
+    int second;
+    int rda_edge;
+    int acts_before;
+    int pair_reads_before;
+    logic [ADDRESS_WIDTH-1:0] block;
+    wait_idle();
+    block = address_of(new_row(), delay % BANKS, 2 * (delay % 16));
+    acts_before = u_dram.act_count;
+    pair_reads_before = reads_of_pair(block);
+    void'(send_read(block));
+    wait_block_read(block, reads_of_block(block));
+    rda_edge = edge_count;
+    wait_cycles(delay);
+    second = send_read(same_block ? block : block ^ 1);
+    wait_idle();
+    if (!id_accepted.exists(second) || id_accept_edge[second] <= rda_edge)
+      fail($sformatf("read %0d cycles after the RDA: taken before it", delay));
+    if (reads_of_pair(block) != pair_reads_before + 1 || u_dram.act_count - acts_before != 1)
+      fail($sformatf("read %0d cycles after the RDA: %0d ACT and %0d RDA for the pair", delay,
+                     u_dram.act_count - acts_before, reads_of_pair(block) - pair_reads_before));
+  endtask
+
+  // Misses to other banks ahead of the pair hold the miss FIFO, so that the pair's RDA must wait for two
+  // free entries or its second read looks up again. A younger write to the second read's block follows.
+  int miss_fifo_load_max;
+
+  task automatic linked_miss_fifo(int leading, bit same_block);
+    int row;
+    int first;
+    int second;
+    int waited;
+    int act_edge;
+    int earliest;
+    int load;
+    int leads[$];
+    logic [ADDRESS_WIDTH-1:0] lead_blocks[$];
+    logic [ADDRESS_WIDTH-1:0] block;
+    logic [ADDRESS_WIDTH-1:0] second_block;
+    wait_idle();
+    row = new_row();
+    block = address_of(row, BANKS - 1, 2 * leading);
+    second_block = same_block ? block : block ^ 1;
+    for (int k = 0; k < leading; k++) begin
+      lead_blocks.push_back(address_of(row, k, 2 * k));
+      leads.push_back(send_read(lead_blocks[k]));
+    end
+    first = send_read(block);
+    second = send_read(second_block);
+    void'(send_write(second_block));
+
+    waited = 0;
+    while (!(id_accepted.exists(first) && bank_act_edge[BANKS - 1] >= id_accept_edge[first]) && waited < 2000) begin
+      @(posedge clk_v_free);
+      waited++;
+    end
+    act_edge = bank_act_edge[BANKS - 1];
+    wait_idle(4000);
+    void'(send_read(second_block));
+    wait_idle(4000);
+
+    // entries that the leading misses held when the pair's RDA could first go
+    earliest = act_edge + u_dram.timing(int'(REG_TRCD));
+    foreach (lead_blocks[k]) begin
+      if (block_read_edge[int'(lead_blocks[k])] + READ_BEATS > earliest)
+        earliest = block_read_edge[int'(lead_blocks[k])] + READ_BEATS;
+    end
+    load = 0;
+    foreach (leads[k]) begin
+      if (block_read_edge[int'(lead_blocks[k])] <= earliest && id_complete_edge[leads[k]] > earliest + 1) load++;
+    end
+    if (load > miss_fifo_load_max) miss_fifo_load_max = load;
+  endtask
+
   task automatic test_ordering();
     program_timing(short_timing);
     settle_timing();
@@ -1063,6 +1269,29 @@ module vault_tb;
     ordering_r3(1);
     for (int delay = 0; delay < 24; delay++) ordering_fill_race(delay, delay % 2);
     ordering_stream(24);
+
+    // linked reads
+    for (int variant = 0; variant < 4; variant++) begin
+      logic [ADDRESS_WIDTH-1:0] block;
+      block = address_of(new_row(), 3 + variant, 2 * variant + 4);
+      linked_pair(block, variant[0] ? block : block ^ 1, variant[1], $sformatf("linked pair %0d", variant));
+    end
+    for (int variant = 0; variant < 4; variant++) linked_write_between(variant[0], variant[1]);
+    for (int delay = 0; delay < 16; delay++) read_after_rda(delay, delay % 3 == 0);
+
+    // at tRL 12 a miss holds its entry long enough that misses alone fill the miss FIFO
+    write_timing(int'(REG_TRL), 12);
+    settle_timing();
+    for (int leading = 1; leading <= 8; leading++) begin
+      linked_miss_fifo(leading, 0);
+      linked_miss_fifo(leading, 1);
+    end
+    $display("ordering: up to %0d misses held the miss FIFO when a linked pair's RDA was due", miss_fifo_load_max);
+    if (miss_fifo_load_max < MISS_FIFO_ENTRIES - 1)
+      fail($sformatf("at most %0d misses held the miss FIFO when a linked pair's RDA was due", miss_fifo_load_max));
+    write_timing(int'(REG_TRL), short_timing[REG_TRL]);
+    settle_timing();
+
     ordering_both_halves();
     ordering_conflicts(600, 2, 4);
 
@@ -1148,7 +1377,8 @@ module vault_tb;
     void'(send_read(block ^ 1));
     wait_idle();
 
-    // second review, case 3: the waiting read of the other half gets its answer from the DRAM
+    // second review, case 3: the waiting read of the other half, taken after the RDA so that it is not
+    // linked, gets its answer from the DRAM
     for (int variant = 0; variant < 4; variant++) begin
       row = new_row();
       block = address_of(row, 6 + variant, 2 * variant);
@@ -1157,7 +1387,9 @@ module vault_tb;
         reference.inject_error(0, block ^ 1, variant, 50, 51 + variant);
       end
       reads_before = reads_of_pair(block);
+      id = reads_of_block(block);
       void'(send_read(block));
+      if (variant < 2) wait_block_read(block, id);
       void'(send_read(block ^ 1));
       if (variant >= 2) begin
         pool_hold = variant == 3;
@@ -1184,6 +1416,36 @@ module vault_tb;
     end
     wait_idle();
     read_buffer_replacement();
+
+    // a linked read takes its own block's flags from the fill
+    for (int variant = 0; variant < 5; variant++) begin
+      logic [ADDRESS_WIDTH-1:0] second;
+      block = address_of(new_row(), 10 + variant, 2 * variant);
+      second = variant == 4 ? block : block ^ 1;
+      case (variant)
+        0: begin
+          u_dram.inject(block, 0, 6, 60);
+          reference.inject_error(0, block, 0, 6, 60);
+        end
+        1: begin
+          u_dram.inject(second, 3, 44);
+          reference.inject_error(0, second, 3, 44);
+        end
+        2: begin
+          u_dram.inject(block, 1, 70);
+          reference.inject_error(0, block, 1, 70);
+        end
+        3: begin
+          u_dram.inject(second, 2, 30, 31);
+          reference.inject_error(0, second, 2, 30, 31);
+        end
+        default: begin
+          u_dram.inject(block, 1, 12, 13);
+          reference.inject_error(0, block, 1, 12, 13);
+        end
+      endcase
+      linked_pair(block, second, 0, $sformatf("linked read, ECC case %0d", variant));
+    end
   endtask
 
   // Each DRAM read takes two round-robin entries, requested block first, and a block with a double error
@@ -1771,6 +2033,9 @@ module vault_tb;
     first_cycle_accesses = 0;
     ring_reset_previous = 0;
     gate_may_close = 0;
+    responses_seen = 0;
+    miss_fifo_load_max = 0;
+    for (int b = 0; b < BANKS; b++) bank_act_edge[b] = -1;
     for (int i = 0; i < POOL_ENTRIES; i++) begin
       pool_busy[i] = 0;
       pool_due[i] = 0;
