@@ -5,6 +5,7 @@ set_wire_rc -clock -layer M5
 set clock_buffer_suffix _ASAP7_75t_[vt_suffix $flop_vt]
 set delay_cell BUFx2$clock_buffer_suffix
 set tap_cell BUFx12f$clock_buffer_suffix
+set chain_tap_cell BUFx4$clock_buffer_suffix
 set block [ord::get_db_block]
 
 # vault insertion delay, midway between the shortest and longest clock paths that its Liberty states for clk_v
@@ -15,6 +16,72 @@ set clk_v_pin [string range $liberty [string first {pin("clk_v")} $liberty] end]
 regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $clk_v_pin -> vault_min_path
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $clk_v_pin -> vault_max_path
 set vault_insertion [expr {($vault_min_path + $vault_max_path) / 2}]
+
+# clock gates split ahead of the tree
+# The tree puts an inferred gate ahead of its registers by the depth of its own subtree, about 230 ps for 256
+# registers, and the gate's enable loses that time. A gate whose enable has under 200 ps of slack with ideal
+# clocks is split into copies of at most 32 registers each, placed among them, so that each copy stands close
+# to its registers in the tree. The copies share the enable, which repair then buffers.
+set gate_split_slack 200.0
+set gate_group 32
+proc bisect {sinks} {
+    if {[llength $sinks] <= $::gate_group} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]]
+}
+set split_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[string match u_column*.u_clock_gate.u_icg $name]} continue
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    if {$slack eq "INF" || $slack >= $gate_split_slack} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set groups [bisect $sinks]
+    if {[llength $groups] < 2} continue
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split[incr split_gates]]
+        foreach term {CLK ENA SE} {
+            set net [[$inst findITerm $term] getNet]
+            if {$net ne "NULL"} { [$copy findITerm $term] connect $net }
+        }
+        set gated [odb::dbNet_create $block ${name}_split${split_gates}_gclk]
+        $gated setSigType CLOCK
+        [$copy findITerm GCLK] connect $gated
+        set xs {}
+        set ys {}
+        foreach sink $group {
+            lassign $sink iterm x y
+            $iterm disconnect
+            $iterm connect $gated
+            lappend xs $x
+            lappend ys $y
+        }
+        $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $copy setPlacementStatus PLACED
+    }
+    puts [format "clock: gate %s enable at %.1f ps, split into %d" $name $slack [llength $groups]]
+}
+if {$split_gates} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "clock: $split_gates gate copies"
 
 # macro clock pins off the tree
 # The tree builder puts the SRAMs and the vaults on one macro tree with the clock gates, clocks the SRAMs far from
@@ -195,6 +262,11 @@ proc move_tap {buffer net} {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
+    # a delay cell that takes a tap drives more than its chain, and a BUFx2 there broke the clock slew limit
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::delay_cell} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $::chain_tap_cell]
+    }
     lassign [location [$net getFirstOutput]] x y
     $buffer setLocation [expr {round($x * $::microns)}] [expr {round($y * $::microns)}]
     $buffer setPlacementStatus PLACED
