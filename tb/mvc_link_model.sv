@@ -101,6 +101,7 @@ module mvc_link_model
   // reset tracking
   longint cycle;
   longint reset_cycles;
+  longint request_reset_cycles;
   bit in_reset;
 
   function automatic void fail(string message);
@@ -233,6 +234,7 @@ module mvc_link_model
     order_window = 0;
     cycle = 0;
     reset_cycles = 0;
+    request_reset_cycles = 0;
     in_reset = 0;
   end
 
@@ -409,11 +411,14 @@ module mvc_link_model
 
   always @(posedge clk) begin
     request_t request;
+    // this block keeps its own count, since the order of two blocks on one edge is free
     if (!reset_n) begin
       request_valid <= 0;
       sending_data = 0;
-      if (reset_cycles > RESET_SETTLE && link_req_ready === 1'b1) fail("link_req_ready high during the CLK_Q reset");
+      request_reset_cycles++;
+      if (request_reset_cycles > RESET_SETTLE && link_req_ready === 1'b1) fail("link_req_ready high during the CLK_Q reset");
     end else begin
+      request_reset_cycles = 0;
       if ($isunknown(link_req_ready)) fail("link_req_ready unknown");
       if (request_valid && link_req_ready === 1'b1) begin
         if (sending_data) begin
