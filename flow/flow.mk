@@ -103,7 +103,7 @@ $(1)_ROUTE_START = $$($(1)_DIR)/$$(if $$(wildcard flow/$(1)/pre_route.tcl),5_1_p
 
 $$($(1)_DIR)/.pre_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/5_1_grt.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) $$(wildcard flow/$(1)/pre_route.tcl) \
-	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/pre_route.tcl
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/pre_route.tcl flow/lib/flavour.tcl
 
 $$($(1)_DIR)/5_1_pre_route.odb: $$($(1)_DIR)/.pre_route.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/pre_route.tcl,$$($(1)_DIR)/5_1_pre_route.log)

@@ -2,12 +2,13 @@
 # Each cell on a data path that misses setup by the margin takes the fastest flavour of its kind. The flavours
 # share one layout, so nothing moves and no net is routed again, and the extracted parasitics stay valid. Clock
 # cells, registers and delay cells keep theirs, so hold and the tree are left as they are.
-proc swap_setup_paths {margin_ps fast_suffix {rounds 8}} {
+proc swap_setup_paths {margin_ps fast_suffix {rounds 8} {endpoints {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set swapped 0
     for {set round 0} {$round < $rounds} {incr round} {
-        set paths [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 2000 \
+        set to [expr {[llength $endpoints] ? [list -to $endpoints] : {}}]
+        set paths [find_timing_paths {*}$to -path_delay max -slack_max $margin_ps -group_path_count 2000 \
             -endpoint_path_count 1 -sort_by_slack]
         if {![llength $paths]} break
         set worst [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]

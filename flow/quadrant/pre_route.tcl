@@ -1,9 +1,23 @@
 # late clock for gates whose enable misses setup
-# The link port's inferred gates on CLK_Q stand early in the tree, ahead of the subtrees of their 256 registers,
-# and their enables come from the distributor's accept decision. A gate that still misses after repair gets
-# delay cells ahead of its clock pin, one for each 15 ps that it misses plus 5 ps of margin, which moves its
-# registers later by as much. Their input paths have over 150 ps of setup slack, and hold is repaired after.
+# The link port's gates take their enables from the distributor's accept decision, and the tree puts them ahead
+# of their registers even when split. An enable that still misses after repair first takes the fastest flavour.
+# A gate that still misses then gets delay cells ahead of its clock pin, one for each 15 ps plus 5 ps of margin,
+# which moves its registers later by as much. Their input paths have over 150 ps of setup slack, and hold is
+# repaired after.
 set delay_cell BUFx2_ASAP7_75t_[vt_suffix $flop_vt]
+
+# enables that miss take the fastest flavour first, so that fewer gates need to be late
+source flow/lib/flavour.tcl
+set late_enables {}
+foreach gate [get_cells -filter "ref_name =~ ICGx*"] {
+    set pin [get_pins [get_full_name $gate]/ENA]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < 0.0} { lappend late_enables $pin }
+}
+if {[llength $late_enables]} {
+    puts "pre-route: [swap_setup_paths 5.0 SL 8 $late_enables] cells on late enables to the fastest flavour"
+}
+
 set block [ord::get_db_block]
 set late_gates 0
 foreach gate [get_cells -filter "ref_name =~ ICGx*"] {
