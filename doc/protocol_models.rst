@@ -34,7 +34,7 @@ level.
        copy carries a stale bit, set when a write reaches the DRAM while the copy
        is valid, and a hit on a stale copy is an error.
      - A ghost memory holds the last write accepted to each block. Every read
-       response (hit, fill, or hit after a fill wait) is compared with the value
+       response (hit, fill, linked read, or hit after a fill wait) is compared with the value
        that the ghost memory held when the read was accepted. Every valid buffer
        entry must equal the ghost memory at all times.
    * - order
@@ -155,20 +155,23 @@ reads the registered state, in this order:
    answered. A miss is queued again as an ordinary DRAM read.
 #. The scheduler issues one eligible request. An RDA captures both halves of
    the pair from the DRAM and marks each half that has a write pending (queued,
-   waiting for pool data or holding data) to be dropped. A WRA writes the DRAM
-   in command order.
-#. A returning fill answers its read, installs each half that is neither marked
+   waiting for pool data or holding data) to be dropped. The waiting read of
+   the pair with the lowest index is linked to the RDA and leaves the queue with
+   it when the issuing read is its only older request to the pair. A WRA writes
+   the DRAM in command order.
+#. A returning fill answers its read and its linked read, installs each half that is neither marked
    nor uncorrectable, and releases every queued read of its pair to look up
    the buffer in the next cycle.
 #. Pool data arrives, and the pool may grant the oldest write that needs data
    while the write buffer has room.
 #. An accepted read is looked up. A hit is answered at once, and a miss is
-   queued, or released at once if its pair's fill returns in this cycle. An
+   queued, or released at once if its pair's fill returns in this cycle. A read
+   that misses while an older read of its pair is queued or in flight waits. An
    accepted write invalidates both halves of its pair in the buffer, after this
    cycle's install, and marks its half of an in-flight fill of the pair.
 
-A read is eligible for an RDA when it is queued, no older write to its pair is
-in the queue, and the bank is idle. A write is eligible for a WRA when its data
+A read is eligible for an RDA when it is queued and not waiting, no older write
+to its pair is in the queue, and the bank is idle. A write is eligible for a WRA when its data
 is in the write buffer, no older write to its pair is in the queue, no older read
 of the same block is in the queue, and the bank is idle. These are the only
 stalls. The scheduler picks any eligible request or none, so every issue order
@@ -223,6 +226,9 @@ The model covers these cases:
   answered from the buffer. No RDA is issued for a buffered block.
 - S1: a write accepted while the fill of its pair is in flight drops its half
   from the install.
+- Linked reads of the same block and of the other half, and a write to the
+  pair accepted during a linked fill. A linked read must return the value of
+  its own block.
 - S3: a read waiting for a fill whose block was not installed (uncorrectable,
   or dropped for a later write) is issued again as an ordinary DRAM read and
   answered.
@@ -230,7 +236,7 @@ The model covers these cases:
 Results
 -------
 
-Measured with ``make model`` on four threads. Run times vary by about 10% with
+Measured with ``make model THREADS=2``. Run times vary by about 10% with
 the load on the machine, and compiling both verifiers adds about 20 s.
 
 .. list-table::
@@ -244,12 +250,12 @@ the load on the machine, and compiling both verifiers adds about 20 s.
    * - ``vault_messages``
      - 5,766,732
      - 31,813,848
-     - 57 s
+     - 77 s
      - no error, every cover hit
    * - ``vault_pipeline``
-     - 2,441,132
-     - 17,828,076
-     - 89 s
+     - 2,430,692
+     - 19,259,376
+     - 137 s
      - no error, every cover hit
 
 Counterexamples
@@ -390,6 +396,8 @@ follows, and the RTL must match.
 
 - A write is not issued while an older read of the same block is queued or
   waiting for a fill. Reads of the same block still go in any order.
+- A read is waiting when it misses while an older read of its pair is queued
+  or in flight. A waiting read is not issued before it looks up again.
 - The wait for an in-flight fill applies to every queued read of the pair,
   including one accepted before the fill was issued. When the fill returns,
   all of them look up the buffer in the next cycle, and those that miss are
@@ -428,8 +436,10 @@ Left out
 The pipeline model has a 2-entry queue. With a 3-entry queue it did not finish
 in 300 s (12.8 million states explored, 2.0 million still queued). It has one bank, so at most one fill is in flight, and its latencies
 are shortened. It leaves out the response port and formatter (hit latency and
-the miss FIFO reservation, R4), refresh, DRAM timing, correctable errors,
-tags, and resets.
+the miss FIFO reservation, R4, with the two entries of a linked RDA), refresh,
+DRAM timing, correctable errors, tags, and resets. With two queue entries no
+request can stand between a read and its waiting read, so the rule that a write
+between them prevents the link is left to the bench.
 
 The message model serves each vault's requests in order on one DRAM block, so
 reordering inside the vault is left to the pipeline model. It takes every write

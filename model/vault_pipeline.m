@@ -19,6 +19,7 @@ type
   line_index_t: 0..BUFFER_ENTRIES - 1;
   pool_t: 0..POOL_ENTRIES - 1;
   kind_t: enum { READ, WRITE };
+  flags_t: array[slot_t] of boolean;
   stage_t: enum { QUEUED, LOOKUP, NEED_POOL, POOL_WAIT, READY };
 
   -- value holds the expected data of a read (ghost) and the data of a write
@@ -28,6 +29,7 @@ type
     pair: pair_t;
     half: half_t;
     stage: stage_t;
+    waiting: boolean;
     value: value_t;
     pool: pool_t;
     timer: 0..POOL_LATENCY;
@@ -48,6 +50,9 @@ type
     drop: array[half_t] of boolean;
     expect: value_t;
     timer: 1..READ_LATENCY;
+    linked: boolean;
+    link_half: half_t;
+    link_expect: value_t;
   end;
 
 var
@@ -105,6 +110,27 @@ begin
   end;
 end;
 
+function read_of_pair(p: pair_t; done: flags_t): boolean;
+begin
+  return exists j: slot_t do
+    j < count & !done[j] & queue[j].kind = READ & queue[j].pair = p
+  end;
+end;
+
+-- the waiting read of the pair with the lowest index, linked when the issuing read is its only older request
+function link_candidate(i: slot_t): pick_t;
+begin
+  for j: slot_t do
+    if j < count & j != i & queue[j].kind = READ & queue[j].waiting & queue[j].pair = queue[i].pair then
+      if i < j & forall k: slot_t do (k < j & k != i) -> queue[k].pair != queue[i].pair end then
+        return j;
+      end;
+      return QUEUE_DEPTH;
+    end;
+  end;
+  return QUEUE_DEPTH;
+end;
+
 function bank_free(): boolean;
 begin
   return !fill.valid & !bank_busy;
@@ -116,7 +142,7 @@ begin
     return false;
   end;
   if queue[i].kind = READ then
-    return queue[i].stage = QUEUED & !older_write_to_pair(i);
+    return queue[i].stage = QUEUED & !queue[i].waiting & !older_write_to_pair(i);
   end;
   return queue[i].stage = READY & !older_write_to_pair(i) & !older_read_of_block(i);
 end;
@@ -195,7 +221,7 @@ var
   pick: pick_t;
   bad_requested: boolean;
   bad_partner: boolean;
-  done: array[slot_t] of boolean;
+  done: flags_t;
   returning: boolean;
   returned_pair: pair_t;
   issued_read: boolean;
@@ -205,6 +231,7 @@ var
   kept: count_t;
   arriving: request_t;
   keep_arrival: boolean;
+  link: pick_t;
 begin
   for j: slot_t do done[j] := false; end;
   pick := QUEUE_DEPTH;
@@ -232,6 +259,7 @@ begin
         cover "read reissued after a fill wait" true;
         queue[j].stage := QUEUED;
       end;
+      queue[j].waiting := false;
     end;
   end;
 
@@ -252,6 +280,17 @@ begin
         fill.expect := r.value;
         cover "read issued ahead of a younger write to its pair" fill.drop[0] | fill.drop[1];
         fill.timer := READ_LATENCY;
+        link := link_candidate(pick);
+        if link < QUEUE_DEPTH then
+          fill.linked := true;
+          fill.link_half := queue[link].half;
+          fill.link_expect := queue[link].value;
+          done[link] := true;
+        else
+          fill.linked := false;
+          undefine fill.link_half;
+          undefine fill.link_expect;
+        end;
         issued_read := true;
       else
         assert "write passes an older write to its pair" !older_write_to_pair(pick);
@@ -269,6 +308,20 @@ begin
     returned_pair := fill.pair;
     if !bad_requested then
       assert "read returns stale data" fill.data[fill.half] = fill.expect;
+    end;
+    if fill.linked then
+      if fill.link_half = fill.half then
+        cover "linked read of the same block" true;
+        if !bad_requested then
+          assert "linked read returns stale data" fill.data[fill.half] = fill.link_expect;
+        end;
+      else
+        cover "linked read of the other half" true;
+        cover "linked read with a write to the pair accepted during the fill" fill.drop[0] | fill.drop[1];
+        if !bad_partner then
+          assert "linked read returns stale data" fill.data[fill.link_half] = fill.link_expect;
+        end;
+      end;
     end;
     if !fill.drop[fill.half] & !bad_requested then
       install(fill.pair, fill.half, fill.data[fill.half]);
@@ -317,6 +370,7 @@ begin
     arriving.kind := kind;
     arriving.pair := p;
     arriving.half := h;
+    arriving.waiting := false;
     if kind = READ then
       if hit_line(p, h) then
         assert "hit returns stale data" line_value(p, h) = shadow[p][h];
@@ -326,6 +380,7 @@ begin
           arriving.stage := LOOKUP;
         else
           arriving.stage := QUEUED;
+          arriving.waiting := read_of_pair(p, done) | (fill.valid & fill.pair = p);
         end;
         keep_arrival := true;
       end;

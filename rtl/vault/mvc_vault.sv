@@ -73,12 +73,19 @@ module mvc_vault
   logic                           act_slot;
   logic [TAG_WIDTH-1:0]           act_tag;
   logic                           act_issue;
+  logic                           column_head_valid;
+  logic [3:0]                     column_head_index;
+  logic                           link_valid;
+  logic [3:0]                     link_index;
+  logic [TAG_WIDTH-1:0]           link_tag;
+  logic                           link_half;
   logic                           write_done;
   logic [3:0]                     write_done_index;
   logic                           write_start;
   logic                           write_start_slot;
   logic [$clog2(MISS_ENTRIES+1)-1:0] miss_free;
   logic                           miss_reserve;
+  logic                           miss_reserve_link;
   logic [TAG_WIDTH-1:0]           miss_reserve_tag;
   logic [3:0]                     miss_reserve_index;
   logic [ADDRESS_WIDTH-1:0]       miss_reserve_address;
@@ -100,6 +107,8 @@ module mvc_vault
   // fills
   logic                           fill_expected;
   logic [3:0]                     fill_entry;
+  logic                           fill_link;
+  logic [3:0]                     fill_link_entry;
   logic                           fill_advance;
   logic [ADDRESS_WIDTH-1:0]       fill_address;
   logic [3:0]                     drop_query_index;
@@ -113,6 +122,7 @@ module mvc_vault
   logic                           install_ok;
   logic                           install_corrected;
   logic                           miss_write;
+  logic                           miss_partner;
   logic                           miss_corrected;
   logic                           miss_uncorrectable;
   logic                           fill_done;
@@ -172,10 +182,19 @@ module mvc_vault
     .act_slot            (act_slot),
     .act_tag             (act_tag),
     .act_issue           (act_issue),
+    .column_head_valid   (column_head_valid),
+    .column_head_index   (column_head_index),
+    .link_valid          (link_valid),
+    .link_index          (link_index),
+    .link_tag            (link_tag),
+    .link_half           (link_half),
+    .link_take           (miss_reserve_link),
     .write_done          (write_done),
     .write_done_index    (write_done_index),
     .fill_done           (fill_done),
     .fill_done_index     (fill_done_index),
+    .fill_link           (fill_link),
+    .fill_link_index     (fill_link_entry),
     .address_query_index (miss_reserve_index),
     .address_query       (miss_reserve_address),
     .drop_query_index    (drop_query_index),
@@ -247,12 +266,16 @@ module mvc_vault
     .act_slot           (act_slot),
     .act_tag            (act_tag),
     .act_issue          (act_issue),
+    .column_head_valid  (column_head_valid),
+    .column_head_index  (column_head_index),
+    .link_valid         (link_valid),
     .write_done         (write_done),
     .write_done_index   (write_done_index),
     .write_start        (write_start),
     .write_start_slot   (write_start_slot),
     .miss_free          (miss_free),
     .miss_reserve       (miss_reserve),
+    .miss_reserve_link  (miss_reserve_link),
     .miss_reserve_tag   (miss_reserve_tag),
     .miss_reserve_index (miss_reserve_index),
     .response_room      (response_room),
@@ -312,6 +335,7 @@ module mvc_vault
     .install_ok          (install_ok),
     .install_corrected   (install_corrected),
     .miss_write          (miss_write),
+    .miss_partner        (miss_partner),
     .miss_corrected      (miss_corrected),
     .miss_uncorrectable  (miss_uncorrectable),
     .fill_done           (fill_done),
@@ -341,9 +365,14 @@ module mvc_vault
     .miss_reserve_tag     (miss_reserve_tag),
     .miss_reserve_index   (miss_reserve_index),
     .miss_reserve_address (miss_reserve_address),
+    .miss_reserve_link    (miss_reserve_link),
+    .miss_link_tag        (link_tag),
+    .miss_link_index      (link_index),
+    .miss_link_half       (link_half),
     .miss_free            (miss_free),
     .miss_write           (miss_write),
     .miss_half            (install_half),
+    .miss_partner         (miss_partner),
     .miss_data            (install_data),
     .miss_corrected       (miss_corrected),
     .miss_uncorrectable   (miss_uncorrectable),
@@ -351,6 +380,8 @@ module mvc_vault
     .fill_expected        (fill_expected),
     .fill_entry           (fill_entry),
     .fill_address         (fill_address),
+    .fill_link            (fill_link),
+    .fill_link_entry      (fill_link_entry),
     .response_reserve     (response_reserve),
     .response_push        (response_push),
     .response_tag         (response_tag),

@@ -21,9 +21,14 @@ module mvc_vault_formatter
   input  logic [TAG_WIDTH-1:0]           miss_reserve_tag,
   input  logic [3:0]                     miss_reserve_index,
   input  logic [ADDRESS_WIDTH-1:0]       miss_reserve_address,
+  input  logic                           miss_reserve_link,
+  input  logic [TAG_WIDTH-1:0]           miss_link_tag,
+  input  logic [3:0]                     miss_link_index,
+  input  logic                           miss_link_half,
   output logic [$clog2(MISS_ENTRIES+1)-1:0] miss_free,
   input  logic                           miss_write,
   input  logic                           miss_half,
+  input  logic                           miss_partner,
   input  logic [BLOCK_WIDTH/2-1:0]       miss_data,
   input  logic                           miss_corrected,
   input  logic                           miss_uncorrectable,
@@ -31,6 +36,8 @@ module mvc_vault_formatter
   output logic                           fill_expected,
   output logic [3:0]                     fill_entry,
   output logic [ADDRESS_WIDTH-1:0]       fill_address,
+  output logic                           fill_link,
+  output logic [3:0]                     fill_link_entry,
 
   input  logic                           response_reserve,
   input  logic                           response_push,
@@ -57,6 +64,9 @@ module mvc_vault_formatter
   logic [BLOCK_WIDTH-1:0]        miss_data_q [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0]       miss_corrected_q;
   logic [MISS_ENTRIES-1:0]       miss_uncorrectable_q;
+  logic [MISS_ENTRIES-1:0]       miss_link_q;
+  logic [MISS_ENTRIES-1:0]       miss_same_q;
+  logic [MISS_POINTER_WIDTH-1:0] write_pointer_q;
   logic [MISS_POINTER_WIDTH-1:0] reserve_pointer_q;
   logic [MISS_POINTER_WIDTH-1:0] fill_pointer_q;
   logic [MISS_POINTER_WIDTH-1:0] send_pointer_q;
@@ -87,6 +97,12 @@ module mvc_vault_formatter
   logic                         start_miss;
   logic                         start_response;
   logic                         release_miss;
+  logic [MISS_POINTER_WIDTH-1:0] reserve_next;
+  logic [MISS_POINTER_WIDTH-1:0] fill_next;
+  logic [MISS_POINTER_WIDTH-1:0] link_pointer;
+  logic                         write_requested;
+  logic                         write_linked;
+  logic [MISS_ENTRIES-1:0]      write_entry;
   logic [BLOCK_WIDTH-1:0]       send_data;
   logic                         send_corrected;
   logic                         send_uncorrectable;
@@ -153,7 +169,10 @@ module mvc_vault_formatter
     end
   end
 
-  // miss entries
+  // miss entries, the second of a linked pair reserved with the first and filled from the same burst
+  assign reserve_next = next_miss(reserve_pointer_q);
+  assign fill_next = next_miss(fill_pointer_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved_q <= '0;
@@ -165,20 +184,25 @@ module mvc_vault_formatter
     end else begin
       if (miss_reserve) begin
         reserved_q[reserve_pointer_q] <= 1'b1;
-        reserve_pointer_q <= next_miss(reserve_pointer_q);
+        reserve_pointer_q <= reserve_next;
       end
-      if (miss_write && miss_half) begin
-        complete_q[fill_pointer_q] <= 1'b1;
+      if (miss_reserve && miss_reserve_link) begin
+        reserved_q[reserve_next] <= 1'b1;
+        reserve_pointer_q <= next_miss(reserve_next);
+      end
+      if (miss_half) begin
+        complete_q <= complete_q | write_entry;
       end
       if (fill_advance) begin
-        fill_pointer_q <= next_miss(fill_pointer_q);
+        fill_pointer_q <= miss_link_q[fill_pointer_q] ? next_miss(fill_next) : fill_next;
       end
       if (release_miss) begin
         reserved_q[send_pointer_q] <= 1'b0;
         complete_q[send_pointer_q] <= 1'b0;
         send_pointer_q <= next_miss(send_pointer_q);
       end
-      miss_free_q <= miss_free_q - MISS_COUNT_WIDTH'(miss_reserve) + MISS_COUNT_WIDTH'(release_miss);
+      miss_free_q <= miss_free_q - MISS_COUNT_WIDTH'(miss_reserve) - MISS_COUNT_WIDTH'(miss_reserve & miss_reserve_link)
+                                 + MISS_COUNT_WIDTH'(release_miss);
     end
   end
 
@@ -187,16 +211,47 @@ module mvc_vault_formatter
       miss_tag_q[reserve_pointer_q] <= miss_reserve_tag;
       miss_index_q[reserve_pointer_q] <= miss_reserve_index;
       miss_address_q[reserve_pointer_q] <= miss_reserve_address;
+      miss_link_q[reserve_pointer_q] <= miss_reserve_link;
+      miss_same_q[reserve_pointer_q] <= miss_link_half == miss_reserve_address[0];
     end
-    if (miss_write) begin
-      if (miss_half) begin
-        miss_data_q[fill_pointer_q][BLOCK_WIDTH-1:BLOCK_WIDTH/2] <= miss_data;
-        miss_corrected_q[fill_pointer_q] <= miss_corrected_q[fill_pointer_q] | miss_corrected;
-        miss_uncorrectable_q[fill_pointer_q] <= miss_uncorrectable_q[fill_pointer_q] | miss_uncorrectable;
-      end else begin
-        miss_data_q[fill_pointer_q][BLOCK_WIDTH/2-1:0] <= miss_data;
-        miss_corrected_q[fill_pointer_q] <= miss_corrected;
-        miss_uncorrectable_q[fill_pointer_q] <= miss_uncorrectable;
+    if (miss_reserve && miss_reserve_link) begin
+      miss_tag_q[reserve_next] <= miss_link_tag;
+      miss_index_q[reserve_next] <= miss_link_index;
+    end
+  end
+
+  // read data reaches the entries a cycle after the fill pointer has moved on, so it follows a copy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+    end else begin
+      write_pointer_q <= fill_pointer_q;
+    end
+  end
+
+  assign link_pointer = next_miss(write_pointer_q);
+  assign write_requested = miss_write & ~miss_partner;
+  assign write_linked = miss_write & miss_link_q[write_pointer_q] & (miss_partner ^ miss_same_q[write_pointer_q]);
+
+  always_comb begin
+    write_entry = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      write_entry[e] = (write_requested & (int'(write_pointer_q) == e)) | (write_linked & (int'(link_pointer) == e));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (write_entry[e]) begin
+        if (miss_half) begin
+          miss_data_q[e][BLOCK_WIDTH-1:BLOCK_WIDTH/2] <= miss_data;
+          miss_corrected_q[e] <= miss_corrected_q[e] | miss_corrected;
+          miss_uncorrectable_q[e] <= miss_uncorrectable_q[e] | miss_uncorrectable;
+        end else begin
+          miss_data_q[e][BLOCK_WIDTH/2-1:0] <= miss_data;
+          miss_corrected_q[e] <= miss_corrected;
+          miss_uncorrectable_q[e] <= miss_uncorrectable;
+        end
       end
     end
   end
@@ -205,6 +260,8 @@ module mvc_vault_formatter
   assign fill_expected = reserved_q[fill_pointer_q] & ~complete_q[fill_pointer_q];
   assign fill_entry = miss_index_q[fill_pointer_q];
   assign fill_address = miss_address_q[fill_pointer_q];
+  assign fill_link = miss_link_q[write_pointer_q];
+  assign fill_link_entry = miss_index_q[link_pointer];
 
   // write responses, reserved at WRA and queued after the second data beat
   always_ff @(posedge clk) begin

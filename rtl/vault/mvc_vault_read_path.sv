@@ -24,6 +24,7 @@ module mvc_vault_read_path
   output logic                     install_corrected,
 
   output logic                     miss_write,
+  output logic                     miss_partner,
   output logic                     miss_corrected,
   output logic                     miss_uncorrectable,
 
@@ -162,7 +163,9 @@ module mvc_vault_read_path
   assign drop_query_index = context_entry_q;
   assign install_ok = ~block_uncorrectable & ~drop_query[requested_half ^ syndrome_beat_q[1]];
 
-  assign miss_write = syndrome_valid_q & ~syndrome_beat_q[1];
+  // the formatter takes the partner block too, for a linked read
+  assign miss_write = syndrome_valid_q;
+  assign miss_partner = syndrome_beat_q[1];
   assign miss_corrected = beat_corrected;
   assign miss_uncorrectable = beat_uncorrectable;
 

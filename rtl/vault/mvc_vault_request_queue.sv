@@ -29,10 +29,20 @@ module mvc_vault_request_queue
   output logic [TAG_WIDTH-1:0]         act_tag,
   input  logic                         act_issue,
 
+  input  logic                         column_head_valid,
+  input  logic [3:0]                   column_head_index,
+  output logic                         link_valid,
+  output logic [3:0]                   link_index,
+  output logic [TAG_WIDTH-1:0]         link_tag,
+  output logic                         link_half,
+  input  logic                         link_take,
+
   input  logic                         write_done,
   input  logic [3:0]                   write_done_index,
   input  logic                         fill_done,
   input  logic [3:0]                   fill_done_index,
+  input  logic                         fill_link,
+  input  logic [3:0]                   fill_link_index,
   input  logic [3:0]                   address_query_index,
   output logic [ADDRESS_WIDTH-1:0]     address_query,
   input  logic [3:0]                   drop_query_index,
@@ -85,6 +95,8 @@ module mvc_vault_request_queue
   // picks
   logic [ENTRIES-1:0]          act_entry_q;
   logic [ENTRIES-1:0]          fetch_entry_q;
+  logic [ENTRIES-1:0]          link_entry_q;
+  logic                        link_valid_q;
 
   logic                        accept;
   logic                        accept_read;
@@ -109,6 +121,17 @@ module mvc_vault_request_queue
   logic [ENTRIES-1:0]          insert_pick;
   logic [ENTRIES-1:0]          write_done_entry;
   logic [ENTRIES-1:0]          fill_done_entry;
+  logic [ENTRIES-1:0]          fill_link_entry;
+  logic [ENTRIES-1:0]          link_head;
+  logic [ENTRIES-1:0]          link_in_pair;
+  logic [ENTRIES-1:0]          link_only_head;
+  logic [ENTRIES-1:0]          link_candidate;
+  logic [ENTRIES-1:0]          link_pick;
+  logic [ENTRIES-1:0]          link_pick_insert;
+  logic                        link_ok;
+  logic                        link_ok_insert;
+  logic                        stage_pair_read;
+  logic                        stage_pair_alone;
   logic [ENTRIES-1:0]          arrival_entry;
   logic [ENTRIES-1:0]          freed;
   logic [BANKS-1:0]            entry_bank_ready;
@@ -298,10 +321,12 @@ module mvc_vault_request_queue
     arrival_entry = '0;
     write_done_entry[write_done_index] = write_done;
     fill_done_entry[fill_done_index] = fill_done;
+    fill_link_entry = '0;
+    fill_link_entry[fill_link_index] = fill_done & fill_link;
     arrival_entry[data_arrival_index] = data_arrival;
   end
 
-  assign freed = write_done_entry | fill_done_entry | (replay_hit ? stage_replay_entry_q : '0);
+  assign freed = write_done_entry | fill_done_entry | fill_link_entry | (replay_hit ? stage_replay_entry_q : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,6 +354,10 @@ module mvc_vault_request_queue
         end
         if (act_issue && act_entry_q[i]) begin
           activated_q[i] <= 1'b1;
+        end
+        if (link_take && link_entry_q[i]) begin
+          activated_q[i] <= 1'b1;
+          waiting_q[i] <= 1'b0;
         end
         if (fetch_take && fetch_entry_q[i]) begin
           fetched_q[i] <= 1'b1;
@@ -383,6 +412,63 @@ module mvc_vault_request_queue
         act_write = act_write | write_q[i];
         act_slot = act_slot | slot_q[i];
         act_tag = act_tag | tag_q[i];
+      end
+    end
+  end
+
+  // link choice for the next RDA, registered a cycle ahead
+  //
+  // The head of the open rows can change only at a column command or at the ACT that fills an empty list.
+  // A column command holds off the next RDA for at least two cycles, so the choice is made for the current
+  // head, or for the activate choice while no row is open.
+  always_comb begin
+    link_head = '0;
+    if (column_head_valid) begin
+      link_head[column_head_index] = 1'b1;
+    end else begin
+      link_head = act_entry_q;
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      link_in_pair[i] = |(same_pair[i] & link_head);
+      link_only_head[i] = ~|(valid_q & same_pair[i] & older_than[i] & ~link_head);
+    end
+    link_candidate = valid_q & waiting_q & link_in_pair;
+    link_pick = lowest(link_candidate);
+    link_ok = |(link_pick & link_only_head);
+  end
+
+  // a read of the pair entering the queue in this cycle is in the queue at the next RDA
+  assign stage_pair_read = stage_valid_q & ~stage_write_q & ~stage_replay_q & |(pair_equal & link_head);
+  assign stage_pair_alone = ~|(valid_q & pair_equal & ~link_head);
+
+  always_comb begin
+    link_pick_insert = lowest(link_candidate | insert_entry_q);
+    link_ok_insert = |(link_pick_insert & ((link_only_head & ~insert_entry_q) | (insert_entry_q & {ENTRIES{stage_pair_alone}})));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid_q <= 1'b0;
+      link_entry_q <= '0;
+    end else if (stage_pair_read && !stage_hit) begin
+      link_valid_q <= link_ok_insert;
+      link_entry_q <= link_pick_insert;
+    end else begin
+      link_valid_q <= link_ok;
+      link_entry_q <= link_pick;
+    end
+  end
+
+  assign link_valid = link_valid_q;
+  assign link_index = encode(link_entry_q);
+
+  always_comb begin
+    link_tag = '0;
+    link_half = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (link_entry_q[i]) begin
+        link_tag = link_tag | tag_q[i];
+        link_half = link_half | address_q[i][0];
       end
     end
   end

@@ -35,6 +35,9 @@ module mvc_vault_scheduler
   input  logic                         act_slot,
   input  logic [TAG_WIDTH-1:0]         act_tag,
   output logic                         act_issue,
+  output logic                         column_head_valid,
+  output logic [3:0]                   column_head_index,
+  input  logic                         link_valid,
 
   output logic                         write_done,
   output logic [3:0]                   write_done_index,
@@ -43,6 +46,7 @@ module mvc_vault_scheduler
 
   input  logic [$clog2(MISS_ENTRIES+1)-1:0] miss_free,
   output logic                         miss_reserve,
+  output logic                         miss_reserve_link,
   output logic [TAG_WIDTH-1:0]         miss_reserve_tag,
   output logic [3:0]                   miss_reserve_index,
   input  logic                         response_room,
@@ -63,6 +67,7 @@ module mvc_vault_scheduler
 );
 
   localparam int OPEN_ROWS = 4;
+  localparam int MISS_COUNT_WIDTH = $clog2(MISS_ENTRIES + 1);
 
   typedef enum logic [2:0] {
     STATE_EXIT,
@@ -184,6 +189,8 @@ module mvc_vault_scheduler
 
   // column command for the oldest open row
   assign head_valid = open_count_q != 3'd0;
+  assign column_head_valid = head_valid;
+  assign column_head_index = open_index_q[0];
 
   always_comb begin
     column_ok = head_valid & (open_rcd_q[0] <= 6'd1) & lockout_zero & ~settling_q;
@@ -421,6 +428,8 @@ module mvc_vault_scheduler
   assign write_done = issue_write;
   assign write_done_index = open_index_q[0];
   assign miss_reserve = issue_read;
+  // a read is linked only when the miss FIFO has room for both responses
+  assign miss_reserve_link = issue_read & link_valid & (miss_free > MISS_COUNT_WIDTH'(1));
   assign miss_reserve_tag = open_tag_q[0];
   assign miss_reserve_index = open_index_q[0];
   assign response_reserve = issue_write;
