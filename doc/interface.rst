@@ -460,7 +460,7 @@ waits for its turn. ``req_ready`` is also low while:
 * ``rst_v_n`` is low, and during the restart sequence after it,
 * ``ctl_sleep_request`` or ``ctl_asleep`` is high,
 * the queue has no room for one more request, counting the requests on their way into it,
-* a finished write response or miss response is waiting for ``rsp_``.
+* a finished write response or miss response is waiting for ``rsp_`` and does not start in that cycle.
 
 The tag is only copied into the response, so the vault places no rule on tags, and two requests with the
 same tag are served independently.

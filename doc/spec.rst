@@ -194,7 +194,7 @@ when the port is free. The formatter starts no miss response while a read is in 
 ahead of the hit started no later than the edge at which the read was taken. It delays the hit by one cycle
 at most, and the worst case is 6 cycles. To keep write responses and miss responses from being starved by
 a stream of hits, the request port accepts no request while another response is ready and waiting for the
-port. Hit latency and the select of the packer are fixed by link ordering and credit return, so neither is
+port. A response that starts in a cycle is not waiting in it. Hit latency and the select of the packer are fixed by link ordering and credit return, so neither is
 pipelined further.
 
 
@@ -249,16 +249,16 @@ Waiting reads
 Linked reads
   A waiting read can instead be answered from the fill that it waits for. When a read's RDA is chosen,
   the waiting read of its pair with the lowest queue index is linked to it if that read is the only
-  older request to the pair still in the queue, so that no write to the pair lies between the two. The
-  RDA then needs two free miss FIFO entries and reserves both, the first for the read and the next for
+  older request to the pair still in the queue, so that no write to the pair lies between the two, and
+  if two miss FIFO entries are free. The RDA then reserves both, the first for the read and the next for
   the linked read. The fill writes into each entry the block that its read asked for (the same block or
   the other half), with that block's own corrected and uncorrectable flags, and both reads leave the
   queue when the fill is done. The linked read's response is an ordinary miss response that follows the
   read's. Its data is what a DRAM read of its own would have returned, because every write older than
   the linked read is older than the read as well, and no younger write to the pair is issued while
   either read is in the queue. Whether the fill installs its blocks does not matter to a linked read.
-  A waiting read that is not linked, because it was accepted after the RDA, a write lies between, or it
-  is not the lowest-indexed one, looks up again as above.
+  A waiting read that is not linked, because it was accepted after the RDA, a write lies between, it is
+  not the lowest-indexed one or only one entry was free, looks up again as above.
 
 Response port
   Hits go first, and no column command is issued without a place for its response (see "Vault
@@ -285,7 +285,7 @@ No activate choice is made in the cycle of an ACT, so at most one ACT is issued 
 puts its row on a list of up to four open rows, and the column commands (RDA, WRA) go out in ACT order
 from the head of that list. A column command has priority over an ACT in the same cycle. It goes out once
 tRCD has passed and the data bus allows it, and only with room for its response: an RDA reserves an entry
-of the five-entry miss FIFO (two with a linked read), and a WRA an entry of the four-entry write-response
+of the six-entry miss FIFO (two with a linked read), and a WRA an entry of the four-entry write-response
 queue. No ACT is issued
 while four rows are open.
 
@@ -323,19 +323,23 @@ Otherwise it starts the oldest complete miss response or the oldest write respon
 both wait.
 
 A miss FIFO entry is held from its RDA until the third FLIT of the response, which is tRL plus the PHY's
-read latency plus eight cycles (16 to 18 cycles at a tRL of 6 and a PHY latency of 2 to 4). Five entries
+read latency plus eight cycles (16 to 18 cycles at a tRL of 6 and a PHY latency of 2 to 4). Six entries
 therefore keep up one RDA every four cycles, the rate of the data bus, while tRL and the PHY latency
-together are at most 12 cycles. At slower timing a miss stream runs at five reads per tRL + latency + 8
-cycles, which is one read every 5.6 cycles at the reset value of tRL and a latency of 4.
+together are at most 16 cycles. At slower timing a miss stream runs at six reads per tRL + latency + 8
+cycles, which is one read every 4.7 cycles at the reset value of tRL and a latency of 4.
 
 A stream of reads to new pairs (a miss stream) therefore reaches one read every four cycles, or 0.6 FLIT
 per CLK_Q cycle before refresh. A sequential stream reads both halves of each pair in turn. The second
 read of a pair is normally accepted before the first one's RDA and is linked to it, so each pair takes
 two slots of the request port's pace, one RDA and one activation. The miss FIFO then limits the stream.
-A pair holds its first entry for tRL + latency + 8 cycles and its second for three cycles more, 35 to 39
-entry-cycles at a tRL of 6, so five entries carry a pair every 7 to 7.8 cycles. That is 0.62 to 0.69 FLIT
-per CLK_Q cycle before refresh. Without the link, each pair would take a third slot for the look-up
-again, which is two reads every nine cycles, or 0.53 FLIT per CLK_Q cycle.
+A linked pair holds two entries, the first for tRL + latency + 8 cycles from its RDA and the second for
+three cycles more, so six entries keep three pairs in flight. At a tRL of 6 the RDA of a pair waits for
+the pair three places ahead to release its second entry, 19 to 21 cycles after that pair's RDA, which
+allows a pair every 6.3 to 7 cycles, or at most 0.69 to 0.76 FLIT per CLK_Q cycle before refresh. Holds
+of the request port while a response waits and refresh take the stream below that bound (the quadrant
+bench's one-vault run reads 0.595). With five entries only two linked pairs fit, which held the stream
+near 0.53. Without the link, each pair would take a third slot for the look-up again, which is two reads
+every nine cycles, or 0.53 FLIT per CLK_Q cycle before refresh.
 
 
 Packer
@@ -484,7 +488,7 @@ The vault's scan netlist has 3,814 um\ :sup:`2` of cells and taps at the floorpl
 58% starting utilization its core needs 6,576 um\ :sup:`2`, which at 1:2 and on the site grid is
 57.456 x 115.020 um (57.7%). With a 1.08 um margin on each side the die is
 59.616 x 117.180 um (6,986 um\ :sup:`2`). The sketch from the plan's cell estimate (52 x 104 um) grew with
-the five-entry miss FIFO and the scan flops.
+the miss FIFO and the scan flops.
 
 All data ports (``req_``, ``pool_``, ``rsp_``, ``dfi_`` and ``ctl_``, 759 pins) are on the 57.5 um south
 edge, on M3 and M5, with the port registers in a band along that edge. That is one pin per 76 nm. With

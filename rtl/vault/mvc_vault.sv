@@ -45,7 +45,7 @@ module mvc_vault
   output logic [3:0]                   scan_out
 );
 
-  localparam int MISS_ENTRIES = 5;
+  localparam int MISS_ENTRIES = 6;
   localparam int RESPONSE_ENTRIES = 4;
 
   // lookup stage

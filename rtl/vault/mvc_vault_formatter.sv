@@ -292,8 +292,10 @@ module mvc_vault_formatter
 
   assign response_room = response_reserved_q != (RESPONSE_POINTER_WIDTH + 1)'(RESPONSE_ENTRIES);
 
-  // the request port pauses while a finished response waits for the port
-  assign response_waiting = response_nonempty | (complete_q[send_pointer_q] & (free | source_hit_q));
+  // the request port pauses while a finished response waits, and one that starts now no longer waits
+  assign response_waiting = (complete_q[send_pointer_q] & (free | source_hit_q) & ~start_miss)
+                          | (response_nonempty & ~start_response)
+                          | (response_count_q > (RESPONSE_POINTER_WIDTH + 1)'(1));
 
   // FLITs
   assign send_data = miss_data_q[send_pointer_q];
