@@ -938,7 +938,9 @@ The gate is forced open while CLK_V is in reset, and while any flush, configurat
 with that vault is pending (``ctl_clock_request`` or a column flush). It closes again when the handshake is
 done and the vault is still asleep. The free-running ECC snapshot does not hold the gate open. Instead the
 vault raises ``ctl_asleep`` only after a snapshot taken after its last count change has reached CLK_R, so
-the counts read through the ring stay current while the gate is closed.
+the counts read through the ring stay current while the gate is closed. A count clear to a sleeping vault is
+such a change. ``ctl_asleep`` then falls until the next snapshot has reached CLK_R, the DRAM stays in
+self-refresh, and the gate closes once ``ctl_asleep`` is high again.
 
 
 Protocol models

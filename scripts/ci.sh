@@ -33,8 +33,8 @@ early_check() {
 }
 
 # the function checks build their own simulators, so they run beside the flow
-step vault-function function_checks vault "${CI_VAULT_CHECKS:-lock,design,bench,mutants}" &
-step quadrant-function function_checks quadrant "${CI_QUADRANT_CHECKS:-lock,design,bench}" &
+step vault-function function_checks vault "${CI_VAULT_CHECKS:-lock,design,bench,coverage,mutants}" &
+step quadrant-function function_checks quadrant "${CI_QUADRANT_CHECKS:-lock,design,bench,coverage,mutants}" &
 
 step vault-placement make vault-place vault-check
 step vault-early early_check vault build/vault/3_place.odb
