@@ -897,6 +897,30 @@ module quadrant_tb;
     u_link.credits_prompt();
   endtask
 
+  // requests on tag slots 180 to 3 through two CLK_V resets: the first walk of the tag table answers slot
+  // 182 with an error that waits for credits when the second walk passes it, and the walk must reach 255
+  task automatic reset_on_tag_slots();
+    int count;
+    traffic_on = 0;
+    u_link.credits_prompt();
+    wait_quiet();
+    resolve_unknown();
+    count = (180 - int'(u_link.next_tag[7:0]) + 256) % 256;
+    for (int i = 0; i < count; i++) u_link.push_read(i % VAULTS, pick_address());
+    wait_quiet();
+    if (u_link.next_tag[7:0] != 8'd180) fail($sformatf("next tag %0d, slot 180 wanted", u_link.next_tag));
+    u_link.credits_hold();
+    for (int i = 0; i < 80; i++) u_link.push_read(i % VAULTS, pick_address());
+    wait_settled();
+    reset_pulse(0, 1, 0);
+    u_link.credits_trickle(4, 8);
+    cycles_q(150);
+    reset_pulse(0, 1, 0);
+    cycles_q(100);
+    u_link.credits_prompt();
+    wait_quiet();
+  endtask
+
   // more writes than pool entries, each read back, once the recoveries have rebuilt the free list
   task automatic pool_turnover(int writes);
     int vault;
@@ -1004,6 +1028,10 @@ module quadrant_tb;
     $display("FIGURE steady_start_ns %0.1f", start_ns);
     $display("FIGURE steady_end_ns %0.1f", $realtime);
     traffic_on = 0;
+    for (int v = 0; v < VAULTS; v++) begin
+      if (read_latency[v] != FAST_TIMING[REG_TRL])
+        fail($sformatf("vault %0d reads with tRL %0d, %0d programmed", v, read_latency[v], FAST_TIMING[REG_TRL]));
+    end
   endtask
 
   task automatic test_one_vault();
@@ -1053,6 +1081,7 @@ module quadrant_tb;
   task automatic test_tag_span();
     longint accepted;
     int columns;
+    logic [ADDRESS_WIDTH-1:0] address;
     wait (programmed);
 
     // bring the tags close to the wrap, so the stalled tags and the ones passing them straddle it
@@ -1114,6 +1143,30 @@ module quadrant_tb;
     if (dram_columns[0] < columns + 40) fail("vault 0 did not serve its reads after its timing was restored");
     check_order(60);
     wait_quiet();
+
+    // every vault refreshes back to back, so held writes fill the pool to its last entry
+    for (int v = 0; v < VAULTS; v++) begin
+      vault_timing(v, int'(REG_TRFC), 1000);
+      vault_timing(v, int'(REG_TREFI), 800);
+    end
+    #300;
+    for (int i = 0; i < POOL_ENTRIES + 16; i++) begin
+      address = fresh_block();
+      u_link.push_write(i % VAULTS, address, random_block());
+      written_vault.push_back(i % VAULTS);
+      written_address.push_back(address);
+    end
+    for (int i = 0; i < 4000 && u_link.queued() > 12; i++) @(posedge clk_q);
+    cycles_q(200);
+    $display("tag span: %0d writes outstanding with every vault refreshing", reference.pending.size());
+    if (reference.pending.size() < POOL_ENTRIES - 16)
+      fail($sformatf("only %0d writes held, %0d pool entries", reference.pending.size(), POOL_ENTRIES));
+    for (int v = 0; v < VAULTS; v++) begin
+      vault_timing(v, int'(REG_TRFC), FAST_TIMING[REG_TRFC]);
+      vault_timing(v, int'(REG_TREFI), FAST_TIMING[REG_TREFI]);
+    end
+    wait_quiet();
+    read_back_written();
   endtask
 
   task automatic test_credits();
@@ -1167,7 +1220,7 @@ module quadrant_tb;
 
   task automatic test_ring();
     logic [15:0] value;
-    int ecc_vaults[3] = '{1, 4, 7};
+    logic [ADDRESS_WIDTH-1:0] partners[VAULTS];
     logic [ADDRESS_WIDTH-1:0] address;
 
     // reset and programmed values
@@ -1206,31 +1259,57 @@ module quadrant_tb;
     ring_write(0, REG_ERROR_RESPONSES, 16'h0000);
     ring_expect(0, REG_ERROR_RESPONSES, 16'h0000, "ERROR_RESPONSES cleared");
 
-    // ECC counts: one corrected and one uncorrectable read in each of three vaults
-    foreach (ecc_vaults[i]) begin
+    // ECC counts: a partner block with a single error read as a hit, then one corrected and one
+    // uncorrectable read, in every vault
+    for (int v = 0; v < VAULTS; v++) begin
+      partners[v] = fresh_block() | ADDRESS_WIDTH'(1);
+      dram_inject(v, partners[v], v % 4, 3 + 8 * v, -1);
+      reference.inject_error(v, partners[v], v % 4, 3 + 8 * v);
+      u_link.push_read(v, partners[v] ^ ADDRESS_WIDTH'(1));
+    end
+    wait_quiet();
+    for (int v = 0; v < VAULTS; v++) u_link.push_read(v, partners[v]);
+    wait_quiet();
+    for (int v = 0; v < VAULTS; v++) begin
       address = fresh_block();
-      dram_inject(ecc_vaults[i], address, 1 + i, 5 + 20 * i, -1);
-      reference.inject_error(ecc_vaults[i], address, 1 + i, 5 + 20 * i);
-      u_link.push_read(ecc_vaults[i], address);
+      dram_inject(v, address, (v + 1) % 4, 5 + 9 * v, -1);
+      reference.inject_error(v, address, (v + 1) % 4, 5 + 9 * v);
+      u_link.push_read(v, address);
       address = fresh_block();
-      dram_inject(ecc_vaults[i], address, 3 - i, 2 + 9 * i, 40 + i);
-      reference.inject_error(ecc_vaults[i], address, 3 - i, 2 + 9 * i, 40 + i);
-      u_link.push_read(ecc_vaults[i], address);
+      dram_inject(v, address, 3 - v % 4, 2 + 7 * v, 64 + v % 8);
+      reference.inject_error(v, address, 3 - v % 4, 2 + 7 * v, 64 + v % 8);
+      u_link.push_read(v, address);
+    end
+    wait_quiet();
+    #200;
+
+    // the hit does not count again
+    for (int v = 0; v < VAULTS; v++) begin
+      ring_expect(v + 1, REG_ECC_CORRECTED, 16'd2, "ECC corrected count");
+      ring_expect(v + 1, REG_ECC_UNCORRECTABLE, 16'd1, "ECC uncorrectable count");
+    end
+    if (reference.corrected_reads != 2 * VAULTS || reference.uncorrectable_reads != VAULTS)
+      fail($sformatf("%0d corrected and %0d uncorrectable responses, %0d and %0d expected",
+                     reference.corrected_reads, reference.uncorrectable_reads, 2 * VAULTS, VAULTS));
+
+    // a clear of either count clears both, and counting starts again from zero
+    for (int v = 0; v < VAULTS; v++)
+      ring_write(v + 1, v % 2 == 0 ? REG_ECC_CORRECTED : REG_ECC_UNCORRECTABLE, 16'h0000);
+    #200;
+    for (int v = 0; v < VAULTS; v++) begin
+      ring_expect(v + 1, REG_ECC_CORRECTED, 16'd0, "ECC corrected count after clear");
+      ring_expect(v + 1, REG_ECC_UNCORRECTABLE, 16'd0, "ECC uncorrectable count after clear");
+      address = fresh_block();
+      dram_inject(v, address, 2, 11 + v, -1);
+      reference.inject_error(v, address, 2, 11 + v);
+      u_link.push_read(v, address);
     end
     wait_quiet();
     #200;
     for (int v = 0; v < VAULTS; v++) begin
-      automatic bit injected = v == ecc_vaults[0] || v == ecc_vaults[1] || v == ecc_vaults[2];
-      ring_expect(v + 1, REG_ECC_CORRECTED, injected ? 16'd1 : 16'd0, "ECC corrected count");
-      ring_expect(v + 1, REG_ECC_UNCORRECTABLE, injected ? 16'd1 : 16'd0, "ECC uncorrectable count");
+      ring_expect(v + 1, REG_ECC_CORRECTED, 16'd1, "ECC corrected count after clear and one more error");
+      ring_expect(v + 1, REG_ECC_UNCORRECTABLE, 16'd0, "ECC uncorrectable count after clear and one more error");
     end
-    ring_write(2, REG_ECC_UNCORRECTABLE, 16'h0000);
-    #200;
-    ring_expect(2, REG_ECC_CORRECTED, 16'd0, "ECC corrected count after clear");
-    ring_expect(2, REG_ECC_UNCORRECTABLE, 16'd0, "ECC uncorrectable count after clear");
-    if (reference.corrected_reads != 3 || reference.uncorrectable_reads != 3)
-      fail($sformatf("%0d corrected and %0d uncorrectable responses, 3 each expected", reference.corrected_reads,
-                     reference.uncorrectable_reads));
 
     // timing updates in mid-traffic
     traffic_vaults = '1;
@@ -1250,6 +1329,7 @@ module quadrant_tb;
     ring_expect(4, REG_TWL, 16'(FAST_TIMING[REG_TRL] + 5), "tWL of vault 3 in mid-traffic");
     ring_read(5, REG_ECC_CORRECTED, value);
     cycles_q(500);
+    if (read_latency[1] != 7) fail($sformatf("vault 1 reads with tRL %0d after tRL 7 was written", read_latency[1]));
     vault_timing(1, int'(REG_TRCD), FAST_TIMING[REG_TRCD]);
     vault_timing(1, int'(REG_TRL), FAST_TIMING[REG_TRL]);
     vault_timing(6, int'(REG_TWL), FAST_TIMING[REG_TWL]);
@@ -1439,6 +1519,7 @@ module quadrant_tb;
     // a second CLK_V reset during the recovery from the first
     recovery_sweep(0, '{6.0, 100.0});
     reset_in_drain();
+    reset_on_tag_slots();
     reset_chain('{5.6, 5.8, 6.0, 6.2, 6.4, 6.6, 6.8, 7.0});
     pool_turnover(2 * POOL_ENTRIES);
     traffic_on = 1;
