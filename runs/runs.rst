@@ -284,6 +284,32 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 9,465
+   * - quadrant-route-5
+     - d436a7f
+     - quadrant
+     - GDS
+     - +102.8 (final, extracted)
+     - +4.3
+     - +3,548.3
+     - \-
+     - 0.0 (final, extracted); 7.13% hold cells
+     - 0
+     - 0
+     - 65,595
+     - 9,481
+   * - quadrant-signoff-7
+     - d436a7f
+     - quadrant
+     - sign-off
+     - \-
+     - +4.3
+     - \-
+     - \-
+     - -6.1 (FF, rst_v_n input)
+     - \-
+     - clean
+     - \-
+     - 9,481
 
 Records:
 
@@ -297,3 +323,6 @@ Records:
 - `one-vault sequential stream <one-vault-stream.rst>`_
 - `vault-route-4, vault-signoff-5, quadrant-logic-1, quadrant-route-3 and quadrant-signoff-3 <quadrant-closure.rst>`_
 - `quadrant-ir-1, quadrant-report-1 and -2, quadrant-route-4, quadrant-signoff-4 and -5 <quadrant-route-4.rst>`_
+- `linked reads, vault-func-1 and quadrant-func-1 <linked-reads.rst>`_
+- `quadrant-route-5 and quadrant-signoff-7 <quadrant-route-5.rst>`_
+- `mutants <mutants.rst>`_

@@ -3,18 +3,18 @@ quadrant,bench_gated_flits_per_cycle,1.843
 quadrant,bench_rsp_flits_per_cycle,2
 quadrant,bench_steady_end_ns,7822.9
 quadrant,bench_steady_start_ns,3819.3
-quadrant,cell_area_um2,9465.45
+quadrant,cell_area_um2,9480.48
 quadrant,core_area_um2,123709
 quadrant,die_area_um2,125400
-quadrant,excepted_endpoints,13721
+quadrant,excepted_endpoints,13728
 quadrant,exceptions,19
-quadrant,hold_slack_ns,1.1e-05
+quadrant,hold_slack_ns,-0.006058
 quadrant,max_delays_ns,2.25
 quadrant,period_ns,1.25
-quadrant,power_mw,249.157
-quadrant,setup_slack_ns,0.006386
+quadrant,power_mw,249.35
+quadrant,setup_slack_ns,-0.018927
 quadrant,synth_cells,38782
-quadrant,timed_endpoints,60267
+quadrant,timed_endpoints,60295
 quadrant,wire_length_um,1.27768e+06
 vault,bench_burst_bytes_per_cycle,16
 vault,bench_hit_latency_cycles,6

@@ -21,20 +21,18 @@ and staging SRAMs below its vault with the write pool's four SRAMs between colum
 in the bus and south bands below them above the link pins, the distributor (orange) west of it and the link
 port (green) at the south edge.
 
-**Status: the vault is signed off, the quadrant is not.** `signoff run signoff/vault.toml` reads SIGNOFF PASS
-on vault-route-4 (vault-signoff-5). The quadrant's fourth routed run (quadrant-route-4) closes timing in the
-flow's own extracted report: setup CLK_V +117.4 ps and CLK_Q +6.4 ps, hold +0.4, 0.0 and +3.8 ps on CLK_V,
-CLK_Q and CLK_R, with hold cells at 7.15% of the cell area. Three changes did it: the ring node's gated CLK_R
-branch is balanced with its free-running one (180 ps apart before), the stages before routing estimate clock
-wires on M5 as the tree was built and keep the setup margin through hold repair, and a routed repair in two
-rounds (`flow/lib/eco.tcl`) judges what is left with extracted parasitics: SLVT cells on the setup paths within
-5 ps, and delay cells at every endpoint within 10 ps of hold, with nothing else moved. The power grid now has
-M8 and M9 straps at a 6.4 um pitch, every strap under a bump feeds it, and the SRAMs' M5 straps stand at
-1.2 um (runs/quadrant-route-4.rst). Its sign-off run (quadrant-signoff-5) passes 24 checks, among them setup and hold in both modes at every
-corner (+6.4 ps and +0.011 ps), slew, static IR drop (1.83%), crossings, equivalence, the RTL match, LVS and
-DRC. Open and listed in `signoff/pending`: CLK_Q port skew at the link port's skid registers (83.6 ps against
-50), clock slew on three pins at TT, three gate-level reset runs on the final netlist (link_req_ready one
-cycle late in reset), and the one-vault stream.
+**Status: RTL freeze at 6426790; neither level is signed off on it yet.** The vault now answers the second read
+of a sequential pair from its partner's fill (linked reads, six miss FIFO entries), which takes the one-vault
+stream from 0.449 to 0.595 FLITs per CLK_Q cycle and lets every run of both benches pass (runs/linked-reads.rst).
+Coverage is 99.3% of lines at both levels and joins CI with the mutants. No layout has been built on this RTL:
+vault-signoff-5 (SIGNOFF PASS) and every quadrant layout below are on the RTL before linking, and the next runs
+rebuild both levels. On that earlier RTL, quadrant-route-5 (flow of d436a7f) splits the link port's clock gates
+among their registers, which closes the CLK_Q port skew, and the link model's own reset count closes the
+gate-level reset runs; quadrant-signoff-7 reads SIGNOFF FAIL with 22 checks passed and lists hold -6.1 ps at FF
+on the rst_v_n input, a shift output setup of -18.9 ps, two packer pins at 322.6 ps of slew against 320, clock
+slew 65.4 ps on one pin at TT, and one reset_all start state (runs/quadrant-route-5.rst). quadrant-route-4 and
+quadrant-signoff-5 (24 checks passed) remain the best quadrant layout. The quadrant's mutants read 76.7%
+against 85 (runs/mutants.rst).
 
 ## Targets against measured results
 
@@ -46,15 +44,17 @@ with the routed repair of 23d8e76.
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (27 in vault-signoff-4) | vault-signoff-5 on vault-route-4, f4c252a | met |
-| vault bench, 9 runs | BENCH PASS | 9 of 9 pass (13 of 13 items) | vault-signoff-4 | met |
-| vault coverage, lines and branches | 90% | 99.3%, 98.7% | vault-signoff-4 | met |
+| vault bench, 9 runs | BENCH PASS | 13 of 13 items, with the linked-read checks | vault-func-1, 6426790 | met |
+| vault coverage, lines and branches | 90% | 99.3%, 98.8% | vault-func-1, 6426790 | met |
 | vault mutants | 85% and 70% | 28 of 30 (93%) and 17 of 20 (85%), 102 equivalent; survivors 13, 27, 95, 99 and 109 change no outcome that the specification defines (runs/vault-closure.rst) | mutants check on the bench of c0b4598 | met, survivors listed |
 | vault gate-level bench | every run from every start state | 18 of 18 items pass | vault-signoff-4 | met |
 | vault against its RTL | pass | 6 of 6 items; 19 of 19,807 points rest on 20,000 random cycles | vault-signoff-4 | met |
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-4 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-4 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench, 10 runs | BENCH PASS | 9 of 10 pass; one_vault fails (0.45 against its 0.54 floor), see `signoff/pending` | signoff bench, 4a6e25c | open |
+| quadrant bench | BENCH PASS | every run passes, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-func-1, 6426790 | met |
+| quadrant coverage, lines and branches | 90% | 99.3%, 98.9% | quadrant-func-1, 6426790 | met |
+| quadrant mutants | 85% and 70% | 23 of 30 (76.7%) and 17 of 20 (85%), listed in `signoff/pending` | runs/mutants.rst, 29996d7 | open |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 21,575 synthesized, 28,709 placed and routed | vault-signoff-4 | within ceiling |
 | quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,618 placed, 60,319 after the tree, 65,545 routed | quadrant-route-4 (sign-off's `size` check passes) | over the plan, within the ceiling at synthesis |
@@ -130,11 +130,10 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`: the one-vault stream (which needs a vault change, see runs/one-vault-stream.rst)
-and with it coverage and mutants at the quadrant; the CLK_Q port skew at the link port's skid registers, which
-the pre-route delay cells ahead of their clock gates cause; clock slew at three pins at TT; and three gate-level
-reset runs on quadrant-route-4's final netlist, whose cause is not yet found. Beyond those, in the project's own
-reports: the quadrant's CLK_V and CLK_Q trees (insertion and skew over their limits, SRAM clock leads outside 30
-to 50 ps), the port-register spread of review case R10, and flat hold on the vaults' ring outputs into the top's
-ring node (-22.7 ps at SS), which sign-off, timing the vaults by their Liberty views, does not see. Also open: a
-count clear to a gated vault briefly lowering `ctl_asleep`, and RTL freeze, which waits for the one-vault change.
+Listed in `signoff/pending`: the quadrant's mutants (76.7% against 85), and from quadrant-signoff-7 on the
+earlier RTL the hold miss on the rst_v_n input at FF, the shift output setup on a scan output, data slew on two
+packer pins, clock slew on one pin at TT, and one reset_all start state on the final netlist. Beyond those, in
+the project's own reports on quadrant-route-4: the quadrant's CLK_V and CLK_Q trees (insertion and skew over
+their limits, SRAM clock leads outside 30 to 50 ps), the port-register spread of review case R10, and flat hold
+on the vaults' ring outputs into the top's ring node (-22.7 ps at SS). Both levels must now be placed, routed and
+signed off on the frozen RTL; after freeze an RTL change needs a reason from a report, a review or a failing test.
