@@ -11,24 +11,85 @@ set ::clock_tree_built 1
 set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
 set start [expr {$eco_round == 1 ? "5_2_route" : "5_3_eco"}]
 puts "eco: round $eco_round from $start"
-load_stage $start {SS FF}
-rename_instance_nets
 source flow/$design_level/eco.tcl
 
-# extracted parasitics, read for each corner
+# extracted parasitics
 # Extraction drops the router's patches, and the detailed route that follows then read over a million markers
 # (quadrant-route-3 in two trials), so the routed database is extracted in a session of its own.
 set spef [file join $out_dir 5_3_eco_routed.spef]
 exec env EXTRACT_DB=[file join $out_dir $start.odb] EXTRACT_SPEF=$spef \
     openroad -threads [ord::thread_count] -exit -no_init flow/lib/extract.tcl >@ stdout 2>@ stderr
+
+# shift paths by flavour
+# The stages time functional operation only. In shift every tree runs on SCAN_CLK, whose mean arrival lies on
+# CLK_Q's earlier tree, and a vault's scan output crossing the quadrant read -18.9 ps there while it had +181 ps in
+# functional operation (quadrant-signoff-7). A session of the slow corner alone, as sign-off times shift, swaps
+# such paths to the fastest flavour, which leaves wires and parasitics as they are.
+if {[info exists eco_shift_sdc]} {
+    exec env EXTRACT_SPEF=$spef ECO_START=$start ECO_SHIFT_SDC=$eco_shift_sdc ECO_SHIFT_MARGIN=$eco_shift_swap_margin \
+        openroad -threads [ord::thread_count] -exit -no_init flow/lib/eco_shift.tcl >@ stdout 2>@ stderr
+    set start 5_3_eco_shift
+}
+
+load_stage $start {SS FF}
+rename_instance_nets
 foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }
 report_stage eco_routed
 
+# input port budgets at the fast corner
+# A port's budget counts from one register's clock pin, the one nearest the mean arrival over the corners that
+# the session holds. Sign-off holds one corner at a time and so picks another. On quadrant-route-5 this session's
+# pin for CLK_V lay 13.1 ps after the fast corner's mean, and hold from rst_v_n read +6.4 ps here and -6.1 ps at
+# sign-off (quadrant-signoff-7). Endpoints behind the input ports take the margin plus the latest pin's lead on
+# the fast corner's mean.
+sta::worst_slack_cmd max
+set port_offset 0.0
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock label
+    set arrivals [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock FF]} continue
+    set offset [expr {[sta::time_sta_ui [dict get $arrivals $clock FF]] - [mean_clock_arrival $clock FF]}]
+    puts "eco: $clock budgets count from $label, [format %+.1f $offset] ps from the fast corner's mean"
+    set port_offset [expr {max($port_offset, $offset)}]
+}
+set port_hold_margin [expr {$eco_hold_margin + $port_offset}]
+
 # a level may take setup paths to the fastest flavour first
 if {[info exists eco_setup_swap_margin]} {
     puts "eco: [swap_setup_paths $eco_setup_swap_margin SL] cells to the fastest flavour"
+}
+
+# drivers of slow data edges by flavour
+# The extracted wires left two packer inputs at 322.6 ps against the kit's 320 at the slow corner, both on one
+# OAI21x1 net of 63 um (quadrant-signoff-7). A driver of any input above the level's bound takes the fastest
+# flavour, which keeps the layout.
+if {[info exists eco_data_slew_ps]} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF" || $slew <= $eco_data_slew_ps} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] 1 }
+        }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} $master]} continue
+        set fast [$db findMaster ${stem}SL]
+        if {$fast eq "NULL"} continue
+        $inst swapMaster $fast
+        incr swapped
+    }
+    puts "eco: [dict size $drivers] drivers of inputs over [format %.0f $eco_data_slew_ps] ps, $swapped to the fastest flavour"
 }
 
 # what each net connects, and where
@@ -60,8 +121,35 @@ if {[info exists eco_endpoint_hold]} {
 }
 
 global_route -start_incremental
+
+# clock sinks at the end of long leaf wires
+# One synchronizer's clock pin hung 92 um from its leaf buffer and read 65.4 ps at the typical corner, against a
+# clock slew limit of 60 (quadrant-signoff-7). A register clock pin above the level's bound at the slow corner
+# takes a clock buffer beside it, ahead of the hold repair, which then counts the later edge. Clock gates and
+# macros keep their pins, since the tree balances them on purpose.
+if {[info exists eco_clock_slew_ps]} {
+    set sink_buffers 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF" || $slew <= $eco_clock_slew_ps} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set microns [$block getDbUnitsPerMicron]
+        set name clocksink_$sink_buffers
+        insert_buffer -buffer_cell $eco_clock_sink_cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+        [$block findNet ${name}_net] setSigType CLOCK
+        puts "eco: [get_full_name $pin] at [format %.1f $slew] ps takes $name"
+        incr sink_buffers
+    }
+    puts "eco: $sink_buffers clock sinks buffered"
+}
+
 if {[info exists eco_endpoint_hold]} {
-    repair_end_hold $eco_hold_margin $eco_setup_floor $eco_max_cells extracted
+    repair_end_hold $eco_hold_margin $eco_setup_floor $eco_max_cells extracted $port_hold_margin
 } else {
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
@@ -97,3 +185,4 @@ puts "eco: [detailed_route_num_drvs] violations"
 
 write_stage 5_3_eco
 file delete $spef
+file delete -force [file join $out_dir 5_3_eco_shift.odb]

@@ -4,7 +4,7 @@
 # (quadrant-route-3). Such endpoints have most of a period of setup slack, so delay cells go straight in front of
 # the pin, one at a time, until its hold slack reaches the margin. A pin takes a cell only while its setup slack
 # stays above the floor, so no setup path is made to fail.
-proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placement}} {
+proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placement} {port_margin_ps {}}} {
     # Slack is read after every cell. With global-route parasitics each read took seconds (twenty endpoints had not
     # finished in six minutes at the quadrant's global routing), so the cells are chosen with placement parasitics,
     # and the caller estimates again. On a routed design the extracted parasitics stay, and the new cells' short
@@ -12,8 +12,9 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placem
     if {$parasitics eq "placement"} {
         estimate_parasitics -placement
     }
-    set margin [sta::time_ui_sta $margin_ps]
-    set floor [sta::time_ui_sta $setup_floor_ps]
+    # pin properties read in the user's units (ps), like the margins
+    set margin $margin_ps
+    set floor $setup_floor_ps
     set cell [get_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]]
     set block [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
@@ -30,14 +31,28 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placem
             set pin
         }]
     }
+    # endpoints of paths from the input ports may ask for a margin of their own
+    set pin_margin {}
+    if {$port_margin_ps ne ""} {
+        foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $port_margin_ps \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [$path pin]
+            if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
+            dict set pin_margin [get_full_name $pin] $port_margin_ps
+            lappend candidates $pin
+        }
+    }
     set short {}
     foreach pin $candidates {
+        set name [get_full_name $pin]
         set slack [get_property $pin slack_min]
-        if {$slack eq "INF" || $slack >= $margin} continue
-        lappend short [get_full_name $pin]
+        set need [expr {[dict exists $pin_margin $name] ? [dict get $pin_margin $name] : $margin}]
+        if {$slack eq "INF" || $slack >= $need} continue
+        lappend short $name
     }
     set short [lsort -unique $short]
-    puts "end hold: [llength $short] endpoints short of [format %.1f $margin_ps] ps"
+    puts "end hold: [llength $short] endpoints short of [format %.1f $margin_ps] ps, with [dict size $pin_margin]\
+        endpoints of input ports held to [expr {$port_margin_ps eq "" ? "the same" : [format "%.1f ps" $port_margin_ps]}]"
     set inserted 0
     set left 0
     set setup_bound 0
@@ -52,7 +67,8 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placem
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         set location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
-        for {set count 0} {$count < $max_cells && [get_property $pin slack_min] < $margin} {incr count} {
+        set need [expr {[dict exists $pin_margin $name] ? [dict get $pin_margin $name] : $margin}]
+        for {set count 0} {$count < $max_cells && [get_property $pin slack_min] < $need} {incr count} {
             set setup [get_property $pin slack_max]
             if {$setup ne "INF" && $setup < $floor} {
                 incr setup_bound
@@ -62,7 +78,7 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placem
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net -location $location
             incr inserted
         }
-        if {[get_property $pin slack_min] < $margin} { incr left }
+        if {[get_property $pin slack_min] < $need} { incr left }
     }
     puts "end hold: $inserted delay cells, $left endpoints still short, $setup_bound of them held back by setup"
     return $inserted

@@ -6,7 +6,21 @@ set eco_endpoint_hold 1
 # Setup paths still short of the margin take the fastest flavour before the delay cells go in: after routing,
 # CLK_Q read -17.9 ps from the link port's request FLIT to the tag table (quadrant-route-4).
 set eco_setup_swap_margin 5.0
-# On quadrant-route-3 a 5 ps margin left -7.7 ps once the repaired design was extracted again.
-set eco_hold_margin 10.0
+# The endpoint repair compared slack in ps against margins in seconds up to quadrant-route-5, so it stopped at
+# 0 ps whatever the margin, and the setup floor held nothing back. Sign-off then read every register endpoint at
+# 0 ps or more (quadrant-signoff-7), so a real 5 ps covers the second extraction. On that database 4,014
+# endpoints lay under 10 ps.
+set eco_hold_margin 5.0
 set eco_setup_floor 15.0
 set eco_max_cells 12
+
+# shift, timed at the slow corner in a session of its own
+set eco_shift_sdc constraints/quadrant_shift.sdc
+set eco_shift_swap_margin 10.0
+
+# slew bounds at the slow corner
+# The clock bound keeps the typical corner's 60 ps limit with a few ps for the routing of the new nets, and
+# the data bound keeps 20 ps under the kit's 320.
+set eco_clock_slew_ps 52.0
+set eco_clock_sink_cell BUFx4_ASAP7_75t_L
+set eco_data_slew_ps 300.0
