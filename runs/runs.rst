@@ -310,6 +310,32 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 9,481
+   * - vault-route-5
+     - c0d16a9
+     - vault
+     - GDS and views, frozen RTL
+     - +23.1 (final, extracted)
+     - \-
+     - +4,885.4
+     - \-
+     - +6.1
+     - 0
+     - \-
+     - 31,910
+     - 4,984
+   * - vault-signoff-6
+     - c0d16a9
+     - vault
+     - sign-off, PASS
+     - +31.0
+     - \-
+     - \-
+     - 0
+     - +5.2 (FF, shift)
+     - \-
+     - clean
+     - 22,565
+     - 4,984
 
 Records:
 
@@ -326,3 +352,4 @@ Records:
 - `linked reads, vault-func-1 and quadrant-func-1 <linked-reads.rst>`_
 - `quadrant-route-5 and quadrant-signoff-7 <quadrant-route-5.rst>`_
 - `mutants <mutants.rst>`_
+- `vault-route-5 and vault-signoff-6 <freeze-layout.rst>`_
