@@ -352,4 +352,5 @@ Records:
 - `linked reads, vault-func-1 and quadrant-func-1 <linked-reads.rst>`_
 - `quadrant-route-5 and quadrant-signoff-7 <quadrant-route-5.rst>`_
 - `mutants <mutants.rst>`_
+- `gate-level reset_all on quadrant-route-5 <gatesim-reset-all.rst>`_
 - `vault-route-5 and vault-signoff-6 <freeze-layout.rst>`_

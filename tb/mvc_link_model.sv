@@ -139,6 +139,12 @@ module mvc_link_model
     end
   endfunction
 
+  // every request accepted before this count has been admitted or refused, since the link port holds at
+  // most two that the distributor has not yet decided on
+  function automatic longint decided_requests();
+    return accepted_requests - 2;
+  endfunction
+
   function automatic void credits_prompt();
     credit_mode = CREDIT_PROMPT;
   endfunction

@@ -1438,7 +1438,7 @@ module quadrant_tb;
       settled = u_link.accepted_requests;
       wait_awake(2, 0, "disable idle vault 2");
       cycles_q(300);
-      last = u_link.accepted_requests;
+      last = u_link.decided_requests();
       ring_write(0, REG_VAULT_ENABLE, 16'h00FF);
       awake = u_link.accepted_requests;
       wait_awake(2, 1, "enable idle vault 2");
@@ -1566,7 +1566,7 @@ module quadrant_tb;
     vault_enable = 8'hBF;
     wait_awake(6, 0, "disable vault 6");
     cycles_q(300);
-    last = u_link.accepted_requests;
+    last = u_link.decided_requests();
     reset_pulse(0, 0, 1);
     ring_after_reset();
     wait_awake(6, 1, "vault 6 after a CLK_R reset");
@@ -1648,7 +1648,10 @@ module quadrant_tb;
     wait_awake(5, 0, "disable vault 5");
     if (!dram_asleep[5]) fail("vault 5 asleep with its DRAM out of self-refresh");
     cycles_q(300);
-    last = u_link.accepted_requests;
+
+    // a request still in the link port waits through the recovery and is admitted once VAULT_ENABLE
+    // is all ones again, so the disabled window ends before the two that the port may hold
+    last = u_link.decided_requests();
     reset_pulse(0, 1, 1);
     ring_after_reset();
     wait_awake(5, 1, "vault 5 after CLK_V and CLK_R resets");

@@ -130,10 +130,12 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`: the quadrant's mutants (76.7% against 85), and from quadrant-signoff-7 on the
-earlier RTL the hold miss on the rst_v_n input at FF, the shift output setup on a scan output, data slew on two
-packer pins, clock slew on one pin at TT, and one reset_all start state on the final netlist. Beyond those, in
-the project's own reports on quadrant-route-4: the quadrant's CLK_V and CLK_Q trees (insertion and skew over
-their limits, SRAM clock leads outside 30 to 50 ps), the port-register spread of review case R10, and flat hold
-on the vaults' ring outputs into the top's ring node (-22.7 ps at SS). Both levels must now be placed, routed and
-signed off on the frozen RTL; after freeze an RTL change needs a reason from a report, a review or a failing test.
+Listed in `signoff/pending`: the quadrant's mutants (76.7% against 85), and from quadrant-signoff-7 on the earlier
+RTL the hold miss on the rst_v_n input at FF, the shift output setup on a scan output, data slew on two packer
+pins and clock slew on one pin at TT. The reset_all start state that failed on the final netlist was a fault of
+the bench, whose disabled window ended at acceptance instead of admission (runs/gatesim-reset-all.rst). Beyond
+those, in the project's own reports on quadrant-route-4: the quadrant's CLK_V and CLK_Q trees (insertion and skew
+over their limits, SRAM clock leads outside 30 to 50 ps), the port-register spread of review case R10, and flat
+hold on the vaults' ring outputs into the top's ring node (-22.7 ps at SS). Both levels must now be placed, routed
+and signed off on the frozen RTL; after freeze an RTL change needs a reason from a report, a review or a failing
+test.
