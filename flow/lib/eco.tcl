@@ -141,7 +141,8 @@ if {[info exists eco_clock_slew_ps]} {
         set name clocksink_$sink_buffers
         insert_buffer -buffer_cell $eco_clock_sink_cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
             -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
-        [$block findNet ${name}_net] setSigType CLOCK
+        # insert_buffer numbers the net name that it is given
+        [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
         puts "eco: [get_full_name $pin] at [format %.1f $slew] ps takes $name"
         incr sink_buffers
     }
