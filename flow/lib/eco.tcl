@@ -141,9 +141,10 @@ if {[info exists eco_clock_slew_ps]} {
         set name clocksink_$sink_buffers
         insert_buffer -buffer_cell $eco_clock_sink_cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
             -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
-        # insert_buffer numbers the net name that it is given
-        [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
-        puts "eco: [get_full_name $pin] at [format %.1f $slew] ps takes $name"
+        # insert_buffer numbers the names that it is given, so the new net is found from the sink
+        set net [$iterm getNet]
+        $net setSigType CLOCK
+        puts "eco: [get_full_name $pin] at [format %.1f $slew] ps takes a buffer on [$net getName]"
         incr sink_buffers
     }
     puts "eco: $sink_buffers clock sinks buffered"
