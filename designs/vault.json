@@ -60,6 +60,7 @@
    "+test=workload",
    "+test=ordering",
    "+test=ordering +seed=2",
+   "+test=queue",
    "+test=ecc",
    "+test=refresh_reset",
    "+test=refresh_reset +seed=2",

@@ -1098,8 +1098,9 @@ module vault_tb;
 
   // A read waits for an older write to its block in whichever queue entries the two sit. With the pool held,
   // writes to other pairs take the entries in turn from the lowest, so the write lands in one entry and the
-  // read in the other, after older writes have left where the read's entry is the lower.
-  task automatic ordering_entries(int write_entry, int read_entry);
+  // read in the other, after older writes have left where the read's entry is the lower. With passing set,
+  // a read of another pair follows, so that the lookup holds another pair while the two wait.
+  task automatic ordering_entries(int write_entry, int read_entry, bit passing = 0);
     int row;
     int filler;
     int older[$];
@@ -1127,6 +1128,7 @@ module vault_tb;
       end
     end
     wait_accepted(send_read(block));
+    if (passing) void'(send_read(address_of(new_row(), 8, 6)));
     wait_cycles(40);
     pool_grants = -1;
     wait_idle();
@@ -1299,6 +1301,140 @@ module vault_tb;
       for (int read_entry = 0; read_entry < 16; read_entry++) begin
         if (read_entry != write_entry) ordering_entries(write_entry, read_entry);
       end
+    end
+  endtask
+
+  // queue picks
+
+  // Each first read's fill installs only the partner, because the write behind it covers the first block.
+  // The two waiting reads become ready to look up again as the two writes leave, two cycles apart, and a new
+  // read taken in between holds both for the same turn of the request port, which must serve them one at a
+  // time. The delay, counted from the first write's ACT, moves the new read over that turn.
+  task automatic replay_together(int delay, bit swap);
+    int row;
+    int start_edge;
+    int waited;
+    int firsts[2];
+    int waiting[2];
+    logic [ADDRESS_WIDTH-1:0] blocks[2];
+    wait_idle();
+    row = new_row();
+    blocks[0] = address_of(row, swap ? 2 : 1, 4);
+    blocks[1] = address_of(row, swap ? 1 : 2, 8);
+    pool_hold = 1;
+    firsts[0] = send_read(blocks[0]);
+    firsts[1] = send_read(blocks[1]);
+    void'(send_write(blocks[0]));
+    void'(send_write(blocks[1]));
+    waiting[0] = send_read(blocks[0] ^ 1);
+    waiting[1] = send_read(blocks[1] ^ 1);
+    foreach (firsts[i]) wait_completed(firsts[i], 2000);
+    foreach (waiting[i]) begin
+      wait_accepted(waiting[i], 2000);
+      if (id_completed.exists(waiting[i]))
+        fail($sformatf("replay %0d: a read was answered before the older write to its pair left", delay));
+    end
+    start_edge = edge_count;
+    pool_hold = 0;
+    waited = 0;
+    while (bank_act_edge[bank_of(blocks[0])] < start_edge && waited < 1000) begin
+      @(posedge clk_v_free);
+      waited++;
+    end
+    if (waited >= 1000) fail($sformatf("replay %0d: no ACT for the first write", delay));
+    wait_cycles(delay);
+    void'(send_read(address_of(new_row(), 3, 0)));
+    foreach (waiting[i]) wait_completed(waiting[i], 2000);
+    wait_idle();
+  endtask
+
+  // The pair sits above writes that wait for pool data, so that a linked read is tried in each queue entry.
+  // Its block has a double error and is never installed, so only the link answers it without a second RDA.
+  task automatic linked_behind_writes(int writes);
+    int row;
+    int first;
+    int second;
+    int pair_reads_before;
+    int block_reads_before;
+    logic [ADDRESS_WIDTH-1:0] block;
+    wait_idle();
+    row = new_row();
+    block = address_of(row, BANKS - 1, 2 * (writes % 16));
+    u_dram.inject(block ^ 1, writes % 4, 11, 12 + writes);
+    reference.inject_error(0, block ^ 1, writes % 4, 11, 12 + writes);
+    pair_reads_before = reads_of_pair(block);
+    block_reads_before = reads_of_block(block);
+    pool_hold = 1;
+    for (int k = 0; k < writes; k++) void'(send_write(address_of(row, k % (BANKS - 2), 2 * (k / (BANKS - 2)))));
+    void'(send_read(address_of(new_row(), BANKS - 1, 31)));
+    first = send_read(block);
+    second = send_read(block ^ 1);
+    wait_block_read(block, block_reads_before);
+    if (!queued_before(second, edge_count))
+      fail($sformatf("linked behind %0d writes: the second read was not queued %0d cycles ahead of the RDA", writes,
+                     LINK_MARGIN));
+    wait_completed(second, 2000);
+    if (reads_of_pair(block) != pair_reads_before + 1)
+      fail($sformatf("linked behind %0d writes: %0d RDA for a linked pair", writes,
+                     reads_of_pair(block) - pair_reads_before));
+    if (id_completed.exists(first) && id_completed.exists(second) &&
+        id_response_index[second] != id_response_index[first] + 1)
+      fail($sformatf("linked behind %0d writes: the linked read's response is %0d responses after the first read's",
+                     writes, id_response_index[second] - id_response_index[first]));
+    pool_hold = 0;
+    wait_idle();
+  endtask
+
+  // The block has a double error, so only its partner is held in the read buffer. A read of the block waits
+  // behind a read of another row in its bank, and a second read of the block is queued to be linked to it.
+  // A read of the partner, taken while the first read waits for its RDA, is a hit and must not be linked in
+  // place of the second read. The delay moves the hit over the cycles before the RDA.
+  task automatic hit_before_rda(int delay);
+    int first;
+    int pair_reads_before;
+    logic [ADDRESS_WIDTH-1:0] block;
+    wait_idle();
+    block = address_of(new_row(), 6, 10);
+    u_dram.inject(block, 2, 7, 9);
+    reference.inject_error(0, block, 2, 7, 9);
+    void'(send_read(block ^ 1));
+    wait_idle();
+    pair_reads_before = reads_of_pair(block);
+    void'(send_read(address_of(new_row(), 6, 31)));
+    first = send_read(block);
+    void'(send_read(block));
+    wait_accepted(first);
+    wait_cycles(delay - 1);
+    void'(send_read(block ^ 1));
+    wait_idle();
+    if (reads_of_pair(block) != pair_reads_before + 1)
+      fail($sformatf("hit %0d cycles after a miss of its partner: %0d RDA for the pair", delay,
+                     reads_of_pair(block) - pair_reads_before));
+  endtask
+
+  task automatic test_queue();
+    program_timing(short_timing);
+    settle_timing();
+    request_gap_percent = 0;
+    pool_ready_percent = 100;
+    for (int delay = 0; delay < 12; delay++) begin
+      replay_together(delay, delay % 2);
+      if (errors != 0) return;
+    end
+    for (int writes = 0; writes < 14; writes++) begin
+      linked_behind_writes(writes);
+      if (errors != 0) return;
+    end
+    for (int delay = 3; delay < 30; delay++) begin
+      hit_before_rda(delay);
+      if (errors != 0) return;
+    end
+    pool_ready_percent = 90;
+    for (int write_entry = 0; write_entry < 16; write_entry++) begin
+      for (int read_entry = 0; read_entry < 16; read_entry++) begin
+        if (read_entry != write_entry) ordering_entries(write_entry, read_entry, 1);
+      end
+      if (errors != 0) return;
     end
   endtask
 
@@ -2069,6 +2205,7 @@ module vault_tb;
     case (test)
       "workload": test_workload();
       "ordering": test_ordering();
+      "queue": test_queue();
       "ecc": test_ecc();
       "refresh_reset": test_refresh_reset();
       "gating": test_gating();
