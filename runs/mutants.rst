@@ -55,11 +55,11 @@ because a scratch build shared the machine:
    * - vault
      - all
      - 27 of 30 (90%)
-     - not rerun
+     - 29 of 30 (96.7%)
    * - vault
      - control
      - 15 of 20 (75%)
-     - not rerun
+     - 17 of 20 (85%)
 
 Survivors
 =========
@@ -123,16 +123,108 @@ Survivors
    * - vault 13
      - bit 45 of the header stuck at 1 in the read decode
      - stays: commands 1 and 2 decode the same, and 0 and 3 never reach a vault
-   * - vault 14, 18, 95, 98, 101
-     - picks and age bits of the request queue
-     - not examined in this pass
-   * - vault 99, 111
-     - busy and held data of the count clear handshake
-     - not examined in this pass; two clears closer than the ring's own frame spacing would be needed
+   * - vault 14
+     - the look-up again pick takes entry 5 whatever lower entry is ready
+     - caught by queue: a waiting read is never answered
+   * - vault 18
+     - entry 11 is never linked
+     - caught by queue: a linked pair in entries 10 and 11 takes two RDAs
+   * - vault 95
+     - the age bit of entries 3 and 5 is written whenever entry 3 is the next free entry
+     - stays: equivalent, see below
+   * - vault 98
+     - the pair bit of entries 0 and 15 follows the lookup stage
+     - caught by queue: a read in entry 0 returns data from before the write in entry 15
+   * - vault 99
+     - the count clear source is not busy while its acknowledge is still high
+     - stays: changes no specified outcome, see below
+   * - vault 101
+     - a hit of the head's pair loads the link choice as for a miss
+     - caught by queue: the second read of a linked pair takes its own RDA
+   * - vault 111
+     - the held clear bit is written in every cycle but a start
+     - stays: equivalent, see below
+
+Vault survivors
+===============
+
+The vault bench has a new run, ``+test=queue``, written from the queue, linked read and waiting read rules
+of the specification. It adds four sweeps. Each one was tried against the drawn mutant, built as the bench
+check builds it from that check's ``mutated.v`` of the frozen RTL and selected with ``+signoff_mutant``, and
+all ten runs pass on the unchanged RTL.
+
+Two waiting reads ready together (14)
+  Two pairs each get a read, then a write to the first block while the pool is held, then a read of the
+  partner, which waits behind both. Each fill installs only the partner. When the pool is released the two
+  writes leave two cycles apart, and a new read is taken at a swept delay after the first write's ACT. At one
+  delay the new read takes the request port's turn, so both waiting reads are ready at the next one. The
+  queue must serve them one at a time, and every request must be answered. The mutant looks up one of them
+  and drops the other, which the bench reports as ``ctl_empty high with 1 requests held``.
+
+Linked reads in every queue entry (18)
+  Up to 13 writes to other pairs wait for pool data, so that a linked pair, behind a read of another row in
+  its bank, sits in each pair of entries in turn. The second block has a double error and is never
+  installed, so a read that is not linked needs an RDA of its own. The bench checks one RDA for the pair
+  and the linked response right after the first. The mutant fails at ``linked behind 9 writes: 2 RDA for a
+  linked pair``.
+
+A hit beside a linked pair's RDA (101)
+  The block has a double error, so only its partner is held. A read of the block waits behind another row
+  of its bank, a second read of the block is queued to be linked, and a read of the partner is taken at a
+  swept delay. That hit must not displace the linked read. The mutant loads the link choice with the free
+  entry that the hit would have taken, so the linked read looks up again and takes its own RDA
+  (``hit 25 cycles after a miss of its partner: 2 RDA for the pair``).
+
+Entry pairs with another pair in the lookup (98)
+  The existing sweep places a write and a younger read of one block in every pair of entries. The new run
+  repeats it with a read of another pair taken after the read, so the lookup stage holds another pair while
+  the two wait. Without that read the drawn mutant passes the sweep, and with it the read in entry 0 returns
+  the data from before the write in entry 15. The linked read sweep also catches this mutant, because the
+  false pair bit ties the read in entry 15 to a held write in entry 0.
+
+Three survivors are argued rather than tested.
+
+Mutant 95 is equivalent. The mutated condition writes the age bit of entries 3 and 5 in any cycle in which
+entry 3 is the chosen free entry. That entry is free in the same cycle, and it becomes valid only through an
+insert, which writes the same bit to the same value. Every use of the bit (dependency, activate pick, link
+and pool fetch) is masked by the valid bit of entry 3, and a new entry is blocked in its first cycle, so the
+altered value is never read.
+
+Mutant 111 is equivalent. The clear data is the constant 1. The mutant writes it in every CLK_R cycle
+without a start, which includes the first reset cycle, and keeps it in a start cycle. The unmutated handshake
+writes it at the first start. Count clear needs a pending request, which exists only after a start, and from
+then on both hold 1.
+
+Mutant 99 changes no specified outcome. With the acknowledge left out of busy, the clear source can start a
+second clear in the two CLK_R cycles while the first acknowledge is still high, and that request is ended by
+the stale acknowledge after one CLK_R cycle. The CLK_V side drops its acknowledge within about 4 ns of the
+request falling and sees the new request within 3 ns, far inside the 10 ns of the request, and
+``ctl_clock_request`` holds the gate open across it, so every clear is still delivered. A clear that the
+mutant loses to a CLK_V reset would have landed on counts that the reset has already cleared, before the
+restart sequence lets any read in. What
+remains visible is ``ctl_clock_request`` falling two CLK_R cycles earlier after a clear, and a count read
+within 16 CLK_R cycles of a second clear that may show the count from before it. The document "MENTON-VC
+interface" (Register ring and Vault ports) bounds both only by a clear being seen within 16 cycles and by
+the clock running while a clear is on its way, which the mutant meets. Survivor 13 stays as argued above.
+
+The vault rerun is ``signoff run signoff/vault.toml --only lock,design,bench,mutants -j 2`` (vault.mut), on
+the same draw:
+
+.. code-block:: text
+
+   before  all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   before  control  75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
+   PASS  bench        14 of 14 items passed, 230 s
+   PASS  mutants      2 of 2 items passed, 462 s
+   all      pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  pass 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+The ten vault runs take 3.9 s of simulation together (``rtl_simulation_s``), of which the queue run takes
+about 0.6 s. Survivors 13, 95, 99 and 111 remain.
 
 Not run
 =======
 
-The vault bench was not changed and its mutants were not rerun. Coverage and the gate-level runs were not
-run on the new bench, so the added runs have no coverage or netlist figure yet. Mutants 7, 13 and 20 were
-caught by their hand-made versions but not as drawn, and the difference was not examined.
+Coverage and the gate-level runs were not run on either new bench, so the added runs have no coverage or
+netlist figure yet. Quadrant mutants 7, 13 and 20 were caught by their hand-made versions but not as drawn,
+and the difference was not examined.
