@@ -17,13 +17,24 @@ check_placement
 # nets named after a port that they don't reach
 # Synthesis ties several constant outputs to one net named after the first of them. Once a scan chain takes that
 # port, the net keeps its name while it drives the others, and the netlist writer would join it to the port. Such a
-# net takes the name of a port that it does drive.
+# net takes the name of a port that it does drive. A net that the repair split ahead of a port's output buffer
+# keeps the port's name and drives no port (dfi4_command[0] on the quadrant's first layout of the frozen RTL), and
+# takes a name of its own.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     set namesake [$block findBTerm [$net getName]]
     if {$namesake eq "NULL" || [$namesake getNet] eq $net} continue
     set ports [$net getBTerms]
-    if {![llength $ports] || [$block findNet [[lindex $ports 0] getName]] ne "NULL"} {
+    if {![llength $ports]} {
+        set name [regsub -all {[][]} [$net getName] _]internal
+        while {[$block findNet $name] ne "NULL" || [$block findBTerm $name] ne "NULL"} {
+            append name _
+        }
+        puts "final: net [$net getName] drives no port, renamed $name"
+        $net rename $name
+        continue
+    }
+    if {[$block findNet [[lindex $ports 0] getName]] ne "NULL"} {
         error "final: net [$net getName] shadows a port and has no free port name to take"
     }
     puts "final: net [$net getName] renamed [[lindex $ports 0] getName]"
