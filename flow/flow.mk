@@ -136,7 +136,8 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/.final.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/final.tcl,$$($(1)_DIR)/6_final.log)
 
 # GDS from the final DEF and the cells' layouts
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/stream.py $$(foreach block,$(LEVEL_BLOCKS_$(1)),$(FLOW_BUILD)/$$(block)/6_final.gds)
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/stream.py \
+    $$(if $(FREEZE_BLOCKS),,$$(foreach block,$(LEVEL_BLOCKS_$(1)),$(FLOW_BUILD)/$$(block)/6_final.gds))
 	$$(call run_stage,klayout -zz -r flow/lib/stream.py \
 	    -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    -rd def_file=$$($(1)_DIR)/6_final.def \
