@@ -8,6 +8,7 @@ module quadrant_tb;
   localparam int STALL_CYCLES = 8000;
   localparam int READY_DROP_CYCLES = 20;
   localparam int QUIET_CYCLES = 120;
+  localparam int READ_BUFFER_ENTRIES = 6;
 
   // tRCD tRP tRAS tRC tRRD tFAW tRL tWL tWR tRTP tWTR tRFC tREFI tXS
   localparam int FAST_TIMING[TIMINGS] = '{6, 6, 14, 20, 2, 10, 6, 4, 6, 3, 3, 40, 400, 48};
@@ -467,6 +468,15 @@ module quadrant_tb;
     end
   endtask
 
+  // every request sent so far is answered
+  task automatic wait_answered(int limit = 20000);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk_q);
+      if (u_link.queued() == 0 && reference.pending.size() == 0) return;
+    end
+    fail($sformatf("%0d requests still outstanding after %0d cycles", reference.pending.size(), limit));
+  endtask
+
   // writes that the link port may still hold, waiting for their tag slots
   function automatic int writes_in_port();
     int count;
@@ -774,7 +784,7 @@ module quadrant_tb;
   endtask
 
   // the reset starts in successive cycles of one request's way through the clock crossings
-  task automatic reset_sweep(bit q, bit v, bit r, int steps, real step_ns, real first_ns = 0.0);
+  task automatic reset_sweep(bit q, bit v, bit r, int steps, real step_ns, real first_ns = 0.0, int target = -1);
     int vault;
     logic [ADDRESS_WIDTH-1:0] address;
     traffic_on = 0;
@@ -783,7 +793,7 @@ module quadrant_tb;
       wait_quiet();
       resolve_unknown();
       @(posedge clk_q);
-      vault = $urandom_range(VAULTS - 1);
+      vault = target < 0 ? $urandom_range(VAULTS - 1) : target;
       address = fresh_block();
       u_link.push_write(vault, address, random_block());
       u_link.push_read((vault + 3) % VAULTS, pick_address());
@@ -919,6 +929,45 @@ module quadrant_tb;
     cycles_q(100);
     u_link.credits_prompt();
     wait_quiet();
+  endtask
+
+  // a CLK_V reset loses a few reads while the packer holds two credits, less than a read response needs,
+  // so the walk's error responses stay in the error queue. The first pass loses the reads on slots 180 to
+  // 184, and a second CLK_V reset sends the next walk over them while their answers still wait, which
+  // must not answer them again. The second pass loses one read more, so that the walk waits at its newest
+  // slot for room in the queue when the second reset lands, and the next walk must answer that slot.
+  task automatic reset_in_walk();
+    int count;
+    longint accepted;
+    int errors;
+    traffic_on = 0;
+    u_link.credits_prompt();
+    wait_quiet();
+    resolve_unknown();
+    count = (170 - int'(u_link.next_tag[7:0]) + 256) % 256;
+    for (int i = 0; i < count; i++) u_link.push_read(i % VAULTS, pick_address());
+    wait_quiet();
+    for (int lost = 5; lost <= 6; lost++) begin
+      for (int i = 0; i < 1000 && u_link.design_credits() != LINK_CREDITS; i++) @(posedge clk_q);
+      u_link.credits_hold();
+      for (int i = 0; i < 10; i++) u_link.push_read(i % VAULTS, pick_address());
+      wait_answered();
+      if (u_link.design_credits() != 2) fail($sformatf("packer holds %0d credits, 2 wanted", u_link.design_credits()));
+      errors = reference.checked_errors;
+      accepted = u_link.accepted_requests;
+      for (int i = 0; i < lost; i++) u_link.push_read(i, fresh_block());
+      while (u_link.accepted_requests < accepted + lost) @(posedge clk_q);
+      cycles_q(2);
+      reset_pulse(0, 1, 0);
+      cycles_q(600);
+      reset_pulse(0, 1, 0);
+      cycles_q(600);
+      u_link.credits_prompt();
+      wait_quiet();
+      if (reference.checked_errors - errors != lost)
+        fail($sformatf("%0d of %0d reads answered with an error after two CLK_V resets",
+                       reference.checked_errors - errors, lost));
+    end
   endtask
 
   // more writes than pool entries, each read back, once the recoveries have rebuilt the free list
@@ -1150,16 +1199,22 @@ module quadrant_tb;
       vault_timing(v, int'(REG_TREFI), 800);
     end
     #300;
-    for (int i = 0; i < POOL_ENTRIES + 16; i++) begin
+    for (int i = 0; i < POOL_ENTRIES + 2 * VAULTS + 24; i++) begin
       address = fresh_block();
       u_link.push_write(i % VAULTS, address, random_block());
       written_vault.push_back(i % VAULTS);
       written_address.push_back(address);
     end
-    for (int i = 0; i < 4000 && u_link.queued() > 12; i++) @(posedge clk_q);
-    cycles_q(200);
-    $display("tag span: %0d writes outstanding with every vault refreshing", reference.pending.size());
-    if (reference.pending.size() < POOL_ENTRIES - 16)
+    accepted = u_link.accepted_requests;
+    for (int i = 0; i < 6000; i++) begin
+      @(posedge clk_q);
+      if (u_link.accepted_requests > accepted && u_link.cycle - u_link.last_accept_cycle > 400) break;
+    end
+    $display("tag span: %0d writes outstanding with every vault refreshing, %0d waiting at the link",
+             reference.pending.size(), u_link.queued());
+
+    // each vault has read the data of at most two writes, its write buffer
+    if (reference.pending.size() < POOL_ENTRIES + 2 * VAULTS)
       fail($sformatf("only %0d writes held, %0d pool entries", reference.pending.size(), POOL_ENTRIES));
     for (int v = 0; v < VAULTS; v++) begin
       vault_timing(v, int'(REG_TRFC), FAST_TIMING[REG_TRFC]);
@@ -1221,6 +1276,9 @@ module quadrant_tb;
   task automatic test_ring();
     logic [15:0] value;
     logic [ADDRESS_WIDTH-1:0] partners[VAULTS];
+    logic [ADDRESS_WIDTH-1:0] pairs[VAULTS];
+    int columns[VAULTS];
+    logic [ADDRESS_WIDTH-1:0] oldest[VAULTS];
     logic [ADDRESS_WIDTH-1:0] address;
 
     // reset and programmed values
@@ -1309,6 +1367,61 @@ module quadrant_tb;
     for (int v = 0; v < VAULTS; v++) begin
       ring_expect(v + 1, REG_ECC_CORRECTED, 16'd1, "ECC corrected count after clear and one more error");
       ring_expect(v + 1, REG_ECC_UNCORRECTABLE, 16'd0, "ECC uncorrectable count after clear and one more error");
+    end
+
+    // refills in place, round by round in every vault. A pair whose first half has an uncorrectable word
+    // leaves only its partner in the read buffer, and four new blocks bring the round-robin entry back to
+    // the first half. The second read of the pair then refills the partner in place, now with a single
+    // error that its hit must report. Seven installs a round move the round-robin entry on by one, so the
+    // checks reach every entry, and the uncorrectable misses pass through every miss FIFO entry.
+    for (int round = 0; round < READ_BUFFER_ENTRIES; round++) begin
+      for (int v = 0; v < VAULTS; v++) begin
+        pairs[v] = fresh_block();
+        dram_inject(v, pairs[v], round % 4, 5 + v, 40 + round);
+        reference.inject_error(v, pairs[v], round % 4, 5 + v, 40 + round);
+        u_link.push_read(v, pairs[v]);
+      end
+      wait_answered();
+
+      // the round-robin entry now rests on a block of the last round, which stays until it is replaced
+      if (round > 0) begin
+        for (int v = 0; v < VAULTS; v++) begin
+          columns[v] = dram_columns[v];
+          u_link.push_read(v, oldest[v]);
+        end
+        wait_answered();
+        for (int v = 0; v < VAULTS; v++) begin
+          if (dram_columns[v] != columns[v])
+            fail($sformatf("vault %0d lost block 0x%06h from the read buffer before its entry was replaced", v,
+                           oldest[v]));
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        for (int v = 0; v < VAULTS; v++) begin
+          address = fresh_block();
+          if (k == 0) oldest[v] = address | ADDRESS_WIDTH'(1);
+          u_link.push_read(v, address);
+        end
+        wait_answered();
+      end
+
+      // the partner is in the read buffer when its error is injected, which is safe only because the
+      // next read of the pair refills it before the partner itself is read
+      for (int v = 0; v < VAULTS; v++) begin
+        dram_inject(v, pairs[v] | ADDRESS_WIDTH'(1), (round + 1) % 4, 7 + 3 * v, -1);
+        reference.inject_error(v, pairs[v] | ADDRESS_WIDTH'(1), (round + 1) % 4, 7 + 3 * v);
+        u_link.push_read(v, pairs[v]);
+      end
+      wait_answered();
+      for (int v = 0; v < VAULTS; v++) begin
+        columns[v] = dram_columns[v];
+        u_link.push_read(v, pairs[v] | ADDRESS_WIDTH'(1));
+      end
+      wait_answered();
+      for (int v = 0; v < VAULTS; v++) begin
+        if (dram_columns[v] != columns[v])
+          fail($sformatf("vault %0d read a partner refilled in place from the DRAM (round %0d)", v, round));
+      end
     end
 
     // timing updates in mid-traffic
@@ -1486,6 +1599,16 @@ module quadrant_tb;
     reset_in_traffic(1, 0, 0, 0);
     cycles_q(300);
     reset_sweep(1, 0, 0, 12, 4.1, 0.3);
+
+    // vault 3 spends most of its time refreshing, so requests that it takes as the reset arrives outlive
+    // the reset, and its column may end the flush only once the vault is empty. The reset steps across the
+    // edges at which the idle vault takes its first header.
+    vault_timing(3, int'(REG_TRFC), RESET_TIMING[REG_TRFC]);
+    vault_timing(3, int'(REG_TREFI), RESET_TIMING[REG_TRFC] + 20);
+    #300;
+    reset_sweep(1, 0, 0, 10, 0.3, 2.3, 3);
+    vault_timing(3, int'(REG_TRFC), FAST_TIMING[REG_TRFC]);
+    vault_timing(3, int'(REG_TREFI), FAST_TIMING[REG_TREFI]);
     traffic_on = 1;
     cycles_q(400);
     traffic_on = 0;
@@ -1520,6 +1643,7 @@ module quadrant_tb;
     recovery_sweep(0, '{6.0, 100.0});
     reset_in_drain();
     reset_on_tag_slots();
+    reset_in_walk();
     reset_chain('{5.6, 5.8, 6.0, 6.2, 6.4, 6.6, 6.8, 7.0});
     pool_turnover(2 * POOL_ENTRIES);
     traffic_on = 1;
@@ -1529,6 +1653,8 @@ module quadrant_tb;
 
   task automatic test_reset_r();
     logic [15:0] value;
+    logic [ADDRESS_WIDTH-1:0] address;
+    int corrected;
     bit returned;
     longint from;
     longint settled;
@@ -1558,25 +1684,45 @@ module quadrant_tb;
     ring_expect(0, REG_VAULT_ENABLE, 16'h00FF, "VAULT_ENABLE after a CLK_R reset");
     cycles_q(500);
 
-    // a gated vault wakes when VAULT_ENABLE returns to its reset value
+    // one corrected read counted in vault 5
+    address = fresh_block();
+    dram_inject(5, address, 1, 9, -1);
+    reference.inject_error(5, address, 1, 9);
+    corrected = reference.corrected_reads;
+    u_link.push_read(5, address);
+    for (int i = 0; i < 4000 && reference.corrected_reads == corrected; i++) @(posedge clk_q);
+    #200;
+    ring_expect(6, REG_ECC_CORRECTED, 16'd1, "ECC corrected count of vault 5");
+
+    // gated vaults wake when VAULT_ENABLE returns to its reset value. A count clear sent to a gated vault
+    // opens its gate and lands while it sleeps, so the CLK_R reset that follows cannot undo it.
+    u_link.allow_disabled(5);
     u_link.allow_disabled(6);
     from = u_link.accepted_requests;
-    ring_write(0, REG_VAULT_ENABLE, 16'h00BF);
+    ring_write(0, REG_VAULT_ENABLE, 16'h009F);
     settled = u_link.accepted_requests;
-    vault_enable = 8'hBF;
+    vault_enable = 8'h9F;
+    wait_awake(5, 0, "disable vault 5");
     wait_awake(6, 0, "disable vault 6");
+    ring_write(6, REG_ECC_CORRECTED, 16'h0000);
     cycles_q(300);
+    if (!dram_asleep[5]) fail("vault 5 left self-refresh for a count clear");
     last = u_link.decided_requests();
     reset_pulse(0, 0, 1);
     ring_after_reset();
+    wait_awake(5, 1, "vault 5 after a CLK_R reset");
     wait_awake(6, 1, "vault 6 after a CLK_R reset");
     awake = u_link.accepted_requests;
     cycles_q(800);
+    ring_expect(6, REG_ECC_CORRECTED, 16'd0, "ECC corrected count of vault 5, cleared asleep, after a CLK_R reset");
+    ring_expect(6, REG_ECC_UNCORRECTABLE, 16'd0, "ECC uncorrectable count of vault 5 after a CLK_R reset");
     traffic_on = 0;
     wait_quiet();
-    check_transition(6, from, last, settled, 1, "disable vault 6");
-    check_transition(6, last, u_link.accepted_requests, awake, 0, "vault 6 woken by a CLK_R reset");
-    u_link.disabled_allowed[6] = 0;
+    for (int v = 5; v <= 6; v++) begin
+      check_transition(v, from, last, settled, 1, $sformatf("disable vault %0d", v));
+      check_transition(v, last, u_link.accepted_requests, awake, 0, $sformatf("vault %0d woken by a CLK_R reset", v));
+      u_link.disabled_allowed[v] = 0;
+    end
     resolve_unknown();
     traffic_on = 1;
 
