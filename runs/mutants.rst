@@ -3,63 +3,135 @@ Mutants of the benches on 6426790
 =====================================
 
 The mutants check draws 30 mutants over all modules and 20 more in control logic, and the benches must catch
-85% and 70% of them. On the RTL of 6426790 the vault passed and the quadrant did not:
-
-.. code-block:: text
-
-   quadrant  all      66.667 % (at least 85), 20 of 30 caught
-   quadrant  control  75 % (at least 70), 15 of 20 caught
-   vault     all      90 % (at least 85), 27 of 30 caught
-   vault     control  75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
-
-Most quadrant survivors sat in vaults that no run disturbed in the way the mutant needs. ECC errors were
-injected only into vaults 1, 4, 5 and 7, only one vault's counts were cleared, no run read a buffered block
-that had been corrected at its fill, and no run checked the tRL that each vault reads with after the ring
-has programmed it.
-
-The quadrant bench was changed, not the design or the draw. The ring run now injects, in every vault, a
-single error into the partner of a fresh block, reads the block and then the partner as a read-buffer hit,
-and adds one corrected and one uncorrectable read. It checks both counts of every vault (the hit must not
-count again), clears every vault through one register or the other, and checks that counting restarts from
-zero. The workload run checks that every vault reads with the programmed tRL, and the ring run checks tRL 7
-on vault 1 after it is written. The CLK_V reset run adds two CLK_V resets with outstanding tags on slots 180
-to 3 and the credits held. The tag span run holds at least 112 writes in the pool while every vault refreshes
-back to back, and reads them all back.
-
-Each new check was tried against the mutant made by hand on a scratch copy of the RTL, built as the bench
-check builds it, and every run of that build passed on the unchanged RTL. The sign-off rerun is
-``signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j 2`` (quadrant.mut), with two jobs
-because a scratch build shared the machine:
-
-.. code-block:: text
-
-   PASS  bench        15 of 15 items passed, 432 s
-   all      fail 76.667 % (at least 85), 23 of 30 caught
-   control  pass 85 % (at least 70), 17 of 20 caught
+85% and 70% of them. The RTL is that of 6426790 throughout, and only the benches changed.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - draw
-     - before
-     - after
+     - first run
+     - bench of 29996d7 (quadrant.mut)
+     - bench of 873dcfa (q.mut)
    * - quadrant
      - all
      - 20 of 30 (66.7%)
      - 23 of 30 (76.7%)
+     - 27 of 30 (90%)
    * - quadrant
      - control
      - 15 of 20 (75%)
      - 17 of 20 (85%)
+     - 19 of 20 (95%)
    * - vault
      - all
      - 27 of 30 (90%)
-     - 29 of 30 (96.7%)
+     - 27 of 30 (90%), not changed
+     - 29 of 30 (96.7%), bench of 85c750e (vault.mut)
    * - vault
      - control
      - 15 of 20 (75%)
-     - 17 of 20 (85%)
+     - 15 of 20 (75%), not changed
+     - 17 of 20 (85%), bench of 85c750e (vault.mut)
+
+First pass
+==========
+
+Most survivors of the first run sat in vaults that no run disturbed in the way the mutant needs. The ring
+run gained ECC errors, read-buffer hits and count clears in every vault and a check of the tRL each vault
+reads with, the CLK_V reset run two resets with tags on slots 180 to 3, and the tag span run a pool held
+nearly full. That caught 1, 8, 16, 101 and 105 and left 3, 7, 11, 13, 20, 22 and 28 in the sign-off draw.
+
+Second pass
+===========
+
+Mutants 7, 13 and 20 had been caught by versions made by hand, but not as drawn. Each drawn mutant is one
+cell of the netlist that Yosys reads, so a mutant inside a loop or a shared term acts on one copy only, and
+the check simulates the netlist without the RTL's assertions.
+
+* Mutant 7 acts on entry 1 of vault 6's miss FIFO alone, while the hand-made version changed all six
+  entries. The single uncorrectable read of the ring run passed through another entry.
+* Mutant 13 inverts the value written to ``vault_state_lost`` at the end of the walk, while the hand-made
+  version ended the walk one slot early. The two are different faults (see the survivors below).
+* Mutant 20 acts on the lowest-index search of group 15 alone (entries 120 to 127), which matters only
+  with at least 125 entries held. The hand-made version changed every group and tripped the free list's own
+  assertion. The tag span run held 122 writes, about 106 of them in the pool.
+
+Mutant 103 is the select term of entry 4 in vault 4, which the valid flag shares with the corrected flag, so
+the entry empties whenever the round-robin pointer rests on it. That also turns the in-place refill into an
+ordinary install, which is why the hit on a refilled block still returned the right flag. Mutant 28 lets the
+column acknowledge a CLK_Q flush in the cycle after its vault takes a header, but the flush request stays up
+for the whole 80 ns reset, and every vault had finished its request by then.
+
+The bench checks added in 873dcfa:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and check
+     - catches
+   * - ring
+     - Six rounds in every vault. A pair whose first half has an uncorrectable word is read, then the block
+       on which the round-robin entry rests must still hit, four new blocks follow, and the pair is read
+       again so that the partner is refilled in place with a new single error. Its hit must report the
+       correction with no DRAM access. Each round moves the round-robin entry by one, and the twelve
+       uncorrectable misses pass through every miss FIFO entry.
+     - 7, 103
+   * - tag_span
+     - 168 writes while every vault refreshes back to back, until the link port stops taking them. At least
+       144 must be held (128 pool entries and two write-buffer entries per vault), and every block is read
+       back.
+     - 20
+   * - reset_r
+     - A corrected read counted in vault 5, vaults 5 and 6 gated, a count clear to vault 5 while it sleeps,
+       then a CLK_R reset that wakes both. The clear must have landed while the vault slept, so its counts
+       read zero after the wake.
+     - 11
+   * - reset_v
+     - Five and then six reads lost to a CLK_V reset while the packer holds two credits, so the walk's error
+       responses wait. A second CLK_V reset follows 600 cycles later, and the credits return 600 cycles
+       after that. The next walk must not answer a slot again whose answer still waits, and must answer the
+       slot that the first walk was waiting at. Each lost read gets exactly one error response.
+     - 97
+   * - reset_q
+     - Vault 3 runs with tRFC 280 and tREFI 300, so a request that it takes as a CLK_Q reset arrives outlives
+       the reset. Ten CLK_Q resets 0.3 ns apart cross the edges at which the idle vault takes its first
+       header, and no response or DRAM write of a request from before a reset may appear after it.
+     - 28
+
+Each new check was tried on the drawn mutant, built as the bench check builds it from the earlier run's
+``mutated.v`` in a scratch folder, and each fails there. The bench's lines on the mutants:
+
+.. code-block:: text
+
+   7    BENCH FAIL link 18119.14 ns cycle 18101: response tag 75 (read vault 6 block 0x0829c8): tail uncorrectable 0, expected 1
+   11   BENCH FAIL 9400.99 ns ECC corrected count of vault 5, cleared asleep, after a CLK_R reset: hop 6 register 0x10 reads 0x0001, expected 0x0000
+   20   BENCH FAIL link 20654.67 ns cycle 20634: response tag 53 (read vault 6 block 0x090f0a): data 0x46786d32..., expected 0x7fb2ba6f...
+   28   BENCH FAIL 9368.34 ns vault 3 wrote block 0x085e72 with no write pending
+   97   BENCH FAIL link 18390.41 ns cycle 18372: response tag 438: tag not outstanding
+   103  BENCH FAIL 18741.76 ns vault 4 lost block 0x086443 from the read buffer before its entry was replaced
+
+On the unchanged RTL every run passes (q.bench, ``signoff run signoff/quadrant.toml --only
+lock,design,bench -j 2``):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 490 s
+
+The ten runs take 13.5 s of simulation together (``rtl_simulation_s``), against 8.7 s before and the bench
+limit of 25 s, on a machine shared with a layout run. The new stimulus adds about 15 us of simulated time.
+The sign-off rerun (q.mut, ``signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j 2``)
+read:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 1848 s
+           fail pending/all: nothing fails under the pending row quadrant:mutants:all: remove the row
+   all      pass 90 % (at least 85), 27 of 30 caught
+   control  pass 95 % (at least 70), 19 of 20 caught
+
+The pending row went in the same commit as this record.
 
 Survivors
 =========
@@ -70,80 +142,33 @@ Survivors
    * - mutant
      - change
      - verdict
-   * - quadrant 1
-     - overall parity of a word stuck at 0 in vault 6
-     - caught by ring: a single error is flagged uncorrectable
    * - quadrant 3
      - read enable delay of entry 5 read from entry 7 in vault 6
      - stays: with tRL at most 16 and one RDA every four cycles, at most five read windows are open, so entry
        5 is never used
-   * - quadrant 7
-     - uncorrectable flag of a miss FIFO entry's second half stuck at 0 in vault 6
-     - survives: the hand-made version fails ring, the drawn mutant does not, and the cause is not yet found
-   * - quadrant 8
-     - corrected flag of a read-buffer hit stuck at 0 in vault 1
-     - caught by ring: the hit on a corrected partner lacks tail bit 0
-   * - quadrant 11
-     - column 5's clock request synchronizer stuck at 0
-     - survives: a copy or clear for a sleeping vault then lands when it wakes, and the ring registers read
-       the same; a check of tXS after a copy into a sleeping vault broke the wake-up timing of the gating run
-       and was withdrawn
    * - quadrant 13
-     - tag table walk ends at slot 254
-     - survives: the hand-made version hangs reset_v, the drawn mutant does not, and the cause is not yet found
-   * - quadrant 16
-     - vault 0's count clear handshake always busy
-     - caught by ring: counts of vault 0 after the clear
-   * - quadrant 20
-     - bit 2 of a free-list group's lowest index stuck at 0
-     - survives: the hand-made version (every group) trips the free list's own assertion, which the drawn
-       mutant lacks, and the data check after the full pool did not fail
+     - ``vault_state_lost`` left set at the end of the walk
+     - stays, equivalent: the flag is read only in the recovery states, and the only ways out of RUN (a drop
+       of ``all_running``, which sets it, and the CLK_Q reset, which clears it) write it before it is read
+       again
    * - quadrant 22
      - column 7's pending CLK_V reset cleared without the acknowledge
-     - survives: differs only when a CLK_V reset ends in the cycle that the flush request reaches CLK_V
-   * - quadrant 28
-     - vault 3 reports empty in the cycle after an accept
-     - survives: differs for one cycle, seen only by a CLK_Q reset whose admission check samples that cycle
-   * - quadrant 97
-     - slot 182 keeps its at-vault flag after the walk answers it
-     - survives: needs a second walk to pass slot 182 before its error response is sent; the new reset step
-       does not reach that order
-   * - quadrant 101
-     - vault 0's snapshot acknowledge synchronizer held in reset
-     - caught by ring: vault 0's counts stay at zero
-   * - quadrant 103
-     - vault 4's corrected flag not taken at an install commit
-     - survives: the ring run's hit on vault 4 still returns the right flag
-   * - quadrant 105
-     - vault 4's timing update request synchronizer stuck at 0
-     - caught by workload: vault 4 reads with tRL 16, 6 programmed
+     - stays: it differs only in a cycle in which CLK_V is out of reset and sees the flush request without its
+       acknowledge. While CLK_V is in reset the acknowledge follows the request by one cycle, and the request
+       reaches CLK_V through two CLK_Q and two CLK_V flops within about eight CLK_V cycles of the reset's
+       start, so only a CLK_V reset shorter than about ten cycles shows it. The specification's minimum is 64
    * - quadrant 107
      - one tFAW timer of vault 1 wraps instead of stopping at zero
      - stays: it only delays ACTs, and at tFAW 10 with one ACT every four cycles the other timers keep the rate
    * - vault 13
      - bit 45 of the header stuck at 1 in the read decode
      - stays: commands 1 and 2 decode the same, and 0 and 3 never reach a vault
-   * - vault 14
-     - the look-up again pick takes entry 5 whatever lower entry is ready
-     - caught by queue: a waiting read is never answered
-   * - vault 18
-     - entry 11 is never linked
-     - caught by queue: a linked pair in entries 10 and 11 takes two RDAs
-   * - vault 95
-     - the age bit of entries 3 and 5 is written whenever entry 3 is the next free entry
-     - stays: equivalent, see below
-   * - vault 98
-     - the pair bit of entries 0 and 15 follows the lookup stage
-     - caught by queue: a read in entry 0 returns data from before the write in entry 15
-   * - vault 99
-     - the count clear source is not busy while its acknowledge is still high
-     - stays: changes no specified outcome, see below
-   * - vault 101
-     - a hit of the head's pair loads the link choice as for a miss
-     - caught by queue: the second read of a linked pair takes its own RDA
-   * - vault 111
-     - the held clear bit is written in every cycle but a start
-     - stays: equivalent, see below
+   * - vault 14, 18, 98, 101
+     - picks, age and link bits of the request queue
+     - caught by the vault's queue run (see below)
+   * - vault 95, 99, 111
+     - an age bit of the request queue, and the count clear handshake
+     - stay, argued below
 
 Vault survivors
 ===============
@@ -225,6 +250,5 @@ about 0.6 s. Survivors 13, 95, 99 and 111 remain.
 Not run
 =======
 
-Coverage and the gate-level runs were not run on either new bench, so the added runs have no coverage or
-netlist figure yet. Quadrant mutants 7, 13 and 20 were caught by their hand-made versions but not as drawn,
-and the difference was not examined.
+Coverage and the gate-level runs were not run on either new bench, so the added stimulus has no coverage or netlist figure yet. The proofs of the sign-off check did not
+decide 13 or 22 ("the design is too large"), so both rest on the arguments above.

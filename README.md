@@ -54,7 +54,7 @@ with the routed repair of 23d8e76.
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
 | quadrant bench | BENCH PASS | every run passes, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-func-1, 6426790 | met |
 | quadrant coverage, lines and branches | 90% | 99.3%, 98.9% | quadrant-func-1, 6426790 | met |
-| quadrant mutants | 85% and 70% | 23 of 30 (76.7%) and 17 of 20 (85%), listed in `signoff/pending` | runs/mutants.rst, 29996d7 | open |
+| quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,448 synthesized, 22,565 at sign-off (buffers and ties aside), 31,910 placed and routed | vault-signoff-6 | within ceiling |
 | quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,618 placed, 60,319 after the tree, 65,545 routed | quadrant-route-4 (sign-off's `size` check passes) | over the plan, within the ceiling at synthesis |
