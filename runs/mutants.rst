@@ -12,7 +12,7 @@ The mutants check draws 30 mutants over all modules and 20 more in control logic
      - draw
      - first run
      - bench of 29996d7 (quadrant.mut)
-     - bench of 873dcfa (q.mut)
+     - bench of 873dcfa (q.mut2)
    * - quadrant
      - all
      - 20 of 30 (66.7%)
@@ -131,7 +131,14 @@ read:
    all      pass 90 % (at least 85), 27 of 30 caught
    control  pass 95 % (at least 70), 19 of 20 caught
 
-The pending row went in the same commit as this record.
+With the pending row removed, the second rerun (q.mut2, the same command on 5cbc8d4) passed:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1082 s
+   PASS  mutants      2 of 2 items passed, 1877 s
+   all      pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
 Survivors
 =========
