@@ -12,7 +12,7 @@ The mutants check draws 30 mutants over all modules and 20 more in control logic
      - draw
      - first run
      - bench of 29996d7 (quadrant.mut)
-     - bench of 873dcfa (q.mut2)
+     - bench of e04cc86 (q.mut2)
    * - quadrant
      - all
      - 20 of 30 (66.7%)
@@ -63,7 +63,7 @@ ordinary install, which is why the hit on a refilled block still returned the ri
 column acknowledge a CLK_Q flush in the cycle after its vault takes a header, but the flush request stays up
 for the whole 80 ns reset, and every vault had finished its request by then.
 
-The bench checks added in 873dcfa:
+The bench checks added in e04cc86:
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,7 @@ read:
    all      pass 90 % (at least 85), 27 of 30 caught
    control  pass 95 % (at least 70), 19 of 20 caught
 
-With the pending row removed, the second rerun (q.mut2, the same command on 5cbc8d4) passed:
+With the pending row removed, the second rerun (q.mut2, the same command on 6580714) passed:
 
 .. code-block:: text
 
