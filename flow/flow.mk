@@ -127,6 +127,7 @@ $$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=1 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_2.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=3 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_3.log)
 
 $$($(1)_DIR)/.final.stamp: $$($(1)_FINAL_START) FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_FINAL_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \

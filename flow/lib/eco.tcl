@@ -126,8 +126,10 @@ global_route -start_incremental
 # One synchronizer's clock pin hung 92 um from its leaf buffer and read 65.4 ps at the typical corner, against a
 # clock slew limit of 60 (quadrant-signoff-7). A register clock pin above the level's bound at the slow corner
 # takes a clock buffer beside it, ahead of the hold repair, which then counts the later edge. Clock gates and
-# macros keep their pins, since the tree balances them on purpose.
-if {[info exists eco_clock_slew_ps]} {
+# macros keep their pins, since the tree balances them on purpose. The new buffer's nets are unextracted when the
+# hold repair reads them, so a level leaves its last round to hold alone: seven buffers of the second round read
+# 44 ps each once routed, and three scan hops behind them missed hold by up to 18.7 ps at FF (quadrant-route-6).
+if {[info exists eco_clock_slew_ps] && $eco_round in $eco_clock_slew_rounds} {
     set sink_buffers 0
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]

@@ -23,4 +23,5 @@ set eco_shift_swap_margin 10.0
 # the data bound keeps 20 ps under the kit's 320.
 set eco_clock_slew_ps 52.0
 set eco_clock_sink_cell BUFx4_ASAP7_75t_L
+set eco_clock_slew_rounds {1 2}
 set eco_data_slew_ps 300.0
