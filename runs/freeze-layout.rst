@@ -73,3 +73,21 @@ gatesim-reset-vault``) pass:
 The mutant figures come from a new draw on the new RTL. Hold inside a block can read a few ps worse in flat
 timing across the hierarchy than in the block alone, and the vault keeps 5.2 ps at FF. The quadrant's flat
 report checks it.
+
+vault-signoff-7
+===============
+
+The vault bench gained the queue run (85c750e), so sign-off was run again on the same layout with that bench
+(``signoff run signoff/vault.toml -j 3 --record`` on cc172c4). It passed, with the figures of vault-signoff-6:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 901 s
+   PASS  coverage     3 of 3 items passed, 1462 s
+   PASS  gatesim      20 of 20 items passed, 1673 s
+   PASS  mutants      2 of 2 items passed, 1844 s
+   all      pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  pass 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   lines    pass 99.336 % (at least 90), 897 of 903 covered
+   branches pass 98.768 % (at least 90), 401 of 406 covered
+   SIGNOFF PASS vault: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

@@ -336,7 +336,19 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - 22,565
      - 4,984
-
+   * - vault-signoff-7
+     - cc172c4
+     - vault
+     - sign-off, PASS, bench with the queue run
+     - +31.0
+     - \-
+     - \-
+     - 0
+     - +5.2 (FF, shift)
+     - \-
+     - clean
+     - 22,565
+     - 4,984
 Records:
 
 - `vault-place-1 and vault-place-2 <vault-place.rst>`_
@@ -353,4 +365,4 @@ Records:
 - `quadrant-route-5 and quadrant-signoff-7 <quadrant-route-5.rst>`_
 - `mutants <mutants.rst>`_
 - `gate-level reset_all on quadrant-route-5 <gatesim-reset-all.rst>`_
-- `vault-route-5 and vault-signoff-6 <freeze-layout.rst>`_
+- `vault-route-5, vault-signoff-6 and vault-signoff-7 <freeze-layout.rst>`_

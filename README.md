@@ -43,11 +43,11 @@ with the routed repair of 23d8e76.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, on the frozen RTL (vault-signoff-5 passed on the earlier RTL) | vault-signoff-6 on vault-route-5, c0d16a9 | met |
-| vault bench, 9 runs | BENCH PASS | 13 of 13 items, with the linked-read checks | vault-func-1, 6426790 | met |
-| vault coverage, lines and branches | 90% | 99.3%, 98.8% | vault-func-1, 6426790 | met |
-| vault mutants | 85% and 70% | 29 of 30 (96.7%) and 17 of 20 (85%), 2 equivalent, on the frozen RTL with the queue run; survivors 13 and 99 change no outcome that the specification defines, and 95 and 111 are equivalent (runs/mutants.rst) | vault.mut, 85c750e | met, survivors argued |
-| vault gate-level bench | every run from every start state | 18 of 18 items pass | vault-signoff-6 | met |
+| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, on the frozen RTL with the queue run in the bench | vault-signoff-7 on vault-route-5, cc172c4 (vault-signoff-6 on c0d16a9 passed with the bench before it) | met |
+| vault bench, 10 runs | BENCH PASS | 14 of 14 items, with the linked-read checks and the queue run | vault-signoff-7, cc172c4 | met |
+| vault coverage, lines and branches | 90% | 99.3%, 98.8% | vault-signoff-7, cc172c4 | met |
+| vault mutants | 85% and 70% | 29 of 30 (96.7%) and 17 of 20 (85%), 2 equivalent, on the frozen RTL with the queue run; survivors 13 and 99 change no outcome that the specification defines, and 95 and 111 are equivalent (runs/mutants.rst) | vault-signoff-7, cc172c4 | met, survivors argued |
+| vault gate-level bench | every run from every start state | 20 of 20 items pass | vault-signoff-7 | met |
 | vault against its RTL | pass | 6 of 6 items; 19 of 20,809 points rest on 20,000 random cycles | vault-signoff-6 | met |
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-6 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-6 | met |
