@@ -349,6 +349,32 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - 22,565
      - 4,984
+   * - quadrant-route-6
+     - 08fc4ff to 70b7429
+     - quadrant
+     - GDS and views, frozen RTL
+     - +45.9 (final, extracted)
+     - +8.5
+     - +3,308.0
+     - \-
+     - +5.0 (final, extracted)
+     - 0
+     - 0
+     - 66,194
+     - 9,542
+   * - quadrant-signoff-8
+     - 70b7429
+     - quadrant
+     - sign-off, FAIL (CLK_Q port skew at FF, 50.7 ps)
+     - \-
+     - +8.5
+     - \-
+     - \-
+     - +5.0 (FF)
+     - \-
+     - clean
+     - 36,131
+     - 9,542
 Records:
 
 - `vault-place-1 and vault-place-2 <vault-place.rst>`_
@@ -365,4 +391,4 @@ Records:
 - `quadrant-route-5 and quadrant-signoff-7 <quadrant-route-5.rst>`_
 - `mutants <mutants.rst>`_
 - `gate-level reset_all on quadrant-route-5 <gatesim-reset-all.rst>`_
-- `vault-route-5, vault-signoff-6 and vault-signoff-7 <freeze-layout.rst>`_
+- `vault-route-5, vault-signoff-6 and -7, quadrant-route-6 and quadrant-signoff-8 <freeze-layout.rst>`_

@@ -10,29 +10,23 @@ the project's own Tcl on Yosys and OpenROAD.
 
 <img src="runs/vault_route.png" width="150" alt="routed vault, cells coloured by unit">
 
-The routed vault (run vault-route-3): write path at the south-west beside the pool pins, read path at the
-south-east beside the DFI read pins, the read buffer above them, the request queue in the middle and the
-scheduler and ring node at the north.
+The routed vault (run vault-route-5): the write path at the south-west beside the pool pins, the read path at
+the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
+in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-4): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-6): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-4): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-6): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
-in the bus and south bands below them above the link pins, the distributor (orange) west of it and the link
-port (green) at the south edge.
+below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
-**Status: RTL freeze at 6426790; neither level is signed off on it yet.** The vault now answers the second read
-of a sequential pair from its partner's fill (linked reads, six miss FIFO entries), which takes the one-vault
-stream from 0.449 to 0.595 FLITs per CLK_Q cycle and lets every run of both benches pass (runs/linked-reads.rst).
-Coverage is 99.3% of lines at both levels and joins CI with the mutants. No layout has been built on this RTL:
-vault-signoff-5 (SIGNOFF PASS) and every quadrant layout below are on the RTL before linking, and the next runs
-rebuild both levels. On that earlier RTL, quadrant-route-5 (flow of d436a7f) splits the link port's clock gates
-among their registers, which closes the CLK_Q port skew, and the link model's own reset count closes the
-gate-level reset runs; quadrant-signoff-7 reads SIGNOFF FAIL with 22 checks passed and lists hold -6.1 ps at FF
-on the rst_v_n input, a shift output setup of -18.9 ps, two packer pins at 322.6 ps of slew against 320, clock
-slew 65.4 ps on one pin at TT, and one reset_all start state (runs/quadrant-route-5.rst). quadrant-route-4 and
-quadrant-signoff-5 (24 checks passed) remain the best quadrant layout. The quadrant's mutants read 76.7%
-against 85 (runs/mutants.rst).
+**Status: RTL freeze at 6426790. The vault is signed off on it; the quadrant is not.** vault-signoff-7 reads
+SIGNOFF PASS on vault-route-5. quadrant-signoff-8 on quadrant-route-6 reads SIGNOFF FAIL with 26 checks passed
+and one miss: CLK_Q port skew at FF is 50.7 ps against 50 on two of 778 port registers, while SS and TT pass.
+Every miss of quadrant-signoff-7 (hold on the rst_v_n input, a scan output in shift, data and clock slew, one
+gate-level reset start state) closed on this layout. The routed repair had compared slack in ps with margins
+in seconds, so every earlier routed repair stopped at 0 ps, and the fix and the rest of the closure work are
+in runs/freeze-layout.rst. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
 
@@ -52,14 +46,14 @@ with the routed repair of 23d8e76.
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-6 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-6 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench | BENCH PASS | every run passes, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-func-1, 6426790 | met |
-| quadrant coverage, lines and branches | 90% | 99.3%, 98.9% | quadrant-func-1, 6426790 | met |
+| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-8, 70b7429 | met |
+| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-8 | met |
 | quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,448 synthesized, 22,565 at sign-off (buffers and ties aside), 31,910 placed and routed | vault-signoff-6 | within ceiling |
-| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,618 placed, 60,319 after the tree, 65,545 routed | quadrant-route-4 (sign-off's `size` check passes) | over the plan, within the ceiling at synthesis |
+| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,825 placed, 61,150 after the tree, 66,194 routed; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-6, quadrant-signoff-8 | over the plan, within sign-off's ceiling |
 | vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-signoff-6 | met |
-| quadrant outline | about 2.5:1, channels at most 12 um | die 561.6 x 223.3 um (2.52:1), 10.08 um channels | quadrant-cts-2 | met |
+| quadrant outline | about 2.5:1, channels at most 12 um | die 580.176 x 228.150 um (2.54:1, 132,370 um2), 10.008 um channels | quadrant-route-6 | met |
 | vault setup, func, SS/TT/FF | 0 ps | +31.0 / +180.4 / +214.1 ps | vault-signoff-6 | met |
 | vault hold, func, SS/TT/FF | 0 ps | +19.6 / +11.7 / +6.1 ps | vault-signoff-6 | met |
 | vault setup, shift, SS | 0 ps | +772.8 ps (scan output) | vault-signoff-6 | met |
@@ -73,10 +67,10 @@ with the routed repair of 23d8e76.
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-6 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass | vault-signoff-6 | met |
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-6's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant sign-off | SIGNOFF PASS | quadrant-signoff-5 on quadrant-route-4: SIGNOFF FAIL, 24 checks passed: lock, size, structure, design, crossings 15 of 15, placement, grid, LVS, power (249.2 mW), parasitics, electrical, slack (setup +6.4 ps, hold +0.011 ps, both modes at SS, TT and FF), corners, macros, equiv 6 of 6, DRC, rtl 7 of 7, exceptions, constrained, sdc, IR (1.83%, 12.8 mV), routing, levels, goals. Open and listed: clocks (CLK_Q port skew 83.6 ps against 50 at the link port's skid registers, clock slew 75.6 ps against 60 on three pins at TT), gatesim (three reset runs on the final netlist, and one_vault), bench, coverage and mutants at one_vault. Failed: record, since runs/signoff.csv held quadrant-signoff-4's power (198.9 mW, without the vaults' 50.3 mW); quadrant-signoff-6 recorded the row again (249.16 mW), failing only on that stale pending row, which then went. Earlier: quadrant-signoff-3 on quadrant-route-3 (setup -78.6 ps, hold -91.6 ps, IR 3.76%) | quadrant-signoff-5, 00bbb51 | open |
-| quadrant setup and hold, flow's extracted report | 0 ps | setup CLK_V +117.4, CLK_Q +6.4 ps; hold CLK_V +0.4, CLK_Q 0.0, CLK_R +3.8 ps (quadrant-route-3: setup CLK_Q -78.6, hold CLK_R -91.6 ps) | quadrant-route-4 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each routed repair round | quadrant-route-4 | met |
-| quadrant static IR drop (R11) | 2.5% per rail at the top | 1.83% (12.8 mV) at 249.2 mW with the bumps as sources (405 VSS and 414 VDD feed points); the scratch study on quadrant-route-3's routing read 2.10% VSS and 1.95% VDD for this grid, and 3.71% for the old one (sign-off: 3.76%). Sign-off loads each SRAM with its Liberty's clock power (about 5 mW) plus the configuration's 1.5 or 0.5 mW, where the requirements take 1.5 and 0.5 mW in all; at those figures the study read 1.16% | quadrant-signoff-5; runs/quadrant-route-4.rst | met |
+| quadrant sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed. Open: clocks (CLK_Q port skew 50.7 ps against 50 at FF on 2 of 778 port registers). The other two failing checks, slack and electrical, failed only on pending rows whose misses had closed, and those rows are gone. Earlier: quadrant-signoff-7 (22 passed) and quadrant-signoff-5 (24 passed) on the RTL before freeze | quadrant-signoff-8 on quadrant-route-6, 70b7429 | open |
+| quadrant setup and hold | 0 ps | sign-off: setup +8.5 ps (CLK_Q, SS), hold +5.0 ps (FF), shift output setup +68.0 ps; the flow's final report: setup CLK_V +45.9, CLK_Q +8.5 ps, hold CLK_V +5.1, CLK_Q +5.0, CLK_R +6.7 ps | quadrant-signoff-8, quadrant-route-6 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each of the three routed repair rounds | quadrant-route-6 | met |
+| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.86% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 252.3 mW with the bumps as sources (405 VSS and 414 VDD feed points). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-8 | met |
 | quadrant hold-buffer share | 10% of cell area | 7.15% (11,596 cells, 676.5 of 9,465.5 um2; quadrant-route-3: 14.79%) | quadrant-route-4, `make report-physical` | met |
 | quadrant SLVT share | 35% of cells | 2.3% | quadrant-route-4, `make report-physical` | met |
 | quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 491.7 to 619.5 ps over 50,561 registers (own report, SS, flat) | quadrant-route-4, `make report-clock-quadrant` | open |
@@ -86,7 +80,7 @@ with the routed repair of 23d8e76.
 | flat timing, func, SS/TT/FF | 0 ps | setup met at every corner (+16.6 / +6.4 ps at SS for CLK_V / CLK_Q); hold CLK_R -22.7 / -15.9 / -9.3 ps (vault ring outputs into the top's ring node), CLK_V -7.1 ps at FF, CLK_Q -0.6 ps at SS | quadrant-report-2 | open |
 | flat timing, shift, SS/TT/FF | 0 ps | setup +42.9 ps, hold +6.0 / +2.9 / +0.1 ps | quadrant-report-2 | met |
 | packer select slack, SS (R12) | 0 ps | +7.9 ps over 368 endpoints (quadrant-route-3: -68.5 ps) | quadrant-report-2, `make report-packer` | met |
-| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6 (13 of 44,355 points rest on random cycles), rtl 7 of 7 on the routed quadrant | quadrant-signoff-4 | met |
+| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (12 of 44,352 points rest on 20,000 random cycles) | quadrant-signoff-8 | met |
 | quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 7,916 to 7,986 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-route-4's final netlist with vault-route-4's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
 | quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-4 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
