@@ -30,10 +30,10 @@ in runs/freeze-layout.rst. The mutants of both benches pass (vault 96.7% and 85%
 
 ## Targets against measured results
 
-Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-3 and
-vault-signoff-4 ran on the RTL of 5e10fc0 with the flow of 872760c; vault-route-4 reproduced vault-route-3's
-database with the flow of f4c252a. quadrant-route-4 ran with the flow of 7f61746 up to detailed routing and
-with the routed repair of 23d8e76.
+Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-5 ran on
+the frozen RTL with the flow of c0d16a9. quadrant-route-6 ran with the flow of 08fc4ff up to detailed routing
+and with the routed repair and final stage of 70b7429. Rows that name quadrant-route-4 or quadrant-report-2 come
+from the layout before freeze, and the project's own reports have not yet been run on quadrant-route-6.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -124,12 +124,10 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`: the quadrant's mutants (76.7% against 85), and from quadrant-signoff-7 on the earlier
-RTL the hold miss on the rst_v_n input at FF, the shift output setup on a scan output, data slew on two packer
-pins and clock slew on one pin at TT. The reset_all start state that failed on the final netlist was a fault of
-the bench, whose disabled window ended at acceptance instead of admission (runs/gatesim-reset-all.rst). Beyond
-those, in the project's own reports on quadrant-route-4: the quadrant's CLK_V and CLK_Q trees (insertion and skew
-over their limits, SRAM clock leads outside 30 to 50 ps), the port-register spread of review case R10, and flat
-hold on the vaults' ring outputs into the top's ring node (-22.7 ps at SS). Both levels must now be placed, routed
-and signed off on the frozen RTL; after freeze an RTL change needs a reason from a report, a review or a failing
-test.
+Listed in `signoff/pending`: CLK_Q port skew at FF on quadrant-route-6 (50.7 ps against 50 on two port
+registers), the last miss of the quadrant's sign-off. The project's own clock-tree, flat-timing, packer and
+physical reports, and the scan shift and four-state reset runs, have not been run on quadrant-route-6. On
+quadrant-route-4 they left open the quadrant's CLK_V and CLK_Q trees (insertion and skew over their limits, SRAM
+clock leads outside 30 to 50 ps), the port-register spread of review case R10, and flat hold on the vaults' ring
+outputs into the top's ring node (-22.7 ps at SS). After freeze an RTL change needs a reason from a report, a
+review or a failing test.
