@@ -237,3 +237,36 @@ while SS (38.6 ps) and TT (46.1 ps) pass. The tree stage balances CLK_Q at SS al
 
 The SRAM paths rest on the typical-only fakeregfile views, so their slack and the power and IR figures are
 estimates. The project's own clock, flat-timing and packer reports were not run on this layout.
+
+Own reports on quadrant-route-6
+===============================
+
+``make -k -j4 report gatesim-scan-quadrant gatesim-reset-quadrant`` on 0504852, with sign-off's final
+netlists and parasitics of vault-signoff-7 and quadrant-signoff-8:
+
+.. code-block:: text
+
+   report: PASS hold_share/quadrant 7.21% (limit 10% of cell area)
+   report: PASS slvt_share/quadrant 2.2% (limit 35% of cells)
+   report: FAIL clock/CLK_V/quadrant/SS/insertion 646.7 ps (limit 600 ps)
+   report: FAIL clock/CLK_V/quadrant/SS/skew 163.1 ps (limit 100 ps)
+   report: FAIL clock/CLK_Q/quadrant/SS/insertion 378.5 ps (limit 350 ps)
+   report: PASS clock/CLK_Q/quadrant/SS/skew 77.6 ps (limit 80 ps)
+   report: FAIL annotation/quadrant 74240 timed nets without full parasitics (limit 0, such as
+           {u_vault0/clkbuf_0_u_formatter\/_06086_/Y} ...)
+   report: FAIL port_spread/SS/u_vault5 47.6 ps (limit 15 ps, 763 registers at 9.0 to 47.6 ps from the mean)
+   report: PASS packer/SS/packer_select 8.5 ps (limit 0 ps, worst at u_packer/link_rsp_flit1[116]$_DFF_P_/D)
+   GATESIM PASS scan: 8 chains shift their pattern with the traced length and polarity
+   GATESIM PASS reset quadrant: no unknown control output in 799 CLK_V cycles after reset
+
+The flat sessions fail their own annotation check. The vault of the frozen RTL keeps its ``u_formatter``
+hierarchy, and the names under it in the top's flat netlist do not match the vault's SPEF, so 74,240 nets
+inside the vaults are timed without parasitics. The flat figures of these sessions (hold CLK_V -18.4 ps and
+CLK_R -5.5 ps at SS, inside the vaults and at the ring node) are therefore not figures of the layout, and the
+name mapping is the next fix of the report. The port-register spread rests on clock arrivals, which the same
+sessions read, and carries the same caveat.
+
+The CLK_Q port skew at FF traces to one leaf: ``clkbuf_leaf_331_clk_q_regs`` (BUFx8) takes 70.5 ps at FF
+behind a delay cell that drives 41.8 fF, so the link port's response valid registers lie about 50 ps after the
+mean. A faster flavour of that leaf, or one more sink cluster, is the candidate fix, and it was not tried in
+this session.

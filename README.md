@@ -32,8 +32,8 @@ in runs/freeze-layout.rst. The mutants of both benches pass (vault 96.7% and 85%
 
 Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-5 ran on
 the frozen RTL with the flow of c0d16a9. quadrant-route-6 ran with the flow of 08fc4ff up to detailed routing
-and with the routed repair and final stage of 70b7429. Rows that name quadrant-route-4 or quadrant-report-2 come
-from the layout before freeze, and the project's own reports have not yet been run on quadrant-route-6.
+and with the routed repair and final stage of 70b7429. Rows that name quadrant-route-4 come from the layout
+before freeze.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -71,18 +71,18 @@ from the layout before freeze, and the project's own reports have not yet been r
 | quadrant setup and hold | 0 ps | sign-off: setup +8.5 ps (CLK_Q, SS), hold +5.0 ps (FF), shift output setup +68.0 ps; the flow's final report: setup CLK_V +45.9, CLK_Q +8.5 ps, hold CLK_V +5.1, CLK_Q +5.0, CLK_R +6.7 ps | quadrant-signoff-8, quadrant-route-6 | met |
 | quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each of the three routed repair rounds | quadrant-route-6 | met |
 | quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.86% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 252.3 mW with the bumps as sources (405 VSS and 414 VDD feed points). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-8 | met |
-| quadrant hold-buffer share | 10% of cell area | 7.15% (11,596 cells, 676.5 of 9,465.5 um2; quadrant-route-3: 14.79%) | quadrant-route-4, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 2.3% | quadrant-route-4, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 491.7 to 619.5 ps over 50,561 registers (own report, SS, flat) | quadrant-route-4, `make report-clock-quadrant` | open |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 290.1 to 412.5 ps over 10,761 registers; the flow aimed at 346.1 ps | quadrant-route-4, `make report-clock-quadrant` | open |
+| quadrant hold-buffer share | 10% of cell area | 7.21% | quadrant-route-6, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 2.2% | quadrant-route-6, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 483.6 to 646.7 ps over 53,233 registers (own report, SS, flat; see the annotation caveat below) | quadrant-route-6, `make report-clock-quadrant` | open |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 300.8 to 378.5 ps over 10,761 registers, skew 77.6 ps | quadrant-route-6, `make report-clock-quadrant` | open (insertion) |
 | SRAM clock lead | 30 to 50 ps ahead of the launching flops | -24.1 to 64.2 ps | quadrant-route-4 (tree stage) | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 20.2 to 36.7 ps at SS, every vault over; 13.9 to 26.9 ps at FF | quadrant-report-2 on quadrant-signoff-4, `make report-flat` | open |
-| flat timing, func, SS/TT/FF | 0 ps | setup met at every corner (+16.6 / +6.4 ps at SS for CLK_V / CLK_Q); hold CLK_R -22.7 / -15.9 / -9.3 ps (vault ring outputs into the top's ring node), CLK_V -7.1 ps at FF, CLK_Q -0.6 ps at SS | quadrant-report-2 | open |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +42.9 ps, hold +6.0 / +2.9 / +0.1 ps | quadrant-report-2 | met |
-| packer select slack, SS (R12) | 0 ps | +7.9 ps over 368 endpoints (quadrant-route-3: -68.5 ps) | quadrant-report-2, `make report-packer` | met |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 19.6 to 47.6 ps at SS, every vault over; the flat sessions leave 74,240 nets inside the vaults without parasitics | own flat report on quadrant-route-6, `make report-flat` | open |
+| flat timing, func, SS/TT/FF | 0 ps | not valid on quadrant-route-6: the sessions fail their own annotation check (74,240 vault nets without parasitics); they read hold CLK_V -18.4 ps and CLK_R -5.5 ps at SS | own flat report on quadrant-route-6 | open |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +89.4 ps, hold +13.3 / +8.8 / +5.0 ps, with the same annotation failure | own flat report on quadrant-route-6 | open |
+| packer select slack, SS (R12) | 0 ps | +8.5 ps | quadrant-route-6, `make report-packer` | met |
 | quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (12 of 44,352 points rest on 20,000 random cycles) | quadrant-signoff-8 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 7,916 to 7,986 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-route-4's final netlist with vault-route-4's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-4 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,250 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-8's final netlist with vault-signoff-7's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-6 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -125,9 +125,8 @@ SIGNOFF PASS is signed off.
 ## Open items
 
 Listed in `signoff/pending`: CLK_Q port skew at FF on quadrant-route-6 (50.7 ps against 50 on two port
-registers), the last miss of the quadrant's sign-off. The project's own clock-tree, flat-timing, packer and
-physical reports, and the scan shift and four-state reset runs, have not been run on quadrant-route-6. On
-quadrant-route-4 they left open the quadrant's CLK_V and CLK_Q trees (insertion and skew over their limits, SRAM
-clock leads outside 30 to 50 ps), the port-register spread of review case R10, and flat hold on the vaults' ring
-outputs into the top's ring node (-22.7 ps at SS). After freeze an RTL change needs a reason from a report, a
-review or a failing test.
+registers), the last miss of the quadrant's sign-off, and from the project's own reports the quadrant's CLK_V
+tree (insertion 646.7 ps, skew 163.1 ps) and CLK_Q insertion (378.5 ps), the port-register spread of review case
+R10, and the flat sessions, whose vault nets under the kept formatter hierarchy go without parasitics so that
+their hold figures are not yet valid (runs/freeze-layout.rst). After freeze an RTL change needs a reason from a
+report, a review or a failing test.
