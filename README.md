@@ -75,7 +75,7 @@ before freeze.
 | quadrant SLVT share | 35% of cells | 2.2% | quadrant-route-6, `make report-physical` | met |
 | quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 483.6 to 646.7 ps over 53,233 registers (own report, SS, flat; see the annotation caveat below) | quadrant-route-6, `make report-clock-quadrant` | open |
 | quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 300.8 to 378.5 ps over 10,761 registers, skew 77.6 ps | quadrant-route-6, `make report-clock-quadrant` | open (insertion) |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -24.1 to 64.2 ps | quadrant-route-4 (tree stage) | open |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -24.8 to 74.3 ps | quadrant-route-6 (tree stage) | open |
 | port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 19.6 to 47.6 ps at SS, every vault over; the flat sessions leave 74,240 nets inside the vaults without parasitics | own flat report on quadrant-route-6, `make report-flat` | open |
 | flat timing, func, SS/TT/FF | 0 ps | not valid on quadrant-route-6: the sessions fail their own annotation check (74,240 vault nets without parasitics); they read hold CLK_V -18.4 ps and CLK_R -5.5 ps at SS | own flat report on quadrant-route-6 | open |
 | flat timing, shift, SS/TT/FF | 0 ps | setup +89.4 ps, hold +13.3 / +8.8 / +5.0 ps, with the same annotation failure | own flat report on quadrant-route-6 | open |
