@@ -121,13 +121,14 @@ $(1)_FINAL_START = $$($(1)_DIR)/$$(if $$(wildcard flow/$(1)/eco.tcl),5_3_eco,5_2
 $$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/5_2_route.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) $$(wildcard flow/$(1)/eco.tcl) \
 	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/repair.tcl flow/lib/report.tcl \
-	    flow/lib/end_hold.tcl flow/lib/extract.tcl flow/lib/flavour.tcl flow/lib/eco_shift.tcl \
+	    flow/lib/end_hold.tcl flow/lib/extract.tcl flow/lib/flavour.tcl flow/lib/eco_shift.tcl flow/lib/port_skew.tcl \
 	    constraints/$(1)_shift.sdc
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=1 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_2.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=3 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_3.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=4 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_4.log)
 
 $$($(1)_DIR)/.final.stamp: $$($(1)_FINAL_START) FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_FINAL_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \

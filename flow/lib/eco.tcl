@@ -3,6 +3,7 @@ source flow/lib/report.tcl
 source flow/lib/repair.tcl
 source flow/lib/end_hold.tcl
 source flow/lib/flavour.tcl
+source flow/lib/port_skew.tcl
 
 # repair of the routed design with its extracted parasitics; only the nets that the repair changes are routed again
 set ::clock_tree_built 1
@@ -90,6 +91,11 @@ if {[info exists eco_data_slew_ps]} {
         incr swapped
     }
     puts "eco: [dict size $drivers] drivers of inputs over [format %.0f $eco_data_slew_ps] ps, $swapped to the fastest flavour"
+}
+
+# late port registers' leaves, ahead of the hold repair that then counts their earlier edges
+if {[info exists eco_port_skew_ps] && $eco_round in $eco_port_skew_rounds} {
+    swap_late_leaves $eco_port_skew_ps $eco_setup_floor
 }
 
 # what each net connects, and where

@@ -25,3 +25,7 @@ set eco_clock_slew_ps 52.0
 set eco_clock_sink_cell BUFx4_ASAP7_75t_L
 set eco_clock_slew_rounds {1 2}
 set eco_data_slew_ps 300.0
+
+# port registers later than this on their clock's mean take a faster leaf, 5 ps inside sign-off's 50
+set eco_port_skew_ps 45.0
+set eco_port_skew_rounds {4}
