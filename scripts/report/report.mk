@@ -74,8 +74,8 @@ BAD = $(REPORT_BUILD)/bad
 expect_fail = grep -q '^report: FAIL $(2)' $(1) && echo "report: bad input fails $(2), as it must" \
     || { grep '^report:' $(1); echo "report: bad input did not fail $(2)"; exit 1; }
 
-report-bad: report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat report-bad-packer \
-    report-bad-input
+report-bad: report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat report-bad-annotation \
+    report-bad-packer report-bad-input
 
 report-bad-hold: $(FLOW_PLATFORM_LIBS)/.unpacked
 	@mkdir -p $(BAD)
@@ -111,6 +111,16 @@ report-bad-flat: $(BAD)/slow_clock_leaf/layout/final.v
 	! REPORT_VAULT_OUT=$(BAD)/slow_clock_leaf $(STA) scripts/report/flat_timing.tcl > $(BAD)/flat_timing.log 2>&1
 	@$(call expect_fail,$(BAD)/flat_timing.log,port_spread/SS/u_vault0)
 
+# the vault's SS parasitics without the first net of its kept formatter hierarchy
+report-bad-annotation: $(FLOW_PLATFORM_LIBS)/.unpacked
+	@mkdir -p $(BAD)
+	awk '$$1 ~ /^\*[0-9]+$$/ && $$2 ~ /^u_formatter\// { formatter[$$1] = 1 } \
+	    $$1 == "*D_NET" && dropped == "" && ($$2 in formatter || $$2 ~ /^u_formatter\//) { dropped = $$2; skip = 1 } \
+	    !skip { print } skip && $$1 == "*END" { skip = 0 } END { exit dropped == "" }' \
+	    $(REPORT_VAULT_OUT)/parasitics/SS.spef > $(BAD)/formatter_net.spef
+	! REPORT_VAULT_SPEF=$(BAD)/formatter_net.spef $(STA) scripts/report/flat_timing.tcl > $(BAD)/formatter_net.log 2>&1
+	@$(call expect_fail,$(BAD)/formatter_net.log,annotation/quadrant)
+
 # the packer's select against a CLK_Q that is too fast, and with its registers looked for in another instance; both
 # read the quadrant named by REPORT_QUADRANT_OUT
 report-bad-packer: $(FLOW_PLATFORM_LIBS)/.unpacked
@@ -133,5 +143,5 @@ report-bad-input: $(BAD)/slow_clock_leaf/layout/final.v
 	! REPORT_LEVEL=vault REPORT_VAULT_OUT=$(BAD)/empty_spef $(STA) scripts/report/clock_tree.tcl > $(BAD)/empty_spef.log 2>&1
 	@$(call expect_fail,$(BAD)/empty_spef.log,clock_tree stopped)
 
-.PHONY: report-views report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat report-bad-packer \
-    report-bad-input
+.PHONY: report-views report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat \
+    report-bad-annotation report-bad-packer report-bad-input

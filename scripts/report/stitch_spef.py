@@ -2,10 +2,18 @@ import argparse
 import sys
 
 UNITS = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER")
+SCALES = {"PF": 1e-12, "FF": 1e-15, "OHM": 1.0, "KOHM": 1e3}
+# OpenSTA keeps a backslash only before the divider and the brackets, so the slash in a flat name of a kept hierarchy
+# (u_formatter/hold4081) is read as a level of hierarchy under any other divider. The joined SPEF is written with
+# the slash as its divider and such slashes escaped. A block's SPEF written with the slash as divider leaves them
+# bare, so every slash of the block, which is flat, is taken as part of a name.
+DIVIDER = "/"
 
 
 class Spef:
-    def __init__(self, path):
+    def __init__(self, path, flat=False):
+        self.path = path
+        self.flat = flat
         self.header = []
         self.names = {}
         self.nets = []
@@ -22,8 +30,7 @@ class Spef:
                 section = "ports"
             elif line.startswith("*D_NET"):
                 fields = line.split()
-                net = {"name": self.expand(fields[1]), "cap": float(fields[2]), "conn": [], "cap_lines": [],
-                       "res_lines": []}
+                net = {"name": fields[1], "cap": float(fields[2]), "conn": [], "cap_lines": [], "res_lines": []}
                 part = None
                 while index < len(lines):
                     line = lines[index].strip()
@@ -52,12 +59,57 @@ class Spef:
         if not self.nets:
             raise ValueError(f"{path}: no nets")
         self.units = {line.split()[0]: line for line in self.header if line.split() and line.split()[0] in UNITS}
+        self.divider = self.units["*DIVIDER"].split()[1]
+        self.names = {key: self.translate(name) for key, name in self.names.items()}
+        for net in self.nets:
+            net["name"] = self.expand(net["name"])
+
+    def unit(self, key):
+        fields = self.units.get(key, "").split()
+        if len(fields) != 3 or fields[2].upper() not in SCALES:
+            raise ValueError(f"{self.path}: unread {key}: {self.units.get(key)}")
+        return float(fields[1]) * SCALES[fields[2].upper()]
+
+    def scale(self, cap_factor, res_factor):
+        for net in self.nets:
+            if any(field in ("*L", "*S") for fields in net["conn"] for field in fields):
+                raise ValueError(f"{self.path}: pin load or slew in net {net['name']} is not scaled")
+            net["cap"] *= cap_factor
+            for fields in net["cap_lines"]:
+                fields[-1] = f"{float(fields[-1]) * cap_factor:.6g}"
+            for fields in net["res_lines"]:
+                fields[-1] = f"{float(fields[-1]) * res_factor:.6g}"
 
     def expand(self, token):
         if not token.startswith("*") or not self.names:
-            return token
+            return self.translate(token)
         head, colon, tail = token.partition(":")
         return self.names.get(head, head) + colon + tail
+
+    def translate(self, name):
+        """A name under the joined SPEF's divider."""
+        if DIVIDER not in name and self.divider not in name:
+            return name
+        if self.divider == DIVIDER and not self.flat:
+            return name
+        characters = []
+        escaped = False
+        for character in name:
+            if escaped:
+                characters.append(character)
+                escaped = False
+            elif character == "\\":
+                characters.append(character)
+                escaped = True
+            elif character == DIVIDER:
+                characters.append("\\" + DIVIDER)
+            elif character == self.divider:
+                if self.flat:
+                    raise ValueError(f"{self.path}: the block is hierarchical: {name}")
+                characters.append(DIVIDER)
+            else:
+                characters.append(character)
+        return "".join(characters)
 
 
 def conn_fields(spef, fields):
@@ -75,20 +127,18 @@ def main():
 
     # the top's SPEF and the block's, once under each instance, joined into one flat SPEF
     top = Spef(arguments.top)
-    block = Spef(arguments.block)
-    for key in UNITS:
-        if key != "*DIVIDER" and top.units.get(key) != block.units.get(key):
+    block = Spef(arguments.block, flat=True)
+    for key in ("*DELIMITER", "*BUS_DELIMITER"):
+        if top.units.get(key) != block.units.get(key):
             raise ValueError(f"{key} differs: {top.units.get(key)} against {block.units.get(key)}")
-    divider = top.units["*DIVIDER"].split()[1]
-    # A top whose own names hold a slash is written with another divider. The block's names are then taken under
-    # the top's divider, which holds only where the block is flat.
-    block_divider = block.units["*DIVIDER"].split()[1]
-    if block_divider != divider:
-        names = list(block.names.values()) + [net["name"] for net in block.nets]
-        hierarchical = [name for name in names if block_divider in name.replace("\\" + block_divider, "")]
-        if hierarchical:
-            raise ValueError(f"*DIVIDER differs ({divider} against {block_divider}) and the block is hierarchical: "
-                             f"{hierarchical[0]}")
+
+    # Sign-off writes capacitance in pF and resistance in ohms, the flow's estimates in fF and kilohms. The block's
+    # values are taken into the top's units; no time or inductance is read.
+    cap_factor = block.unit("*C_UNIT") / top.unit("*C_UNIT")
+    res_factor = block.unit("*R_UNIT") / top.unit("*R_UNIT")
+    if cap_factor != 1 or res_factor != 1:
+        block.scale(cap_factor, res_factor)
+
     delimiter = top.units["*DELIMITER"].split()[1]
 
     # block nets by their ports; a net on more than one port (tie cells) stays inside the block
@@ -124,7 +174,7 @@ def main():
                     node_of_port[(instance, port)] = f"{top_net}{delimiter}{base[instance] - offset}"
                     junction[f"{instance}{delimiter}{port}"] = node_of_port[(instance, port)]
                 else:
-                    node_of_port[(instance, port)] = f"{instance}{divider}{name}{delimiter}{base[instance] - offset}"
+                    node_of_port[(instance, port)] = f"{instance}{DIVIDER}{name}{delimiter}{base[instance] - offset}"
 
     def block_node(instance, token):
         token = block.expand(token)
@@ -133,7 +183,7 @@ def main():
         head, colon, tail = token.rpartition(delimiter)
         if colon and tail.isdigit() and (instance, head) in target:
             return f"{target[(instance, head)]}{delimiter}{base[instance] + int(tail)}"
-        return instance + divider + token
+        return instance + DIVIDER + token
 
     def top_node(token):
         token = top.expand(token)
@@ -147,7 +197,7 @@ def main():
 
     output = open(arguments.output, "w")
     for line in top.header:
-        output.write(line + "\n")
+        output.write((f"*DIVIDER {DIVIDER}" if line.split()[:1] == ["*DIVIDER"] else line) + "\n")
 
     def write_net(name, cap, conn, caps, resistors):
         output.write(f"\n*D_NET {name} {cap:.6g}\n*CONN\n")
@@ -183,7 +233,7 @@ def main():
                 continue
             conn, caps, resistors = rewrite(net, lambda token: block_node(instance, token),
                                             lambda fields: fields[0] != "*P")
-            write_net(instance + divider + net["name"], net["cap"], conn, caps, resistors)
+            write_net(instance + DIVIDER + net["name"], net["cap"], conn, caps, resistors)
     output.close()
     print(f"stitch_spef: {len(top.nets)} top nets, {len(target)} block port nets joined to them, "
           f"{len(block.nets)} block nets in each of {len(arguments.instances)} instances")

@@ -58,6 +58,9 @@ proc load_timing {level mode corner {clock_port_drivers 1}} {
         if {$::vault_instances ne {u_vault0 u_vault1 u_vault2 u_vault3 u_vault4 u_vault5 u_vault6 u_vault7}} {
             error "the quadrant's vaults are [list $::vault_instances], not u_vault0 to u_vault7"
         }
+        # the join takes every slash in the vault's SPEF as part of a flat name
+        set nested [get_cells -quiet -filter "is_hierarchical == 1" u_vault0/*]
+        if {[llength $nested]} { error "the vault netlist is hierarchical, such as [get_full_name [lindex $nested 0]]" }
     }
     set spef [level_spef $level $corner]
     if {$level eq "quadrant"} {
