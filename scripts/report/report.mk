@@ -107,9 +107,11 @@ report-bad-clock: $(BAD)/slow_clock_leaf/layout/final.v
 	! REPORT_LEVEL=vault REPORT_VAULT_OUT=$(BAD)/slow_clock_leaf $(STA) scripts/report/clock_tree.tcl > $(BAD)/clock_tree.log 2>&1
 	@$(call expect_fail,$(BAD)/clock_tree.log,clock/CLK_V/vault/SS/skew)
 
+# The good layout misses the port spread too, so the bad input must also break hold, which the good one meets.
 report-bad-flat: $(BAD)/slow_clock_leaf/layout/final.v
 	! REPORT_VAULT_OUT=$(BAD)/slow_clock_leaf $(STA) scripts/report/flat_timing.tcl > $(BAD)/flat_timing.log 2>&1
 	@$(call expect_fail,$(BAD)/flat_timing.log,port_spread/SS/u_vault0)
+	@$(call expect_fail,$(BAD)/flat_timing.log,hold/func/SS/CLK_V)
 
 # the vault's SS parasitics without the first net of its kept formatter hierarchy
 report-bad-annotation: $(FLOW_PLATFORM_LIBS)/.unpacked

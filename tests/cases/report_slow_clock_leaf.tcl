@@ -7,7 +7,7 @@ set slow [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set swapped {}
 # the database keeps the bracket of a register's bus bit escaped
 foreach inst [$block getInsts] {
-    if {![string match {rsp_flit\\\[*} [$inst getName]]} continue
+    if {![string match {u_formatter/rsp_flit\\\[*} [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     foreach driver [[$clock_pin getNet] getITerms] {
