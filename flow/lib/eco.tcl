@@ -159,7 +159,11 @@ if {[info exists eco_clock_slew_ps] && $eco_round in $eco_clock_slew_rounds} {
 }
 
 if {[info exists eco_endpoint_hold]} {
-    repair_end_hold $eco_hold_margin $eco_setup_floor $eco_max_cells extracted $port_hold_margin
+    set port_extra {}
+    if {[info exists eco_port_hold_extra] && $eco_round in $eco_port_skew_rounds} {
+        set port_extra $eco_port_hold_extra
+    }
+    repair_end_hold $eco_hold_margin $eco_setup_floor $eco_max_cells extracted $port_hold_margin $port_extra
 } else {
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin

@@ -26,6 +26,11 @@ set eco_clock_sink_cell BUFx4_ASAP7_75t_L
 set eco_clock_slew_rounds {1 2}
 set eco_data_slew_ps 300.0
 
-# port registers later than this on their clock's mean take a faster leaf, 5 ps inside sign-off's 50
+# ports, in the fourth round
+# Port registers later than eco_port_skew_ps on their clock's mean take a faster leaf, 5 ps inside sign-off's 50.
+# Flat timing counts the ring's input budgets from the mean CLK_R arrival over the vaults' registers too, 105.2 ps
+# ahead of the top's own at SS, and read ring_in_valid to the ring node -5.5 ps short of hold there (flat report
+# on quadrant-route-6). The ring inputs' endpoints take that offset on top of their margin.
 set eco_port_skew_ps 45.0
+set eco_port_hold_extra {{ring_in_*} 105.2}
 set eco_port_skew_rounds {4}
