@@ -43,6 +43,25 @@ routed again with 0 violations). quadrant-signoff-9 judged an intermediate datab
 
 The only failure was the pending row of the miss that the round had closed, and the row is gone.
 
+quadrant-signoff-10 judged quadrant-route-7 (``signoff run signoff/quadrant.toml -j 12 --record`` from commit
+7151b04, 5,410 s to its last check) and passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2130 s
+   PASS  clocks       13 of 13 items passed, 4808 s
+   PASS  ir           2 of 2 items passed, 5037 s
+   port_skew/func/FF/CLK_Q pass 0.046226 ns (at most 0.05), ... 0 of 778 port registers over
+   hold/func/FF pass 0.005008 ns, setup/func/SS pass 0.013282 ns (u_packer/older[12] at its D input)
+   drop/VSS pass 2.1659 %, drop/VDD pass 1.856 %, both at u_column7.u_header_sram.u_macro
+   figures: ... cell_area_um2=9573.8 power_mw=252.3 period_ns=1.25 setup_slack_ns=0.013282 hold_slack_ns=0.005008 ...
+   SIGNOFF PASS quadrant: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own reports on the same database: hold cells 7.52% of the cell area (7.21% before), SLVT 2.2%,
+the packer select +19.5 ps at SS, flat timing as in the table below on sign-off's parasitics, and the gate-level
+scan shift (8 chains of 8,250 to 8,318 flops) and four-state reset (799 CLK_V cycles) on sign-off's netlist.
+The quadrant's clock tree and the port spread of review case R10 still fail (below).
+
 Flat timing with the vaults read in full
 ========================================
 
@@ -86,9 +105,9 @@ leaf fails CLK_V hold, which the good layout meets.
      - +4,928.5 / +6.4
      - +355.5 / +5.1
 
-route-6 was read with sign-off's parasitics of quadrant-signoff-8, route-7 with the flow's own extraction of
-its final stage, since sign-off's had not been written yet. Both levels' sign-off parasitics are one set of
-RC rules for every corner.
+route-6 was read with sign-off's parasitics of quadrant-signoff-8 and route-7 with those of quadrant-signoff-10.
+The flow's own extraction of route-7 gave the same figures. Shift passes at every corner on route-7 (setup
++88.0 ps at SS, hold +13.3, +8.8 and +5.0 ps).
 
 The port spread of review case R10 stays open, and its cause lies in the vault. Each vault's own tree spreads
 its 763 port registers over 37 ps at SS, so no placement of the vault pins meets a window of 15 ps either

@@ -375,6 +375,46 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - 36,131
      - 9,542
+   * - quadrant-signoff-9
+     - 9d26fca
+     - quadrant
+     - sign-off of quadrant-route-6 with the leaf swap alone, FAIL (only the stale pending row)
+     - \-
+     - +13.3
+     - \-
+     - \-
+     - +5.0 (FF)
+     - \-
+     - clean
+     - 36,131
+     - 9,542
+   * - quadrant-route-7
+     - 38ac16a
+     - quadrant
+     - quadrant-route-6 with the port round, GDS and views
+     - +45.9 (final, extracted)
+     - +13.3
+     - +3,307.6
+     - \-
+     - +5.0 (final, extracted)
+     - 0
+     - 0
+     - 66,763
+     - 9,574
+   * - quadrant-signoff-10
+     - 7151b04
+     - quadrant
+     - sign-off, PASS
+     - \-
+     - +13.3
+     - \-
+     - \-
+     - +5.0 (FF)
+     - \-
+     - clean
+     - 36,131
+     - 9,574
+
 Records:
 
 - `vault-place-1 and vault-place-2 <vault-place.rst>`_
@@ -392,3 +432,4 @@ Records:
 - `mutants <mutants.rst>`_
 - `gate-level reset_all on quadrant-route-5 <gatesim-reset-all.rst>`_
 - `vault-route-5, vault-signoff-6 and -7, quadrant-route-6 and quadrant-signoff-8 <freeze-layout.rst>`_
+- `the port round, quadrant-route-7, quadrant-signoff-9 and -10, and flat timing with every vault net read <port-round.rst>`_

@@ -4,7 +4,7 @@ quadrant,bench_one_vault_flits_per_cycle,0.595
 quadrant,bench_rsp_flits_per_cycle,2
 quadrant,bench_steady_end_ns,7822.9
 quadrant,bench_steady_start_ns,3819.3
-quadrant,cell_area_um2,9541.53
+quadrant,cell_area_um2,9573.78
 quadrant,core_area_um2,130626
 quadrant,die_area_um2,132367
 quadrant,excepted_endpoints,13728
@@ -12,11 +12,11 @@ quadrant,exceptions,19
 quadrant,hold_slack_ns,0.005008
 quadrant,max_delays_ns,2.25
 quadrant,period_ns,1.25
-quadrant,power_mw,252.295
-quadrant,setup_slack_ns,0.008494
+quadrant,power_mw,252.303
+quadrant,setup_slack_ns,0.013282
 quadrant,synth_cells,38782
 quadrant,timed_endpoints,60295
-quadrant,wire_length_um,1.286e+06
+quadrant,wire_length_um,1.28664e+06
 vault,bench_burst_bytes_per_cycle,16
 vault,bench_hit_latency_cycles,6
 vault,cell_area_um2,4983.62

@@ -14,26 +14,29 @@ The routed vault (run vault-route-5): the write path at the south-west beside th
 the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
 in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-6): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-7): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-6): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-7): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
-**Status: RTL freeze at 6426790. The vault is signed off on it; the quadrant is not.** vault-signoff-7 reads
-SIGNOFF PASS on vault-route-5. quadrant-signoff-8 on quadrant-route-6 reads SIGNOFF FAIL with 26 checks passed
-and one miss: CLK_Q port skew at FF is 50.7 ps against 50 on two of 778 port registers, while SS and TT pass.
-Every miss of quadrant-signoff-7 (hold on the rst_v_n input, a scan output in shift, data and clock slew, one
-gate-level reset start state) closed on this layout. The routed repair had compared slack in ps with margins
-in seconds, so every earlier routed repair stopped at 0 ps, and the fix and the rest of the closure work are
-in runs/freeze-layout.rst. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
+**Status: RTL freeze at 6426790. `signoff` passes at both levels; the design is not yet signed off, because
+the project's own clock tree and port-spread reports still fail on the quadrant.** vault-signoff-7 reads
+SIGNOFF PASS on vault-route-5, and quadrant-signoff-10 reads SIGNOFF PASS with 29 checks on quadrant-route-7,
+which adds a port round to the routed repair of quadrant-route-6: the leaf of two late link response registers
+takes the fastest flavour (CLK_Q port skew 46.2 ps at FF against 50, from 50.7), and the ring inputs take the
+hold that flat timing asks for. Flat timing now reads every vault net and passes in both modes at every corner.
+Open are the quadrant's CLK_V tree (insertion 646.7 ps against 600, skew 163.1 ps against 100), CLK_Q insertion
+(378.5 ps against 350) and the port-register spread of review case R10 (up to 47.6 ps against 15), whose causes
+are in runs/port-round.rst. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
 
 Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-5 ran on
 the frozen RTL with the flow of c0d16a9. quadrant-route-6 ran with the flow of 08fc4ff up to detailed routing
-and with the routed repair and final stage of 70b7429. Rows that name quadrant-route-4 come from the layout
-before freeze.
+and with the routed repair and final stage of 70b7429. quadrant-route-7 is quadrant-route-6 with the routed
+repair's fourth round, the port round of 38ac16a (runs/port-round.rst). Rows that name quadrant-route-4 come
+from the layout before freeze.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -46,12 +49,12 @@ before freeze.
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-6 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-6 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-8, 70b7429 | met |
-| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-8 | met |
+| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-10, 7151b04 | met |
+| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-10 | met |
 | quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,448 synthesized, 22,565 at sign-off (buffers and ties aside), 31,910 placed and routed | vault-signoff-6 | within ceiling |
-| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,825 placed, 61,150 after the tree, 66,194 routed; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-6, quadrant-signoff-8 | over the plan, within sign-off's ceiling |
+| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,825 placed, 61,150 after the tree, 66,763 routed; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-7, quadrant-signoff-10 | over the plan, within sign-off's ceiling |
 | vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-signoff-6 | met |
 | quadrant outline | about 2.5:1, channels at most 12 um | die 580.176 x 228.150 um (2.54:1, 132,370 um2), 10.008 um channels | quadrant-route-6 | met |
 | vault setup, func, SS/TT/FF | 0 ps | +31.0 / +180.4 / +214.1 ps | vault-signoff-6 | met |
@@ -67,22 +70,22 @@ before freeze.
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-6 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass | vault-signoff-6 | met |
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-6's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed. Open: clocks (CLK_Q port skew 50.7 ps against 50 at FF on 2 of 778 port registers). The other two failing checks, slack and electrical, failed only on pending rows whose misses had closed, and those rows are gone. Earlier: quadrant-signoff-7 (22 passed) and quadrant-signoff-5 (24 passed) on the RTL before freeze | quadrant-signoff-8 on quadrant-route-6, 70b7429 | open |
-| quadrant setup and hold | 0 ps | sign-off: setup +8.5 ps (CLK_Q, SS), hold +5.0 ps (FF), shift output setup +68.0 ps; the flow's final report: setup CLK_V +45.9, CLK_Q +8.5 ps, hold CLK_V +5.1, CLK_Q +5.0, CLK_R +6.7 ps | quadrant-signoff-8, quadrant-route-6 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each of the three routed repair rounds | quadrant-route-6 | met |
-| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.86% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 252.3 mW with the bumps as sources (405 VSS and 414 VDD feed points). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-8 | met |
-| quadrant hold-buffer share | 10% of cell area | 7.21% | quadrant-route-6, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 2.2% | quadrant-route-6, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 483.6 to 646.7 ps over 53,233 registers (own report, SS, flat; see the annotation caveat below) | quadrant-route-6, `make report-clock-quadrant` | open |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 300.8 to 378.5 ps over 10,761 registers, skew 77.6 ps | quadrant-route-6, `make report-clock-quadrant` | open (insertion) |
+| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed. quadrant-signoff-8 on quadrant-route-6 had failed CLK_Q port skew at FF (50.7 ps against 50), and quadrant-signoff-9 passed it at 46.2 ps | quadrant-signoff-10 on quadrant-route-7, 7151b04 | met |
+| quadrant setup and hold | 0 ps | sign-off: setup +13.3 ps (CLK_Q, SS), hold +5.0 ps (FF), shift output setup +66.6 ps; the flow's final report: setup CLK_V +45.9, CLK_Q +13.3 ps, hold CLK_V +5.1, CLK_Q +5.0, CLK_R +6.7 ps | quadrant-signoff-10, quadrant-route-7 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each of the four routed repair rounds | quadrant-route-7 | met |
+| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.86% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 252.3 mW with the bumps as sources (405 VSS and 414 VDD feed points). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-10 | met |
+| quadrant hold-buffer share | 10% of cell area | 7.52% (7.21% before the port round) | quadrant-route-7, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 2.2% | quadrant-route-7, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 483.6 to 646.7 ps over 53,233 registers, skew 163.1 ps (own report, SS, flat, every vault net read); the write pool's registers behind an overshooting balancing chain are the latest, and the vaults' clk_v pins lie 43 ps apart | quadrant-route-7, `make report-clock-quadrant` | open |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 300.8 to 378.5 ps over 10,761 registers, skew 77.6 ps | quadrant-route-7, `make report-clock-quadrant` | open (insertion) |
 | SRAM clock lead | 30 to 50 ps ahead of the launching flops | -24.8 to 74.3 ps | quadrant-route-6 (tree stage) | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 19.6 to 47.6 ps at SS, every vault over; the flat sessions leave 74,240 nets inside the vaults without parasitics | own flat report on quadrant-route-6, `make report-flat` | open |
-| flat timing, func, SS/TT/FF | 0 ps | not valid on quadrant-route-6: the sessions fail their own annotation check (74,240 vault nets without parasitics); they read hold CLK_V -18.4 ps and CLK_R -5.5 ps at SS | own flat report on quadrant-route-6 | open |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +89.4 ps, hold +13.3 / +8.8 / +5.0 ps, with the same annotation failure | own flat report on quadrant-route-6 | open |
-| packer select slack, SS (R12) | 0 ps | +8.5 ps | quadrant-route-6, `make report-packer` | met |
-| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (12 of 44,352 points rest on 20,000 random cycles) | quadrant-signoff-8 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,250 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-8's final netlist with vault-signoff-7's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-6 | met |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 19.6 to 47.6 ps at SS, every vault over (at FF u_vault0 and u_vault2 pass). Each vault's own tree spreads its 763 port registers over 37 ps, wider than the 30 ps window | own flat report on quadrant-route-7, `make report-flat` | open |
+| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +13.3, CLK_V +6.6 ps (SS); hold CLK_Q +6.0 / +5.6 / +5.0, CLK_V +7.4 / +7.2 / +5.1, CLK_R +8.2 / +5.9 / +6.4 ps, with every vault net read (quadrant-route-6 read CLK_R hold -5.5 ps at SS, closed by the port round) | own flat report on quadrant-route-7 with sign-off's parasitics | met |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +88.0 ps (SS), hold +13.3 / +8.8 / +5.0 ps | own flat report on quadrant-route-7 with sign-off's parasitics | met |
+| packer select slack, SS (R12) | 0 ps | +19.5 ps (+8.5 ps on quadrant-route-6, where it was the worst CLK_Q path) | quadrant-route-7, `make report-packer` | met |
+| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (12 of 44,352 points rest on 20,000 random cycles) | quadrant-signoff-10 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,250 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-10's final netlist with vault-signoff-7's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-7 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -124,9 +127,9 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`: CLK_Q port skew at FF on quadrant-route-6 (50.7 ps against 50 on two port
-registers), the last miss of the quadrant's sign-off, and from the project's own reports the quadrant's CLK_V
-tree (insertion 646.7 ps, skew 163.1 ps) and CLK_Q insertion (378.5 ps), the port-register spread of review case
-R10, and the flat sessions, whose vault nets under the kept formatter hierarchy go without parasitics so that
-their hold figures are not yet valid (runs/freeze-layout.rst). After freeze an RTL change needs a reason from a
-report, a review or a failing test.
+Listed in `signoff/pending`, from the project's own reports on quadrant-route-7: the quadrant's CLK_V tree
+(insertion 646.7 ps, skew 163.1 ps) and CLK_Q insertion (378.5 ps), and the port-register spread of review case
+R10. Each vault's tree spreads its 763 port registers over 37 ps, so R10 needs the vault's tree to balance its
+port registers before the top's tree can place the vault pins, and the top's tree needs a faster trunk to the
+column gates and a balancing chain that keeps its cells together (runs/port-round.rst). After freeze an RTL
+change needs a reason from a report, a review or a failing test.
