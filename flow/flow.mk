@@ -51,7 +51,8 @@ STREAM_ALLOW_EMPTY_quadrant = fakeregfile.*
 define level_rules
 $(1)_DIR := $(FLOW_BUILD)/$(1)
 $(1)_SETUP ?= flow/$(1)/setup.tcl
-$(1)_VIEWS := $$(foreach block,$(LEVEL_BLOCKS_$(1)),$(FLOW_BUILD)/$$(block)/$$(block).lef $$(foreach corner,SS TT FF,$(FLOW_BUILD)/$$(block)/$$(block)_$$(corner).lib))
+$(1)_VIEWS := $$(foreach block,$(LEVEL_BLOCKS_$(1)),$(FLOW_BUILD)/$$(block)/$$(block).lef $$(foreach corner,SS TT FF,$(FLOW_BUILD)/$$(block)/$$(block)_$$(corner).lib) \
+    $(FLOW_BUILD)/$$(block)/$$(block)_SS_ports.tcl)
 # FREEZE_BLOCKS=1 takes the blocks' views as they stand, without remaking them; their content still reruns a stage
 $(1)_VIEW_TARGETS := $$(if $(FREEZE_BLOCKS),,$$($(1)_VIEWS))
 
@@ -85,7 +86,8 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/.place.stamp
 
 $$($(1)_DIR)/.cts.stamp: $$($(1)_DIR)/3_place.odb FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_DIR)/3_place.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) flow/$(1)/clock.tcl \
-	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/report.tcl
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/report.tcl \
+	    flow/lib/port_registers.tcl
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/.cts.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/cts.tcl,$$($(1)_DIR)/4_cts.log)
@@ -160,10 +162,14 @@ $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/.abstract.stamp
 
 $$($(1)_DIR)/.timing_view.stamp: $$($(1)_DIR)/6_final.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
-	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/timing_view.tcl
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/timing_view.tcl flow/lib/port_registers.tcl \
+	    $$(wildcard flow/$(1)/timing_view.tcl)
 
 $$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/.timing_view.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_CORNER=$$* $(OPENROAD) flow/lib/timing_view.tcl,$$($(1)_DIR)/7_timing_view_$$*.log)
+
+# a vault's port-register arrival, written with its timing view
+$$($(1)_DIR)/$(1)_%_ports.tcl: $$($(1)_DIR)/$(1)_%.lib ;
 
 # picture of the placed level, cells coloured by unit
 $(FLOW_BUILD)/$(1)_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl flow/lib/image.py

@@ -158,6 +158,11 @@ if {[info exists eco_clock_slew_ps] && $eco_round in $eco_clock_slew_rounds} {
     puts "eco: $sink_buffers clock sinks buffered"
 }
 
+# a level's own trim of its clock tree on the extracted wires, ahead of the hold repair that then counts it
+if {[info exists eco_clock_trim_rounds] && $eco_round in $eco_clock_trim_rounds} {
+    eco_clock_trim
+}
+
 if {[info exists eco_endpoint_hold]} {
     set port_extra {}
     if {[info exists eco_port_hold_extra] && $eco_round in $eco_port_skew_rounds} {

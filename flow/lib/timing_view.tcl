@@ -25,3 +25,7 @@ read_spef [file join $out_dir 6_final.spef]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top [file join $out_dir ${design_level}_$corner.lib]
+
+# a level's own figures beside the view
+set view_figures [file join flow $design_level timing_view.tcl]
+if {[file exists $view_figures]} { source $view_figures }

@@ -17,6 +17,15 @@ regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $clk_v_pin -> vault_max_path
 set vault_insertion [expr {($vault_min_path + $vault_max_path) / 2}]
 
+# Each vault's port registers must arrive within 15 ps of the top's own registers (review R10), and they come late
+# in the vault's tree. The vault pins are aimed with the port registers' arrival that the vault's view states.
+source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]
+# The routed repair trims each vault pin again by its hang buffer's size and flavour, which can take a pin up to
+# 18 ps later but only 4 ps earlier, so the pins are aimed 8 ps early here.
+set vault_pin_lead 8.0
+puts [format "clock: vault insertion %.1f to %.1f ps, port registers at %.1f ps" $vault_min_path $vault_max_path \
+    $vault_port_latency]
+
 # clock gates split ahead of the tree
 # The tree puts an inferred gate ahead of its registers by the depth of its own subtree, about 230 ps for 256
 # registers, and the gate's enable loses that time. A gate whose enable has under 200 ps of slack with ideal
@@ -308,7 +317,7 @@ proc nearest_time {nets iterm target offset} {
 
 # Taps within 60 um are preferred, since the wire model is rough beyond that; a farther tap is taken where no near
 # one comes within 10 ps.
-proc best_tap {nets iterm target offset} {
+proc best_tap_choice {nets iterm target offset} {
     set near [lmap net $nets {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [distance $driver $iterm] > 60.0} continue
@@ -319,7 +328,21 @@ proc best_tap {nets iterm target offset} {
         set far [nearest_time $nets $iterm $target $offset]
         if {[lindex $far 1] < [lindex $best 1]} { set best $far }
     }
-    return [lindex $best 0]
+    return $best
+}
+
+proc best_tap {nets iterm target offset} {
+    return [lindex [best_tap_choice $nets $iterm $target $offset] 0]
+}
+
+# a clock pin hung from a tap nearer the goal, where one comes at least 5 ps nearer than the pin is now
+proc advance_pin {clock_pin nets goal name} {
+    set error [expr {abs([iterm_arrival $clock_pin] - $goal)}]
+    lassign [best_tap_choice $nets $clock_pin $goal $::tap_delay] tap tap_error
+    if {$tap eq "" || $tap_error > $error - 5.0} { return 0 }
+    set buffer [hang $clock_pin [$clock_pin getNet] $name]
+    move_tap $buffer $tap
+    return 1
 }
 
 # latency balancer
@@ -483,9 +506,29 @@ set column_gates {}
 foreach index [dict keys $vault_pins] {
     dict set column_gates $index [$block findInst u_column$index.u_clock_gate.u_icg]
 }
+
+# The builder clocks the column gates 211 to 258 ps after the pin, and a gate of the smallest size takes up to
+# 65 ps more under its branch. The vaults hang behind the gates, so that delay set the quadrant's insertion delay
+# (quadrant-route-7: 646.7 ps at SS against 600). The gates take a larger size, and each is hung from the trunk
+# nearer the arrival of the earliest one where a tap allows. A trunk of the gates' own, with large buffers every
+# 80 um, reached the outer gates no sooner than the builder's tree.
+set column_gate_master [[ord::get_db] findMaster ICGx4$clock_buffer_suffix]
+dict for {index gate} $column_gates {
+    $gate swapMaster $column_gate_master
+}
+update_arrivals
+set gate_clock_arrivals [lmap gate [dict values $column_gates] { iterm_arrival [$gate findITerm CLK] }]
+set gate_goal [tcl::mathfunc::min {*}$gate_clock_arrivals]
+set clk_v_nets [tree_nets [$block findNet clk_v]]
+dict for {index gate} $column_gates {
+    advance_pin [$gate findITerm CLK] $clk_v_nets $gate_goal clkgate_hang[incr gate_count]
+}
+detailed_placement
+update_arrivals
+puts "clock: column gate clock pins at [lmap gate [dict values $column_gates] { format %.1f [iterm_arrival [$gate findITerm CLK]] }] ps"
 set gate_arrivals [lmap gate [dict values $column_gates] { iterm_arrival [$gate findITerm GCLK] }]
 puts "clock: column gates at [lmap time $gate_arrivals { format %.1f $time }] ps"
-set target_v [expr {[tcl::mathfunc::max {*}$gate_arrivals] + $tap_delay + $vault_insertion}]
+set target_v [expr {[tcl::mathfunc::max {*}$gate_arrivals] + $tap_delay + $vault_port_latency}]
 set branches_v [concat {*}[lmap branch [branches [$block findNet clk_v]] { split_branch $branch }]]
 foreach branch $branches_v {
     set target_v [expr {max($target_v, [branch_mean $branch])}]
@@ -494,13 +537,39 @@ set state_v [chains CLK_V $branches_v $target_v]
 
 # CLK_Q
 # The target is the slowest branch that reaches no gate. Gates whose trees come later are moved up the trunk.
+# The builder clocks the packer's dense leaves up to 346 ps after the pin, and the spread of the leaves and of the
+# routed wires took the latest register 32 ps past the target (quadrant-route-7: 378.5 ps at SS against 350). A
+# leaf whose registers come after 300 ps has its buffer hung earlier on the trunk.
+set clock_q_latest 300.0
 set clk_q [$block findNet clk_q]
 set branches_q [concat {*}[lmap branch [branches $clk_q] { split_branch $branch }]]
+set clk_q_nets [tree_nets $clk_q]
+set advanced_leaves 0
+foreach branch $branches_q {
+    lassign $branch name branch_loads
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [loads $net]] != [llength $branch_loads]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    set late [expr {[branch_mean $branch] - $clock_q_latest}]
+    if {$late <= 5.0} continue
+    set clock_pin [[$driver getInst] findITerm A]
+    incr advanced_leaves [advance_pin $clock_pin $clk_q_nets [expr {[iterm_arrival $clock_pin] - $late}] \
+        clkleaf_hang[incr gate_count]]
+}
+if {$advanced_leaves} {
+    detailed_placement
+    update_arrivals
+}
 set target_q 0.0
 foreach branch $branches_q {
     set gate [[[[lindex [lindex $branch 1] 0] getNet] getFirstOutput] getInst]
-    if {![is_gate $gate]} { set target_q [expr {max($target_q, [branch_mean $branch])}] }
+    if {![is_gate $gate] && [branch_mean $branch] > $target_q} {
+        set target_q [branch_mean $branch]
+        set latest_q [lindex $branch 0]
+    }
 }
+puts [format "clock: %d CLK_Q leaves hung earlier, the latest branch %s at %.1f ps" $advanced_leaves $latest_q $target_q]
 if {[advance_gates $branches_q $clk_q $target_q]} {
     update_arrivals
 }
@@ -529,7 +598,7 @@ set sram_lead 40.0
 dict for {index pin} $vault_pins {
     lassign $pin iterm net
     set buffer [hang $iterm $net clkvault_hang$index]
-    move_tap $buffer [best_tap [tree_nets $net] $iterm [expr {$target_v - $vault_insertion}] $tap_delay]
+    move_tap $buffer [best_tap [tree_nets $net] $iterm [expr {$target_v - $vault_port_latency - $vault_pin_lead}] $tap_delay]
     dict set vault_buffers $index $buffer
 }
 
@@ -556,6 +625,56 @@ trim CLK_R $branches_r $state_r $target_r
 detailed_placement
 update_arrivals
 
+# chains past their target
+# Legalization spreads a chain's cells, which stand on one spot when inserted, and the longer wires took some
+# branches 35 to 40 ps past their target. Such a branch loses the first cell of its chain, once in each round.
+proc remove_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    if {$output ne ""} {
+        foreach load [loads $output] {
+            $load disconnect
+            $load connect $input
+        }
+        odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $inst
+}
+
+proc first_chain_cell {branch} {
+    set first ""
+    set net [[lindex [chain_loads $branch] 0] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkdelay_* [[$driver getInst] getName]]} break
+        set first [$driver getInst]
+        set net [[$first findITerm A] getNet]
+    }
+    return $first
+}
+
+proc shorten_chains {clock branches target} {
+    set removed 0
+    foreach branch $branches {
+        if {[branch_mean $branch] <= $target + 10.0} continue
+        set cell [first_chain_cell $branch]
+        if {$cell eq ""} continue
+        remove_cell $cell
+        incr removed
+    }
+    puts "clock: $clock chains shortened by $removed cells"
+    return $removed
+}
+
+foreach round {1 2} {
+    set removed [shorten_chains CLK_V $branches_v $target_v]
+    incr removed [shorten_chains CLK_Q $branches_q $target_q]
+    incr removed [shorten_chains CLK_R $branches_r $target_r]
+    if {!$removed} break
+    detailed_placement
+    update_arrivals
+}
+
 # macro clock pins, against the arrivals
 # A vault launching into an SRAM counts with its insertion delay.
 proc launch_mean {iterm clock} {
@@ -569,7 +688,7 @@ proc launch_mean {iterm clock} {
         if {$db eq "NULL" || $db eq ""} continue
         if {[[[$db getInst] getMaster] getName] eq "mvc_vault"} {
             if {$clock eq "CLK_V"} {
-                dict set times [$db getInst] [expr {[iterm_arrival [[$db getInst] findITerm clk_v]] + $::vault_insertion}]
+                dict set times [$db getInst] [expr {[iterm_arrival [[$db getInst] findITerm clk_v]] + $::vault_port_latency}]
             }
         } elseif {[dict exists $::register_arrival $db] && [dict get $::register_clock $db] eq $clock} {
             dict set times $db [dict get $::register_arrival $db]
@@ -584,8 +703,9 @@ proc retap_vaults {} {
     set mean [mean_arrival $registers]
     dict for {index buffer} $::vault_buffers {
         lassign [dict get $::vault_pins $index] iterm net
-        if {abs([iterm_arrival $iterm] + $::vault_insertion - $mean) > 5.0} {
-            move_tap $buffer [best_tap [tree_nets $net] $iterm [expr {$mean - $::vault_insertion}] [seen_offset $buffer $iterm]]
+        set goal [expr {$mean - $::vault_port_latency - $::vault_pin_lead}]
+        if {abs([iterm_arrival $iterm] - $goal) > 5.0} {
+            move_tap $buffer [best_tap [tree_nets $net] $iterm $goal [seen_offset $buffer $iterm]]
         }
     }
 }
@@ -610,8 +730,69 @@ foreach round {1 2} {
 }
 retap_vaults
 update_arrivals
+
+# A tap brings a vault pin within about 10 ps of its aim, and the size and flavour of its hang buffer then trim it.
+proc hang_masters {} {
+    set masters {}
+    foreach size {BUFx12f BUFx8 BUFx6f BUFx4 BUFx3} {
+        foreach flavour {L R SL} { lappend masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour] }
+    }
+    return $masters
+}
+
+proc trim_vault_buffers {} {
+    set registers [lmap pin [all_registers -clock_pins -clock CLK_V] { sta::sta_to_db_pin $pin }]
+    set registers [lmap iterm $registers { if {![dict exists $::register_arrival $iterm]} continue; set iterm }]
+    set mean [mean_arrival $registers]
+    set masters [hang_masters]
+    set errors {}
+    dict for {index buffer} $::vault_buffers {
+        set iterm [lindex [dict get $::vault_pins $index] 0]
+        set best {}
+        foreach master $masters {
+            $buffer swapMaster $master
+            worst_slack -max
+            worst_slack -min
+            set error [expr {[iterm_arrival $iterm] + $::vault_port_latency + $::vault_pin_lead - $mean}]
+            if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $master $error] }
+        }
+        $buffer swapMaster [lindex $best 0]
+        lappend errors [format %.1f [lindex $best 1]]
+    }
+    puts [format "clock: vault port registers against the mean of %.1f ps less %.1f ps: %s ps" $mean $::vault_pin_lead $errors]
+}
+trim_vault_buffers
+
+# SRAM clock pins, by the size of their hang buffers as the vault pins
+proc trim_sram_buffers {} {
+    set masters [hang_masters]
+    dict for {iterm entry} $::sram_buffers {
+        lassign $entry buffer net
+        set launch [launch_mean $iterm [tree_clock $net]]
+        set best {}
+        foreach master $masters {
+            $buffer swapMaster $master
+            worst_slack -max
+            worst_slack -min
+            set error [expr {$launch - [iterm_arrival $iterm] - $::sram_lead}]
+            if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $master $error] }
+        }
+        $buffer swapMaster [lindex $best 0]
+    }
+}
+trim_sram_buffers
+detailed_placement
+update_arrivals
 set leads [lmap {iterm entry} $sram_buffers {
     expr {[launch_mean $iterm [tree_clock [lindex $entry 1]]] - [iterm_arrival $iterm]}
 }]
 puts [format "clock: SRAM clock pins %.1f to %.1f ps ahead of their launching registers" \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+dict for {iterm entry} $sram_buffers {
+    set clock [tree_clock [lindex $entry 1]]
+    set launch [launch_mean $iterm $clock]
+    set lead [expr {$launch - [iterm_arrival $iterm]}]
+    if {$lead >= 30.0 && $lead <= 50.0} continue
+    puts [format "clock: %s/%s on %s at %.1f ps, %.1f ps ahead of its launching registers at %.1f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $clock [iterm_arrival $iterm] $lead $launch]
+}

@@ -34,3 +34,40 @@ set eco_data_slew_ps 300.0
 set eco_port_skew_ps 45.0
 set eco_port_hold_extra {{ring_in_*} 105.2}
 set eco_port_skew_rounds {4}
+
+# vault pins, in the fourth round
+# A vault's port registers must arrive within 15 ps of the top's own registers' mean (review R10). The tree aims
+# each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
+# buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
+# within the clock slew bound.
+set eco_clock_trim_rounds {4}
+proc eco_clock_trim {} {
+    source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]
+    set mean [mean_clock_arrival CLK_V SS]
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkvault_hang(\d+)$} [$inst getName] -> index]} continue
+        set pin [get_pins u_vault$index/clk_v]
+        set vertex [lindex [$pin vertices] 0]
+        set original [$inst getMaster]
+        sta::worst_slack_cmd max
+        set before [expr {[sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] CLK_V SS]] \
+            + $vault_port_latency - $mean}]
+        set best [list $original $before]
+        foreach size {BUFx12f BUFx8 BUFx6f BUFx5 BUFx4 BUFx3} {
+            foreach flavour {L R SL} {
+                $inst swapMaster [$db findMaster ${size}_ASAP7_75t_$flavour]
+                sta::worst_slack_cmd max
+                set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] CLK_V SS]]
+                if {[get_property $pin slew_max] > $::eco_clock_slew_ps} continue
+                set error [expr {$arrival + $vault_port_latency - $mean}]
+                if {abs($error) < abs([lindex $best 1])} { set best [list [$inst getMaster] $error] }
+            }
+        }
+        $inst swapMaster [lindex $best 0]
+        $inst setPlacementStatus PLACED
+        puts [format "eco: u_vault%s port registers %+.1f ps from the mean of %.1f ps, %+.1f ps with %s" $index \
+            $before $mean [lindex $best 1] [[lindex $best 0] getName]]
+    }
+}
