@@ -98,6 +98,13 @@ if {[info exists eco_port_skew_ps] && $eco_round in $eco_port_skew_rounds} {
     swap_late_leaves $eco_port_skew_ps $eco_setup_floor
 }
 
+# subtrees beyond a clock's insertion bound, in the same rounds
+if {[info exists eco_insertion_bounds] && $eco_round in $eco_port_skew_rounds} {
+    dict for {clock bound} $eco_insertion_bounds {
+        swap_late_subtrees $clock $bound $eco_setup_floor
+    }
+}
+
 # what each net connects, and where
 proc net_connections {} {
     set connections {}

@@ -128,3 +128,96 @@ proc swap_late_leaves {late_ps setup_floor_ps} {
     puts "port_skew: $swapped of [dict size $leaves] leaf buffers to the fastest flavour"
     report_offsets [port_offsets $registers] after
 }
+
+# late subtrees by flavour
+# The tree builder reaches some leaves at the die's ends 30 to 40 ps after the rest, and their registers then set
+# the clock's insertion delay. Every clock buffer whose registers all lie beyond the bound takes the fastest flavour,
+# which keeps the layout and the extracted wires, unless the swap takes setup below the floor. On quadrant-route-7
+# one round took CLK_Q's latest register from 415.8 to 393.4 ps in this session's terms, and a second gained
+# nothing.
+proc clock_registers_below {inst} {
+    set found {}
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[passes_through $load] || [string match ICG* $master]} {
+            lappend found {*}[clock_registers_below $load]
+        } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc compare_x {a b} {
+    return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
+}
+
+# A group whose swap takes setup below the floor is halved, and groups of up to eight buffers are given up.
+proc swap_group {group floor} {
+    set db [ord::get_db]
+    set changed {}
+    foreach inst $group {
+        set master [$inst getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} continue
+        $inst swapMaster [$db findMaster ${stem}SL]
+        lappend changed [list $inst $master]
+    }
+    if {![llength $changed] || [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $floor} { return [llength $changed] }
+    foreach entry $changed {
+        lassign $entry inst master
+        $inst swapMaster $master
+    }
+    if {[llength $group] <= 8} { return 0 }
+    set half [expr {[llength $group] / 2}]
+    return [expr {[swap_group [lrange $group 0 [expr {$half - 1}]] $floor] + [swap_group [lrange $group $half end] $floor]}]
+}
+
+proc swap_late_subtrees {clock bound_ps setup_floor_ps} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $setup_floor_ps)}]
+    set swapped 0
+    foreach round {1 2} {
+        set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+        set late {}
+        set latest 0.0
+        dict for {pin corners} $latencies {
+            set time [sta::time_sta_ui [dict get $corners SS]]
+            set latest [expr {max($latest, $time)}]
+            if {$time > $bound_ps} { dict set late [sta::sta_to_db_pin $pin] 1 }
+        }
+        puts [format "late_subtrees: %s round %d, latest register at %.1f ps, %d beyond %.1f ps" $clock $round \
+            $latest [dict size $late] $bound_ps]
+        set checked {}
+        set candidates {}
+        foreach iterm [dict keys $late] {
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || ![passes_through [$driver getInst]]} break
+                set inst [$driver getInst]
+                if {[dict exists $checked [$inst getName]]} break
+                set below [clock_registers_below $inst]
+                set all_late [expr {[llength $below] > 0}]
+                foreach register $below {
+                    if {![dict exists $late $register]} { set all_late 0; break }
+                }
+                dict set checked [$inst getName] 1
+                if {!$all_late} break
+                lappend candidates $inst
+                set net [[$inst findITerm A] getNet]
+            }
+        }
+        set candidates [lsort -command compare_x $candidates]
+        set changed [swap_group $candidates $floor]
+        puts [format "late_subtrees: %s round %d, %d of %d buffers to the fastest flavour, setup %.1f ps" $clock \
+            $round $changed [llength $candidates] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        incr swapped $changed
+        if {!$changed} break
+    }
+    return $swapped
+}

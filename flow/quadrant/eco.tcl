@@ -34,6 +34,11 @@ set eco_data_slew_ps 300.0
 set eco_port_skew_ps 45.0
 set eco_port_hold_extra {{ring_in_*} 105.2}
 set eco_port_skew_rounds {4}
+# The own clock report bounds CLK_Q's insertion at 350 ps and CLK_V's at 600 ps at SS on sign-off's parasitics.
+# This session's extraction reads the latest registers of quadrant-route-7 later, CLK_Q 415.8 ps against the
+# report's 378.5 and CLK_V 689.1 against 646.7, so the bounds here stand at about 328 and 582 ps in the report's
+# terms.
+set eco_insertion_bounds {CLK_Q 360.0 CLK_V 620.0}
 
 # vault pins, in the fourth round
 # A vault's port registers must arrive within 15 ps of the top's own registers' mean (review R10). The tree aims
