@@ -203,10 +203,32 @@ global_route -end_incremental
 global_connect
 check_placement
 
-detailed_route \
-    -output_drc [file join $out_dir 5_3_eco_drc.rpt] \
-    -save_guide_updates \
-    -verbose 1
+# The router can stop on a pin without an access point (DRT-1231), on a net that the repair did not touch
+# (quadrant-route-8, the scan enable of a packer register). That net loses its wires too, and routing runs again.
+foreach attempt {1 2 3} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc [file join $out_dir 5_3_eco_drc.rpt] \
+            -save_guide_updates \
+            -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt == 3 || ![llength $pins]} { error $message }
+    foreach {line pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: no instance $inst_name for the pin without access" }
+        set iterm [$inst findITerm $term]
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "eco: $pin has no access point, [$net getName] is routed again"
+    }
+}
 puts "eco: [detailed_route_num_drvs] violations"
 
 write_stage 5_3_eco
