@@ -119,6 +119,10 @@ proc net_connections {} {
     return $connections
 }
 set before [net_connections]
+set placed_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 
 # A level may repair hold alone, with delay cells at its short endpoints, and keep every other cell in place.
 # Legalization moved thousands of routed cells in the first routed repair of the quadrant, and routing those nets
@@ -199,13 +203,52 @@ dict for {name pins} [net_connections] {
     incr changed
 }
 puts "eco: $changed nets to route again"
+
+# neighbours of new and moved cells
+# A delay cell placed against a register can leave that register's other pins without an access point, and the
+# router then stops (DRT-1231) on a net that the repair did not touch: the scan enable and scan input of packer
+# registers on quadrant-route-8. Every signal net of a cell that stands within a micron of a new or moved cell, in
+# its row, loses its wires as well.
+set rows {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set margin [$block getDbUnitsPerMicron]
+set neighbour_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set entry [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $entry} continue
+    set box [$inst getBBox]
+    foreach y [list [$box yMin]] {
+        if {![dict exists $rows $y]} continue
+        foreach other [dict get $rows $y] {
+            lassign $other x0 x1 neighbour
+            if {$x1 < [$box xMin] - $margin || $x0 > [$box xMax] + $margin} continue
+            foreach iterm [$neighbour getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+                dict set neighbour_nets [$net getName] $net
+            }
+        }
+    }
+}
+set ripped 0
+dict for {name net} $neighbour_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr ripped
+}
+puts "eco: $ripped more nets beside new and moved cells to route again"
 global_route -end_incremental
 global_connect
 check_placement
 
 # The router can stop on a pin without an access point (DRT-1231), on a net that the repair did not touch
 # (quadrant-route-8, the scan enable of a packer register). That net loses its wires too, and routing runs again.
-foreach attempt {1 2 3} {
+foreach attempt {1 2 3 4 5 6} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
@@ -216,7 +259,7 @@ foreach attempt {1 2 3} {
     set route_log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt == 3 || ![llength $pins]} { error $message }
+    if {$attempt == 6 || ![llength $pins]} { error $message }
     foreach {line pin} $pins {
         regexp {^(.*)/([^/]+)$} $pin -> inst_name term
         set inst [$block findInst $inst_name]
