@@ -1,0 +1,121 @@
+=====================================================================
+Clock trees balanced for review case R10 (vault-route-6, quadrant-route-8)
+=====================================================================
+
+On quadrant-route-7 the project's own reports failed three targets: the CLK_V tree over the quadrant (483.6 to
+646.7 ps at SS, skew 163.1 ps), CLK_Q insertion (378.5 ps against 350) and the port-register spread of review
+case R10 (19.6 to 47.6 ps from the top's mean against 15). The causes read from that layout were these. Each
+vault's tree spread its 763 port registers over 37 ps, so no vault pin could bring them all within 15 ps. The
+vault pins were aimed with the midway insertion of the vault's Liberty (246.6 ps) and not with the port
+registers' own arrival, and they lay 43 ps apart once routed. The write pool's registers hung behind a balancing
+chain that legalization had spread, which overshot to 646.7 ps. The builder's CLK_Q leaves at the die's ends
+came 30 to 40 ps after the rest.
+
+Vault
+=====
+
+After the tree, the port registers (those behind the ``req_``, ``pool_`` and ``rsp_`` ports, found as the
+quadrant's reports find them) are aimed at the arrival of their upper quartile. The registers of each early leaf
+take one delay cell in front of their clock pins, in whichever of six buffer sizes brings their mean nearest the
+target, and lose it again where no size brings them nearer. Three such rounds (``flow/vault/clock.tcl``):
+
+.. code-block:: text
+
+   clock: 763 port registers at 271.6 to 308.8 ps, aimed at 303.0 ps
+   clock: 50 port delay cells tried, port registers at 296.2 to 308.8 ps
+
+The SS timing view now also writes the port registers' mean arrival (``vault_SS_ports.tcl``, midway between early
+and late on the routed parasitics), which the quadrant's tree reads:
+
+.. code-block:: text
+
+   view: 763 port registers, clock arrival 262.7 to 277.5 ps
+
+vault-route-6 is the vault from commit 8b7f4cb, built by ``make vault-views`` with 4 threads. Global placement
+was run again, since the stamps of the earlier vault build no longer matched the committed flow. vault-signoff-8
+(``signoff run signoff/vault.toml -j 4``) passed:
+
+.. code-block:: text
+
+   setup/func/SS pass 0.028765 ns, hold/func/FF pass 0.00287 ns, hold/shift/FF pass 0.001643 ns
+   port_skew/func/SS/CLK_V pass 0.021399 ns (at most 0.0625)
+   figures: ... cell_area_um2=4986.8 ... power_mw=6.6889 period_ns=1.25 setup_slack_ns=0.028765 hold_slack_ns=0.001643
+   SIGNOFF PASS vault: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The own reports on vault-route-6: CLK_V 219.9 to 280.8 ps at SS (skew 60.9 ps), hold cells 6.98% of the cell
+area, SLVT 0.6%, utilization 57.9% at the floorplan, and the gate-level scan shift (4 chains of 1,703 to 1,705
+cycles) and four-state reset (4,000 CLK_V cycles) on sign-off's netlist all pass. The worst hold, +1.6 ps at FF
+in shift mode, is an input path from ``req_header[9]`` and is below the 4 to 6 ps by which a block's hold can read
+worse at the top.
+
+Quadrant tree
+=============
+
+``flow/quadrant/clock.tcl`` changed in five places:
+
+- Each vault pin is aimed at the top's mean less the port registers' arrival from the vault's view (270.1 ps),
+  8 ps early, since the routed repair can later take a hang buffer up to 18 ps later but only 4 ps earlier.
+- The column gates take ICGx4, and each gate's clock pin is hung from a tap nearer the earliest gate's arrival
+  where one comes at least 5 ps nearer.
+- A CLK_Q leaf whose registers come after 300 ps has its buffer hung from an earlier tap where one allows.
+- A branch more than 10 ps past its target loses the first cell of its balancing chain, in two rounds.
+- Each vault and SRAM hang buffer takes the size and flavour, of fifteen, that brings its pin nearest its aim.
+
+A trunk of the column gates' own was tried on quadrant-route-7's placement and not kept: seven BUFx12f cells
+every 80 um along the row of gates reached the gates at 119 to 237 ps, against 211 to 258 ps through the
+builder's tree, so the outer gates came no sooner. On the new placement the tree stage read:
+
+.. code-block:: text
+
+   clock: column gates at 251.8 237.1 218.6 216.0 220.6 223.8 250.8 253.6 ps
+   clock: 8 CLK_Q leaves hung earlier, the latest branch clknet_leaf_186_clk_q_regs at 358.3 ps
+   clock: CLK_V aimed at 553.7 ps, 58 branches, 866 delay cells
+   clock: CLK_Q aimed at 358.3 ps, 102 branches, 479 delay cells
+   clock: vault port registers against the mean of 557.7 ps less 8.0 ps: 1.6 -0.5 -1.6 9.4 0.4 0.9 -0.6 0.3 ps
+   clock: SRAM clock pins 6.4 to 41.6 ps ahead of their launching registers
+
+Routed port round
+=================
+
+The fourth round of the routed repair (``flow/lib/port_skew.tcl``, settings in ``flow/quadrant/eco.tcl``) takes
+two more steps on the extracted wires, ahead of its hold repair:
+
+- Every clock buffer whose registers all lie beyond a clock's bound (CLK_Q 360 ps, CLK_V 620 ps in the round's
+  own extraction) takes the SL flavour, in groups that are halved wherever a swap takes setup below the floor.
+- Each vault pin's hang buffer takes the size and flavour that brings the vault's port registers nearest the
+  top's mean at SS.
+
+On quadrant-route-7's final database the first step took CLK_Q's latest register from 415.8 to 393.4 ps and the
+top's latest CLK_V register from 689.1 to 657.3 ps in the round's own terms (the own report read 378.5 and
+646.7 ps there), with 1,261 and 29 buffers and setup unchanged at +13.5 ps. The second step read the vault pins
+there at -3.7 to +39.0 ps from the mean, and could bring them to -0.1 to +35.5 ps.
+
+quadrant-route-8
+================
+
+quadrant-route-8 is the quadrant from commit 8b7f4cb onward on vault-route-6's views, built by ``make
+quadrant-views quadrant-gds quadrant-route-image FREEZE_BLOCKS=1 FLOW_THREADS=11`` from synthesis. Global routing
+read no overflow, and detailed routing 0 violations. Setup at the stages, in ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - CLK_V
+     - CLK_Q
+   * - tree
+     - +24.9
+     - +13.9
+   * - global route
+     - +28.6
+     - -2.5
+   * - routed, extracted
+     - +55.0
+     - -18.6
+
+The first round of the routed repair stopped in its detailed route on a pin without an access point (DRT-1231,
+the scan enable of a packer register that the round had not touched). With that net's wires destroyed, the route
+ran again and stopped on two more such pins, the scan enable of a link port register and the scan input of
+another packer register. Each was a register beside a delay cell of the round's hold repair. The round now also
+routes again every signal net of a cell within a micron of a new or moved cell in its row, and repeats the
+route up to six times (commits af9dd10 and 30156f6).
