@@ -42,6 +42,9 @@ was run again, since the stamps of the earlier vault build no longer matched the
    figures: ... cell_area_um2=4986.8 ... power_mw=6.6889 period_ns=1.25 setup_slack_ns=0.028765 hold_slack_ns=0.001643
    SIGNOFF PASS vault: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+vault-signoff-9 ran the same check with ``--record`` (SIGNOFF PASS, 27 passed, record not applicable while
+recording), which wrote the vault's rows of ``runs/signoff.csv``.
+
 The own reports on vault-route-6: CLK_V 219.9 to 280.8 ps at SS (skew 60.9 ps), hold cells 6.98% of the cell
 area, SLVT 0.6%, utilization 57.9% at the floorplan, and the gate-level scan shift (4 chains of 1,703 to 1,705
 cycles) and four-state reset (4,000 CLK_V cycles) on sign-off's netlist all pass. The worst hold, +1.6 ps at FF

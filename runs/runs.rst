@@ -440,6 +440,19 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 4,987
+   * - vault-signoff-9
+     - e4024c9
+     - vault
+     - sign-off, PASS, recorded
+     - +28.8
+     - \-
+     - \-
+     - 0
+     - +1.6 (FF, shift)
+     - \-
+     - clean
+     - \-
+     - 4,987
 
 Records:
 
@@ -459,4 +472,4 @@ Records:
 - `gate-level reset_all on quadrant-route-5 <gatesim-reset-all.rst>`_
 - `vault-route-5, vault-signoff-6 and -7, quadrant-route-6 and quadrant-signoff-8 <freeze-layout.rst>`_
 - `the port round, quadrant-route-7, quadrant-signoff-9 and -10, and flat timing with every vault net read <port-round.rst>`_
-- `the port registers balanced for review case R10: vault-route-6, vault-signoff-8 and quadrant-route-8 <clock-balance.rst>`_
+- `the port registers balanced for review case R10: vault-route-6, vault-signoff-8 and -9, and quadrant-route-8 <clock-balance.rst>`_
