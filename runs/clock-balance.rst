@@ -31,7 +31,7 @@ and late on the routed parasitics), which the quadrant's tree reads:
 
    view: 763 port registers, clock arrival 262.7 to 277.5 ps
 
-vault-route-6 is the vault from commit 8b7f4cb, built by ``make vault-views`` with 4 threads. Global placement
+vault-route-6 is the vault from commit e4024c9, built by ``make vault-views`` with 4 threads. Global placement
 was run again, since the stamps of the earlier vault build no longer matched the committed flow. vault-signoff-8
 (``signoff run signoff/vault.toml -j 4``) passed:
 
@@ -96,7 +96,7 @@ there at -3.7 to +39.0 ps from the mean, and could bring them to -0.1 to +35.5 p
 quadrant-route-8
 ================
 
-quadrant-route-8 is the quadrant from commit 8b7f4cb onward on vault-route-6's views, built by ``make
+quadrant-route-8 is the quadrant from commit e4024c9 onward on vault-route-6's views, built by ``make
 quadrant-views quadrant-gds quadrant-route-image FREEZE_BLOCKS=1 FLOW_THREADS=11`` from synthesis. Global routing
 read no overflow, and detailed routing 0 violations. Setup at the stages, in ps at SS:
 
@@ -121,4 +121,4 @@ the scan enable of a packer register that the round had not touched). With that 
 ran again and stopped on two more such pins, the scan enable of a link port register and the scan input of
 another packer register. Each was a register beside a delay cell of the round's hold repair. The round now also
 routes again every signal net of a cell within a micron of a new or moved cell in its row, and repeats the
-route up to six times (commits af9dd10 and 30156f6).
+route up to six times (commits 47f9eba and febed86).

@@ -415,7 +415,7 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - 36,131
      - 9,574
    * - vault-route-6
-     - 8b7f4cb
+     - e4024c9
      - vault
      - GDS and views, port registers balanced
      - +16.5 (final, extracted)
@@ -428,7 +428,7 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - 31,933
      - 4,987
    * - vault-signoff-8
-     - 8b7f4cb
+     - e4024c9
      - vault
      - sign-off, PASS
      - +28.8
