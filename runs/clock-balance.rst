@@ -122,3 +122,116 @@ ran again and stopped on two more such pins, the scan enable of a link port regi
 another packer register. Each was a register beside a delay cell of the round's hold repair. The round now also
 routes again every signal net of a cell within a micron of a new or moved cell in its row, and repeats the
 route up to six times (commits 47f9eba and febed86).
+
+With that, the four rounds (commit febed86) routed with 0 violations each (1,026, 718 and 838 s for rounds 1, 3
+and 6 among them). The port round read:
+
+.. code-block:: text
+
+   late_subtrees: CLK_Q round 1, latest register at 430.3 ps, 10472 beyond 360.0 ps
+   late_subtrees: CLK_Q round 1, 1643 of 1754 buffers to the fastest flavour, setup 7.3 ps
+   late_subtrees: CLK_Q round 2, latest register at 404.2 ps, 4395 beyond 360.0 ps
+   late_subtrees: CLK_V round 1, latest register at 614.8 ps, 0 beyond 620.0 ps
+   eco: u_vault6 port registers -16.9 ps from the mean of 556.6 ps, -2.7 ps with BUFx4_ASAP7_75t_R
+   eco: u_vault3 port registers +3.9 ps from the mean of 556.6 ps, +3.9 ps with BUFx12f_ASAP7_75t_SL
+
+The pins came out 16.9 ps early at most, inside the trim's range, and all eight ended within -2.7 and +3.9 ps.
+The flavour swaps moved clock edges that the round's hold repair judged on the previous round's wires, and the
+final extraction read CLK_Q hold at -1.5 ps at SS. A fifth round of hold alone (commit bce61fe, run by hand with
+the flow's command line, 756 s) added 53 delay cells and left the final report at +1.9 ps.
+
+quadrant-signoff-11 (``signoff run signoff/quadrant.toml -j 12 --record``, about 75 minutes) passed:
+
+.. code-block:: text
+
+   setup/func/SS pass 0.006123 ns, ... to u_packer/link_rsp_flit0[60]$_DFF_P_/D
+   hold/func/FF pass 0.001873 ns, u_column6.u_centre_side.fill_flit[61]$_DFF_P_/QN to u_packer/...slot[3][61]
+   port_skew/func/SS/CLK_Q pass 0.04852 ns (at most 0.05)
+   drop/VSS pass 2.166 %, drop/VDD pass 1.855 %, both at u_column7.u_header_sram.u_macro
+   figures: ... cell_area_um2=9605.5 ... power_mw=253.68 period_ns=1.25 setup_slack_ns=0.006123 hold_slack_ns=0.001873
+   SIGNOFF PASS quadrant: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The flow's final report had set the setup and hold figures within 0.1 ps. Own reports on the same database:
+hold cells 7.79% of the cell area, SLVT 4.4% (2,955 of 67,244 cells, most of them the port round's clock
+buffers), and the gate-level scan shift (8 chains) and four-state reset (799 CLK_V cycles) on sign-off's netlist
+pass. The clock and flat reports are in the table below.
+
+quadrant-route-9
+================
+
+Flat timing on quadrant-route-8 read each vault's port registers 0.4 to 19.8 ps after the top's mean, about
+10 ps later than the port round had aimed. The vault's view counts its port registers from an ideal edge at its
+pin, and behind a routed hang buffer the vault's first buffers see a slower edge. Against the round's own
+figures the offset was 7.3 to 11.9 ps a vault and 9.9 ps on the mean. The trim now counts that offset, and a
+sixth round trims the vault pins again with it (commit 3e66766). quadrant-route-9 is quadrant-route-8 with that
+round (838 s, 0 violations) and its final stage, built in a folder of its own:
+
+.. code-block:: text
+
+   eco: u_vault0 port registers +12.3 ps from the mean of 555.9 ps, +0.2 ps with BUFx12f_ASAP7_75t_SL
+   eco: u_vault3 port registers +14.8 ps from the mean of 555.9 ps, +14.8 ps with BUFx12f_ASAP7_75t_SL
+   eco: u_vault4 port registers +10.1 ps from the mean of 555.9 ps, +6.1 ps with BUFx6f_ASAP7_75t_SL
+
+Vault 3's pin was already at the fastest buffer and stayed late. quadrant-route-9 has not been through
+sign-off. Its figures below come from the own reports on the flow's own extraction (``6_final.spef``), marked
+"flow SPEF", and so do those of quadrant-route-8 in the same columns.
+
+Results
+=======
+
+Own reports at SS, on sign-off's parasitics for quadrant-route-8 (which read the same figures as the flow's
+extraction) and on the flow's extraction for quadrant-route-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - quadrant-route-7
+     - quadrant-route-8
+     - quadrant-route-9 (flow SPEF)
+   * - CLK_V insertion
+     - 600 ps
+     - 646.7
+     - 578.1
+     - 578.1
+   * - CLK_V skew
+     - 100 ps
+     - 163.1
+     - 107.9
+     - 121.4
+   * - CLK_Q insertion
+     - 350 ps
+     - 378.5
+     - 365.7
+     - 365.7
+   * - CLK_Q skew
+     - 80 ps
+     - 77.6
+     - 88.1
+     - 88.1
+   * - vault means of CLK_V
+     - \-
+     - 525.0 to 568.5
+     - 512.6 to 517.9
+     - not read
+   * - R10, worst vault from the top's mean
+     - 15 ps
+     - 47.6, 8 of 8 over
+     - 19.8, 7 of 8 over (TT 7, FF 7)
+     - 19.1, 1 of 8 over (vault 3)
+   * - flat setup and hold, func and shift, SS/TT/FF
+     - 0 ps
+     - all met
+     - all met, worst hold +1.0 ps (CLK_V, FF, an SRAM input)
+     - SS func met
+
+The latest CLK_V register in both is a top register at 578.1 ps while the vaults end by 554.4 ps, so the top's
+own late branch now sets the skew. CLK_Q's skew rose because the flavour swaps took the late subtrees earlier
+while the leaves that the tree had clocked earliest, at 277.6 ps, kept theirs. R10 at FF is wider than at SS:
+quadrant-route-8 read 13.5 to 29.5 ps there, since the vault pins were trimmed at SS alone. None of these was
+judged at more than one corner by the trim, and quadrant-route-9's flat timing was run at SS only.
+
+What failed or went unchecked: quadrant-route-9 has no sign-off run, its flat timing ran at SS in functional
+mode only, and its picture is not committed. The SRAM clock lead was read at the tree stage only (6.4 to 41.6 ps
+against 30 to 50) and has no routed report.

@@ -453,6 +453,45 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 4,987
+   * - quadrant-route-8
+     - e4024c9 to bce61fe
+     - quadrant
+     - GDS and views, clock trees aimed at R10, five routed rounds
+     - +69.7 (final, extracted)
+     - +6.1
+     - +3,536.6
+     - \-
+     - +1.9 (final, extracted)
+     - 0
+     - 0
+     - 67,244
+     - 9,606
+   * - quadrant-signoff-11
+     - bce61fe
+     - quadrant
+     - sign-off, PASS
+     - \-
+     - +6.1
+     - \-
+     - \-
+     - +1.9 (FF)
+     - \-
+     - clean
+     - \-
+     - 9,606
+   * - quadrant-route-9
+     - 3e66766
+     - quadrant
+     - quadrant-route-8 with a sixth round, GDS and views, no sign-off
+     - +57.7 (final, extracted)
+     - +6.1
+     - +3,536.6
+     - \-
+     - +3.8 (final, extracted)
+     - 0
+     - 0
+     - \-
+     - \-
 
 Records:
 
@@ -472,4 +511,4 @@ Records:
 - `gate-level reset_all on quadrant-route-5 <gatesim-reset-all.rst>`_
 - `vault-route-5, vault-signoff-6 and -7, quadrant-route-6 and quadrant-signoff-8 <freeze-layout.rst>`_
 - `the port round, quadrant-route-7, quadrant-signoff-9 and -10, and flat timing with every vault net read <port-round.rst>`_
-- `the port registers balanced for review case R10: vault-route-6, vault-signoff-8 and -9, and quadrant-route-8 <clock-balance.rst>`_
+- `the port registers balanced for review case R10: vault-route-6, vault-signoff-8 and -9, quadrant-route-8 and -9, and quadrant-signoff-11 <clock-balance.rst>`_

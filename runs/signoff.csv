@@ -4,31 +4,31 @@ quadrant,bench_one_vault_flits_per_cycle,0.595
 quadrant,bench_rsp_flits_per_cycle,2
 quadrant,bench_steady_end_ns,7822.9
 quadrant,bench_steady_start_ns,3819.3
-quadrant,cell_area_um2,9573.78
+quadrant,cell_area_um2,9605.54
 quadrant,core_area_um2,130626
 quadrant,die_area_um2,132367
 quadrant,excepted_endpoints,13728
 quadrant,exceptions,19
-quadrant,hold_slack_ns,0.005008
+quadrant,hold_slack_ns,0.001873
 quadrant,max_delays_ns,2.25
 quadrant,period_ns,1.25
-quadrant,power_mw,252.303
-quadrant,setup_slack_ns,0.013282
+quadrant,power_mw,253.675
+quadrant,setup_slack_ns,0.006123
 quadrant,synth_cells,38782
-quadrant,timed_endpoints,60295
-quadrant,wire_length_um,1.28664e+06
+quadrant,timed_endpoints,60329
+quadrant,wire_length_um,1.29478e+06
 vault,bench_burst_bytes_per_cycle,16
 vault,bench_hit_latency_cycles,6
-vault,cell_area_um2,4986.8
+vault,cell_area_um2,4983.62
 vault,core_area_um2,7172.66
 vault,die_area_um2,7565.5
 vault,excepted_endpoints,6427
 vault,exceptions,7
-vault,hold_slack_ns,0.001643
+vault,hold_slack_ns,0.005205
 vault,max_delays_ns,1.25
 vault,period_ns,1.25
-vault,power_mw,6.68889
-vault,setup_slack_ns,0.028765
+vault,power_mw,6.63043
+vault,setup_slack_ns,0.031049
 vault,synth_cells,24448
 vault,timed_endpoints,28162
 vault,wire_length_um,183793
