@@ -14,33 +14,36 @@ The routed vault (run vault-route-5): the write path at the south-west beside th
 the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
 in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-7): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-8): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-7): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-8): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
 **Status: RTL freeze at 6426790. `signoff` passes at both levels; the design is not yet signed off, because
-the project's own clock tree and port-spread reports still fail on the quadrant.** vault-signoff-7 reads
-SIGNOFF PASS on vault-route-5, and quadrant-signoff-10 reads SIGNOFF PASS with 29 checks on quadrant-route-7,
-which adds a port round to the routed repair of quadrant-route-6: the leaf of two late link response registers
-takes the fastest flavour (CLK_Q port skew 46.2 ps at FF against 50, from 50.7), and the ring inputs take the
-hold that flat timing asks for. Flat timing now reads every vault net and passes in both modes at every corner.
-Open are the quadrant's CLK_V tree (insertion 646.7 ps against 600, skew 163.1 ps against 100), CLK_Q insertion
-(378.5 ps against 350) and the port-register spread of review case R10 (up to 47.6 ps against 15), whose causes
-are in runs/port-round.rst. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
+the project's own clock tree and port-spread reports still fail on the quadrant.** vault-signoff-8 and -9 read
+SIGNOFF PASS on vault-route-6, whose tree now balances the port registers behind the request, pool and response
+ports (262.7 to 277.5 ps at SS, a 37 ps spread before). quadrant-signoff-11 reads SIGNOFF PASS with 29 checks on
+quadrant-route-8, built on vault-route-6's views with the vault pins aimed by the port registers' arrival, the
+column gates advanced and the routed port round trimming the vault pins and taking late clock subtrees to the
+fastest flavour. CLK_V insertion now passes (578.1 ps against 600, from 646.7) and the vaults' mean arrivals lie
+within 5.3 ps of each other. Open are CLK_V skew (107.9 ps against 100), CLK_Q insertion and skew (365.7 ps
+against 350, 88.1 ps against 80), the port-register spread of review case R10 (up to 19.8 ps against 15, 7 of 8
+vaults over) and the SRAM clock lead; quadrant-route-9 trims the vault pins again and reads R10 within 15 ps for
+7 of 8 vaults on the flow's extraction, but has not been through sign-off (runs/clock-balance.rst). The mutants of
+both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
 
 Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-5 ran on
-the frozen RTL with the flow of c0d16a9. quadrant-route-6 ran with the flow of 08fc4ff up to detailed routing
-and with the routed repair and final stage of 70b7429. quadrant-route-7 is quadrant-route-6 with the routed
-repair's fourth round, the port round of 38ac16a (runs/port-round.rst). Rows that name quadrant-route-4 come
-from the layout before freeze.
+the frozen RTL with the flow of c0d16a9, and vault-route-6 with that of e4024c9. quadrant-route-8 ran on
+vault-route-6's views with the flow of e4024c9 to febed86 through four routed rounds and the fifth round of
+bce61fe (runs/clock-balance.rst). quadrant-route-7 (runs/port-round.rst) was built on vault-route-5. Rows that
+name quadrant-route-4 come from the layout before freeze.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, on the frozen RTL with the queue run in the bench | vault-signoff-7 on vault-route-5, cc172c4 (vault-signoff-6 on c0d16a9 passed with the bench before it) | met |
+| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on the frozen RTL with the port registers balanced (vault-signoff-7 on vault-route-5 passed 27 before) | vault-signoff-8 on vault-route-6, e4024c9; vault-signoff-9 the same with the record written | met |
 | vault bench, 10 runs | BENCH PASS | 14 of 14 items, with the linked-read checks and the queue run | vault-signoff-7, cc172c4 | met |
 | vault coverage, lines and branches | 90% | 99.3%, 98.8% | vault-signoff-7, cc172c4 | met |
 | vault mutants | 85% and 70% | 29 of 30 (96.7%) and 17 of 20 (85%), 2 equivalent, on the frozen RTL with the queue run; survivors 13 and 99 change no outcome that the specification defines, and 95 and 111 are equivalent (runs/mutants.rst) | vault-signoff-7, cc172c4 | met, survivors argued |
@@ -49,43 +52,43 @@ from the layout before freeze.
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-6 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-6 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-10, 7151b04 | met |
-| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-10 | met |
+| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-11, bce61fe | met |
+| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-11 | met |
 | quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,448 synthesized, 22,565 at sign-off (buffers and ties aside), 31,910 placed and routed | vault-signoff-6 | within ceiling |
-| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,825 placed, 61,150 after the tree, 66,763 routed; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-7, quadrant-signoff-10 | over the plan, within sign-off's ceiling |
+| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,828 placed, 61,204 after the tree, 67,244 routed; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-8, quadrant-signoff-11 | over the plan, within sign-off's ceiling |
 | vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-signoff-6 | met |
 | quadrant outline | about 2.5:1, channels at most 12 um | die 580.176 x 228.150 um (2.54:1, 132,370 um2), 10.008 um channels | quadrant-route-6 | met |
-| vault setup, func, SS/TT/FF | 0 ps | +31.0 / +180.4 / +214.1 ps | vault-signoff-6 | met |
-| vault hold, func, SS/TT/FF | 0 ps | +19.6 / +11.7 / +6.1 ps | vault-signoff-6 | met |
-| vault setup, shift, SS | 0 ps | +772.8 ps (scan output) | vault-signoff-6 | met |
-| vault hold, shift, SS/TT/FF | 0 ps | +19.6 / +11.7 / +5.2 ps | vault-signoff-6 | met |
-| vault hold buffers | at most 8% of cell area | 7.00% | vault-route-5, `make report-physical` | met |
-| vault SLVT share | at most 35% | 0.6% | vault-route-5, `make report-physical` | met |
-| vault CLK_V insertion, SS | about 300 ps, at most 350 | 276.0 ps latest register, 257.8 ps mean (own script) | vault-route-5, `make report-clock-vault` | met |
-| vault CLK_V skew | at most 80 ps | 59.6 ps between register arrivals (own script); vault-signoff-4 read 150 ps in sign-off's `clock_skew_ns`, which vault-signoff-6 was not compared with | vault-route-5 | met by the own script |
+| vault setup, func, SS/TT/FF | 0 ps | +28.8 / +178.8 / +212.3 ps | vault-signoff-8 | met |
+| vault hold, func, SS/TT/FF | 0 ps | +15.3 / +9.1 / +2.9 ps, worst from the `req_header[9]` input (+19.6 / +11.7 / +6.1 on vault-route-5) | vault-signoff-8 | met, under the 4 to 6 ps that a block can lose at the top |
+| vault setup, shift, SS | 0 ps | +4,806.6 ps (scan lockup to a scan input) | vault-signoff-8 | met |
+| vault hold, shift, SS/TT/FF | 0 ps | +10.0 / +7.7 / +1.6 ps | vault-signoff-8 | met |
+| vault hold buffers | at most 8% of cell area | 6.98% | vault-route-6, `make report-physical` | met |
+| vault SLVT share | at most 35% | 0.6% | vault-route-6, `make report-physical` | met |
+| vault CLK_V insertion, SS | about 300 ps, at most 350 | 280.8 ps latest register, 262.4 ps mean; port registers 262.7 to 277.5 ps (own script and the SS view) | vault-route-6, `make report-clock-vault` | met |
+| vault CLK_V skew | at most 80 ps | 60.9 ps between register arrivals (own script); vault-signoff-4 read 150 ps in sign-off's `clock_skew_ns`, which later runs were not compared with | vault-route-6 | met by the own script |
 | vault clock slew | 60 ps (sign-off) | 34.9 ps | vault-signoff-6 | met |
-| vault static IR drop | 0.5% | 0.24% (1.66 mV) at 6.63 mW | vault-signoff-6 | met |
+| vault static IR drop | 0.5% | VSS 0.22%, VDD 0.24% (1.67 mV) at 6.69 mW | vault-signoff-8 | met |
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-6 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass | vault-signoff-6 | met |
-| vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-6's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed. quadrant-signoff-8 on quadrant-route-6 had failed CLK_Q port skew at FF (50.7 ps against 50), and quadrant-signoff-9 passed it at 46.2 ps | quadrant-signoff-10 on quadrant-route-7, 7151b04 | met |
-| quadrant setup and hold | 0 ps | sign-off: setup +13.3 ps (CLK_Q, SS), hold +5.0 ps (FF), shift output setup +66.6 ps; the flow's final report: setup CLK_V +45.9, CLK_Q +13.3 ps, hold CLK_V +5.1, CLK_Q +5.0, CLK_R +6.7 ps | quadrant-signoff-10, quadrant-route-7 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each of the four routed repair rounds | quadrant-route-7 | met |
-| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.86% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 252.3 mW with the bumps as sources (405 VSS and 414 VDD feed points). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-10 | met |
-| quadrant hold-buffer share | 10% of cell area | 7.52% (7.21% before the port round) | quadrant-route-7, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 2.2% | quadrant-route-7, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 483.6 to 646.7 ps over 53,233 registers, skew 163.1 ps (own report, SS, flat, every vault net read); the write pool's registers behind an overshooting balancing chain are the latest, and the vaults' clk_v pins lie 43 ps apart | quadrant-route-7, `make report-clock-quadrant` | open |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 300.8 to 378.5 ps over 10,761 registers, skew 77.6 ps | quadrant-route-7, `make report-clock-quadrant` | open (insertion) |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -24.8 to 74.3 ps | quadrant-route-6 (tree stage) | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 19.6 to 47.6 ps at SS, every vault over (at FF u_vault0 and u_vault2 pass). Each vault's own tree spreads its 763 port registers over 37 ps, wider than the 30 ps window | own flat report on quadrant-route-7, `make report-flat` | open |
-| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +13.3, CLK_V +6.6 ps (SS); hold CLK_Q +6.0 / +5.6 / +5.0, CLK_V +7.4 / +7.2 / +5.1, CLK_R +8.2 / +5.9 / +6.4 ps, with every vault net read (quadrant-route-6 read CLK_R hold -5.5 ps at SS, closed by the port round) | own flat report on quadrant-route-7 with sign-off's parasitics | met |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +88.0 ps (SS), hold +13.3 / +8.8 / +5.0 ps | own flat report on quadrant-route-7 with sign-off's parasitics | met |
-| packer select slack, SS (R12) | 0 ps | +19.5 ps (+8.5 ps on quadrant-route-6, where it was the worst CLK_Q path) | quadrant-route-7, `make report-packer` | met |
-| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (12 of 44,352 points rest on 20,000 random cycles) | quadrant-signoff-10 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,250 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-10's final netlist with vault-signoff-7's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-7 | met |
+| vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-8's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
+| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-10 on quadrant-route-7 passed too) | quadrant-signoff-11 on quadrant-route-8, bce61fe | met |
+| quadrant setup and hold | 0 ps | sign-off: setup +6.1 ps (CLK_Q, SS), hold +1.9 ps (FF), shift setup +4,339 ps, shift hold +5.0 ps (FF); the flow's final report: setup CLK_V +69.7, CLK_Q +6.1 ps, hold CLK_V +5.1, CLK_Q +1.9, CLK_R +5.1 ps | quadrant-signoff-11, quadrant-route-8 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each of the five routed repair rounds | quadrant-route-8 | met |
+| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.86% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 253.7 mW with the bumps as sources. Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-11 | met |
+| quadrant hold-buffer share | 10% of cell area | 7.79% | quadrant-route-8, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 4.4% (2,955 of 67,244, most of them clock buffers of the port round) | quadrant-route-8, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 470.2 to 578.1 ps over 53,250 registers, skew 107.9 ps (own report, SS, flat, sign-off's parasitics); the vaults' means lie 512.6 to 517.9 ps and their registers end by 554.4 ps, and a top register is the latest (quadrant-route-7: 646.7 ps, skew 163.1) | quadrant-route-8, `make report-clock-quadrant` | insertion met, skew open |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 277.6 to 365.7 ps over 10,761 registers, skew 88.1 ps (quadrant-route-7: 378.5 ps, skew 77.6) | quadrant-route-8, `make report-clock-quadrant` | open |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | 6.4 to 41.6 ps, 8 of 56 pins under 30 | quadrant-route-8 (tree stage) | open |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 0.4 to 19.8 ps at SS, 7 of 8 vaults over (13.5 to 29.5 ps at FF); quadrant-route-9, trimmed with the flat offset, reads -14.1 to 19.1 ps at SS on the flow's extraction, only vault 3 over, without sign-off | own flat report on quadrant-route-8, `make report-flat` | open |
+| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.1, CLK_V +35.6 ps (SS); hold CLK_Q +3.7 / +5.4 / +1.9, CLK_V +9.6 / +9.3 / +1.0, CLK_R +27.7 / +18.0 / +5.3 ps | own flat report on quadrant-route-8 with sign-off's parasitics | met |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +112.8 ps (SS), hold +17.0 / +9.3 / +5.1 ps | own flat report on quadrant-route-8 with sign-off's parasitics | met |
+| packer select slack, SS (R12) | 0 ps | +6.1 ps, the worst CLK_Q path (+19.5 ps on quadrant-route-7) | quadrant-route-8, `make report-packer` | met |
+| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (0 differences in 64 random runs of 20,000 cycles) | quadrant-signoff-11 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-11's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-8 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -127,9 +130,12 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`, from the project's own reports on quadrant-route-7: the quadrant's CLK_V tree
-(insertion 646.7 ps, skew 163.1 ps) and CLK_Q insertion (378.5 ps), and the port-register spread of review case
-R10. Each vault's tree spreads its 763 port registers over 37 ps, so R10 needs the vault's tree to balance its
-port registers before the top's tree can place the vault pins, and the top's tree needs a faster trunk to the
-column gates and a balancing chain that keeps its cells together (runs/port-round.rst). After freeze an RTL
+Listed in `signoff/pending`, from the project's own reports on quadrant-route-8: CLK_V skew (107.9 ps), CLK_Q
+insertion and skew (365.7 and 88.1 ps), the port-register spread of review case R10 (up to 19.8 ps, 7 of 8 vaults
+over) and the SRAM clock lead. quadrant-route-9 trims the vault pins with the offset between the vault's view and
+flat timing, and reads R10 within 15 ps for 7 of 8 vaults at SS on the flow's extraction; it still needs
+sign-off, flat timing at TT and FF (the trim works at SS alone) and a faster pin for vault 3. A top register on a
+late branch sets the CLK_V skew, and the CLK_Q tree needs its earliest leaves brought later where its late
+subtrees were sped up (runs/clock-balance.rst). The CI run from a clean clone took 32.8 minutes on a machine that
+was also routing, against an aim of 20, almost all of it the quadrant's bench and mutants. After freeze an RTL
 change needs a reason from a report, a review or a failing test.
