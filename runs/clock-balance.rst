@@ -219,12 +219,12 @@ extraction) and on the flow's extraction for quadrant-route-9:
      - 15 ps
      - 47.6, 8 of 8 over
      - 19.8, 7 of 8 over (TT 7, FF 7)
-     - 19.1, 1 of 8 over (vault 3)
+     - 19.1 at SS, 1 of 8 over (vault 3); TT 2 of 8, FF 5 of 8 (25.6 ps)
    * - flat setup and hold, func and shift, SS/TT/FF
      - 0 ps
      - all met
      - all met, worst hold +1.0 ps (CLK_V, FF, an SRAM input)
-     - SS func met
+     - func SS and TT and shift SS met; CLK_V hold -1.9 ps at FF at the same SRAM input
 
 The latest CLK_V register in both is a top register at 578.1 ps while the vaults end by 554.4 ps, so the top's
 own late branch now sets the skew. CLK_Q's skew rose because the flavour swaps took the late subtrees earlier
@@ -232,6 +232,11 @@ while the leaves that the tree had clocked earliest, at 277.6 ps, kept theirs. R
 quadrant-route-8 read 13.5 to 29.5 ps there, since the vault pins were trimmed at SS alone. None of these was
 judged at more than one corner by the trim, and quadrant-route-9's flat timing was run at SS only.
 
-What failed or went unchecked: quadrant-route-9 has no sign-off run, its flat timing ran at SS in functional
-mode only, and its picture is not committed. The SRAM clock lead was read at the tree stage only (6.4 to 41.6 ps
+quadrant-route-9 is therefore not the better layout: the sixth round brought the vault pins earlier at SS, which
+the fast corner reads differently, and took 2.9 ps of hold from an SRAM input that no later round repaired.
+quadrant-route-8 stays the released layout. A trim that weighs SS and FF together, followed by a hold round, is
+the next step for R10.
+
+What failed or went unchecked: quadrant-route-9's sign-off run was started and stopped unfinished, its flat timing
+ran in functional mode at SS, TT and FF and in shift mode at SS only, and its picture is not committed. The SRAM clock lead was read at the tree stage only (6.4 to 41.6 ps
 against 30 to 50) and has no routed report.

@@ -30,7 +30,8 @@ fastest flavour. CLK_V insertion now passes (578.1 ps against 600, from 646.7) a
 within 5.3 ps of each other. Open are CLK_V skew (107.9 ps against 100), CLK_Q insertion and skew (365.7 ps
 against 350, 88.1 ps against 80), the port-register spread of review case R10 (up to 19.8 ps against 15, 7 of 8
 vaults over) and the SRAM clock lead; quadrant-route-9 trims the vault pins again and reads R10 within 15 ps for
-7 of 8 vaults on the flow's extraction, but has not been through sign-off (runs/clock-balance.rst). The mutants of
+7 of 8 vaults at SS, but 5 of 8 are over at FF and flat hold misses by 1.9 ps there, so quadrant-route-8 stays
+the released layout (runs/clock-balance.rst). The mutants of
 both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
@@ -82,7 +83,7 @@ name quadrant-route-4 come from the layout before freeze.
 | quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 470.2 to 578.1 ps over 53,250 registers, skew 107.9 ps (own report, SS, flat, sign-off's parasitics); the vaults' means lie 512.6 to 517.9 ps and their registers end by 554.4 ps, and a top register is the latest (quadrant-route-7: 646.7 ps, skew 163.1) | quadrant-route-8, `make report-clock-quadrant` | insertion met, skew open |
 | quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 277.6 to 365.7 ps over 10,761 registers, skew 88.1 ps (quadrant-route-7: 378.5 ps, skew 77.6) | quadrant-route-8, `make report-clock-quadrant` | open |
 | SRAM clock lead | 30 to 50 ps ahead of the launching flops | 6.4 to 41.6 ps, 8 of 56 pins under 30 | quadrant-route-8 (tree stage) | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 0.4 to 19.8 ps at SS, 7 of 8 vaults over (13.5 to 29.5 ps at FF); quadrant-route-9, trimmed with the flat offset, reads -14.1 to 19.1 ps at SS on the flow's extraction, only vault 3 over, without sign-off | own flat report on quadrant-route-8, `make report-flat` | open |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 0.4 to 19.8 ps at SS, 7 of 8 vaults over (13.5 to 29.5 ps at FF); quadrant-route-9, trimmed with the flat offset, reads 1 of 8 vaults over at SS but 5 of 8 at FF and misses flat hold at FF by 1.9 ps, on the flow's extraction and without sign-off | own flat report on quadrant-route-8, `make report-flat` | open |
 | flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.1, CLK_V +35.6 ps (SS); hold CLK_Q +3.7 / +5.4 / +1.9, CLK_V +9.6 / +9.3 / +1.0, CLK_R +27.7 / +18.0 / +5.3 ps | own flat report on quadrant-route-8 with sign-off's parasitics | met |
 | flat timing, shift, SS/TT/FF | 0 ps | setup +112.8 ps (SS), hold +17.0 / +9.3 / +5.1 ps | own flat report on quadrant-route-8 with sign-off's parasitics | met |
 | packer select slack, SS (R12) | 0 ps | +6.1 ps, the worst CLK_Q path (+19.5 ps on quadrant-route-7) | quadrant-route-8, `make report-packer` | met |
@@ -133,8 +134,9 @@ SIGNOFF PASS is signed off.
 Listed in `signoff/pending`, from the project's own reports on quadrant-route-8: CLK_V skew (107.9 ps), CLK_Q
 insertion and skew (365.7 and 88.1 ps), the port-register spread of review case R10 (up to 19.8 ps, 7 of 8 vaults
 over) and the SRAM clock lead. quadrant-route-9 trims the vault pins with the offset between the vault's view and
-flat timing, and reads R10 within 15 ps for 7 of 8 vaults at SS on the flow's extraction; it still needs
-sign-off, flat timing at TT and FF (the trim works at SS alone) and a faster pin for vault 3. A top register on a
+flat timing, and reads R10 within 15 ps for 7 of 8 vaults at SS on the flow's extraction, but 5 of 8 are over
+at FF and flat CLK_V hold misses by 1.9 ps at an SRAM input there. R10 needs a trim that weighs SS and FF
+together, a faster pin for vault 3 and a hold round after it. A top register on a
 late branch sets the CLK_V skew, and the CLK_Q tree needs its earliest leaves brought later where its late
 subtrees were sped up (runs/clock-balance.rst). The CI run from a clean clone took 32.8 minutes on a machine that
 was also routing, against an aim of 20, almost all of it the quadrant's bench and mutants. After freeze an RTL
