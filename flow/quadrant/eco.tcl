@@ -45,14 +45,9 @@ set eco_insertion_bounds {CLK_Q 360.0 CLK_V 620.0}
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4 6}
-# Flat timing reads a vault's port registers later behind a routed pin than the vault's own view does, by 7.3 to
-# 11.9 ps and 9.9 ps on the mean over the eight vaults (quadrant-route-8, where they lay 0.4 to 19.8 ps after the
-# top's mean). The trim counts that on top of the view's arrival, and a sixth round trims again with it.
-set eco_vault_flat_offset 9.9
+set eco_clock_trim_rounds {4}
 proc eco_clock_trim {} {
     source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]
-    set vault_port_latency [expr {$vault_port_latency + $::eco_vault_flat_offset}]
     set mean [mean_clock_arrival CLK_V SS]
     set db [ord::get_db]
     set block [ord::get_db_block]
