@@ -234,7 +234,8 @@ judged at more than one corner by the trim, and quadrant-route-9's flat timing w
 
 quadrant-route-9 is therefore not the better layout: the sixth round brought the vault pins earlier at SS, which
 the fast corner reads differently, and took 2.9 ps of hold from an SRAM input that no later round repaired.
-quadrant-route-8 stays the released layout. A trim that weighs SS and FF together, followed by a hold round, is
+quadrant-route-8 stays the released layout, and the sixth round and the offset were reverted (commit efb4898),
+so that the flow is again the one that built it. A trim that weighs SS and FF together, followed by a hold round, is
 the next step for R10.
 
 What failed or went unchecked: quadrant-route-9's sign-off run was started and stopped unfinished, its flat timing
