@@ -75,7 +75,7 @@ expect_fail = grep -q '^report: FAIL $(2)' $(1) && echo "report: bad input fails
     || { grep '^report:' $(1); echo "report: bad input did not fail $(2)"; exit 1; }
 
 report-bad: report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat report-bad-annotation \
-    report-bad-packer report-bad-input
+    report-bad-packer report-bad-sram-lead report-bad-input
 
 report-bad-hold: $(FLOW_PLATFORM_LIBS)/.unpacked
 	@mkdir -p $(BAD)
@@ -134,6 +134,15 @@ report-bad-packer: $(FLOW_PLATFORM_LIBS)/.unpacked
 	! REPORT_PACKER=u_distributor $(PACKER_REPORT) > $(BAD)/packer_scope.log 2>&1
 	@$(call expect_fail,$(BAD)/packer_scope.log,packer_select stopped: no register)
 
+# the quadrant named by REPORT_QUADRANT_OUT with one SRAM clock pin on the clock port's own net
+report-bad-sram-lead: $(FLOW_PLATFORM_LIBS)/.unpacked
+	@mkdir -p $(BAD)
+	SOURCE_NETLIST=$(REPORT_QUADRANT_OUT)/layout/final.v BAD_NETLIST=$(BAD)/sram_on_port.v \
+	    tclsh tests/cases/report_sram_on_port.tcl > $(BAD)/sram_on_port_build.log 2>&1
+	! REPORT_LEVEL=quadrant REPORT_QUADRANT_NETLIST=$(BAD)/sram_on_port.v $(STA) scripts/report/clock_tree.tcl \
+	    > $(BAD)/sram_on_port.log 2>&1
+	@$(call expect_fail,$(BAD)/sram_on_port.log,sram_lead/SS/u_column0.u_header_sram.u_macro/wclk)
+
 # inputs that can't be read: a missing database and an empty SPEF
 report-bad-input: $(BAD)/slow_clock_leaf/layout/final.v
 	! REPORT_LEVEL=vault REPORT_DB=$(BAD)/missing.odb $(OPENROAD) scripts/report/hold_buffers.tcl > $(BAD)/missing_db.log 2>&1
@@ -146,4 +155,4 @@ report-bad-input: $(BAD)/slow_clock_leaf/layout/final.v
 	@$(call expect_fail,$(BAD)/empty_spef.log,clock_tree stopped)
 
 .PHONY: report-views report-bad-hold report-bad-slvt report-bad-utilization report-bad-clock report-bad-flat \
-    report-bad-annotation report-bad-packer report-bad-input
+    report-bad-annotation report-bad-packer report-bad-sram-lead report-bad-input

@@ -177,28 +177,37 @@ proc register_latencies {} {
         set vertex [lindex [$pin vertices] 0]
         set edge [active_edge $vertex]
         if {$edge eq ""} continue
-        set early {}
-        set late {}
-        foreach side {min max} {
-            set paths [$vertex path_iterator $edge $side]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
-                set source [expr {$mark eq "^" ? "rise" : "fall"}]
-                set latency [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]
-                if {$side eq "min"} {
-                    dict lappend early $clock $latency
-                } else {
-                    dict lappend late $clock $latency
-                }
+        dict for {clock latency} [vertex_latencies $vertex $edge] {
+            dict set found $clock [get_full_name $inst] $latency
+        }
+    }
+    return $found
+}
+
+# a clock pin's latency on each propagated clock that reaches it, midway between its earliest and latest arrival
+proc vertex_latencies {vertex edge} {
+    set early {}
+    set late {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
+            set source [expr {$mark eq "^" ? "rise" : "fall"}]
+            set latency [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]
+            if {$side eq "min"} {
+                dict lappend early $clock $latency
+            } else {
+                dict lappend late $clock $latency
             }
-            $paths finish
         }
-        dict for {clock times} $early {
-            if {![dict exists $late $clock]} continue
-            set latest [tcl::mathfunc::max {*}[dict get $late $clock]]
-            dict set found $clock [get_full_name $inst] [expr {([tcl::mathfunc::min {*}$times] + $latest) / 2}]
-        }
+        $paths finish
+    }
+    set found {}
+    dict for {clock times} $early {
+        if {![dict exists $late $clock]} continue
+        set latest [tcl::mathfunc::max {*}[dict get $late $clock]]
+        dict set found $clock [expr {([tcl::mathfunc::min {*}$times] + $latest) / 2}]
     }
     return $found
 }
