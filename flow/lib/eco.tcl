@@ -39,6 +39,9 @@ foreach corner {SS FF} {
 }
 report_stage eco_routed
 
+# a level's own readings of the routed database before anything changes
+if {[info procs eco_before_repair] ne ""} { eco_before_repair }
+
 # input port budgets at the fast corner
 # A port's budget counts from one register's clock pin, the one nearest the mean arrival over the corners that
 # the session holds. Sign-off holds one corner at a time and so picks another. On quadrant-route-5 this session's
@@ -98,10 +101,13 @@ if {[info exists eco_port_skew_ps] && $eco_round in $eco_port_skew_rounds} {
     swap_late_leaves $eco_port_skew_ps $eco_setup_floor
 }
 
-# subtrees beyond a clock's insertion bound, in the same rounds
-if {[info exists eco_insertion_bounds] && $eco_round in $eco_port_skew_rounds} {
-    dict for {clock bound} $eco_insertion_bounds {
-        swap_late_subtrees $clock $bound $eco_setup_floor
+# subtrees beyond a clock's insertion bound, in the rounds that a level names, with or without their clock gates
+if {[info exists eco_late_subtrees] && [dict exists $eco_late_subtrees $eco_round]} {
+    set entry [dict get $eco_late_subtrees $eco_round]
+    dict for {clock bound} [dict get $entry bounds] {
+        set early ""
+        if {[dict exists $entry early $clock]} { set early [dict get $entry early $clock] }
+        swap_late_subtrees $clock $bound $eco_setup_floor [dict get $entry gates] $early
     }
 }
 
@@ -242,6 +248,29 @@ dict for {name net} $neighbour_nets {
     incr ripped
 }
 puts "eco: $ripped more nets beside new and moved cells to route again"
+
+# nets that the last round's routing left with violations
+# The sixth round's detailed routing ended with 164 markers, mostly between the new hold cells' nets in the packer
+# and the power rails, which its later iterations never reduced (quadrant-route-10). The signal nets that the
+# round before named in its report lose their wires, so that the router takes them up again from the guides.
+set drc_report [file join $out_dir 5_3_eco_drc.rpt]
+if {$eco_round > 1 && [file exists $drc_report]} {
+    set handle [open $drc_report]
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] { dict set names $name 1 }
+    close $handle
+    set marked 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr marked
+    }
+    puts "eco: $marked nets with violations in the last round's routing to route again"
+}
 global_route -end_incremental
 global_connect
 check_placement

@@ -134,7 +134,12 @@ proc swap_late_leaves {late_ps setup_floor_ps} {
 # the clock's insertion delay. Every clock buffer whose registers all lie beyond the bound takes the fastest flavour,
 # which keeps the layout and the extracted wires, unless the swap takes setup below the floor. On quadrant-route-7
 # one round took CLK_Q's latest register from 415.8 to 393.4 ps in this session's terms, and a second gained
-# nothing.
+# nothing. Where the level asks, the walk goes on through clock gates, which take the fastest flavour as well: on
+# quadrant-route-8 CLK_Q's latest registers, the link port's skid FLIT, hung behind a copy of its ICGx1 gate in the
+# slow flavour, whose buffers below had already been swapped. A level may also name an early bound below the
+# late one: a buffer then qualifies when its registers all lie beyond the early bound, which leaves a leaf that
+# also drives a few registers short of the late bound no longer out, while no register comes near the clock's
+# earliest.
 proc clock_registers_below {inst} {
     set found {}
     set net [[$inst getFirstOutput] getNet]
@@ -176,7 +181,8 @@ proc swap_group {group floor} {
     return [expr {[swap_group [lrange $group 0 [expr {$half - 1}]] $floor] + [swap_group [lrange $group $half end] $floor]}]
 }
 
-proc swap_late_subtrees {clock bound_ps setup_floor_ps} {
+proc swap_late_subtrees {clock bound_ps setup_floor_ps {through_gates 0} {early_ps ""}} {
+    if {$early_ps eq ""} { set early_ps $bound_ps }
     set db [ord::get_db]
     set block [ord::get_db_block]
     set floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $setup_floor_ps)}]
@@ -184,11 +190,13 @@ proc swap_late_subtrees {clock bound_ps setup_floor_ps} {
     foreach round {1 2} {
         set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
         set late {}
+        set above {}
         set latest 0.0
         dict for {pin corners} $latencies {
             set time [sta::time_sta_ui [dict get $corners SS]]
             set latest [expr {max($latest, $time)}]
             if {$time > $bound_ps} { dict set late [sta::sta_to_db_pin $pin] 1 }
+            if {$time > $early_ps} { dict set above [sta::sta_to_db_pin $pin] 1 }
         }
         puts [format "late_subtrees: %s round %d, latest register at %.1f ps, %d beyond %.1f ps" $clock $round \
             $latest [dict size $late] $bound_ps]
@@ -198,18 +206,20 @@ proc swap_late_subtrees {clock bound_ps setup_floor_ps} {
             set net [$iterm getNet]
             while {$net ne "NULL"} {
                 set driver [$net getFirstOutput]
-                if {$driver eq "NULL" || ![passes_through [$driver getInst]]} break
+                if {$driver eq "NULL"} break
                 set inst [$driver getInst]
+                set gate [expr {$through_gates && [string match ICG* [[$inst getMaster] getName]]}]
+                if {!$gate && ![passes_through $inst]} break
                 if {[dict exists $checked [$inst getName]]} break
                 set below [clock_registers_below $inst]
                 set all_late [expr {[llength $below] > 0}]
                 foreach register $below {
-                    if {![dict exists $late $register]} { set all_late 0; break }
+                    if {![dict exists $above $register]} { set all_late 0; break }
                 }
                 dict set checked [$inst getName] 1
                 if {!$all_late} break
                 lappend candidates $inst
-                set net [[$inst findITerm A] getNet]
+                set net [[$inst findITerm [expr {$gate ? "CLK" : "A"}]] getNet]
             }
         }
         set candidates [lsort -command compare_x $candidates]

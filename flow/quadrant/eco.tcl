@@ -38,15 +38,29 @@ set eco_port_skew_rounds {4}
 # This session's extraction reads the latest registers of quadrant-route-7 later, CLK_Q 415.8 ps against the
 # report's 378.5 and CLK_V 689.1 against 646.7, so the bounds here stand at about 328 and 582 ps in the report's
 # terms.
-set eco_insertion_bounds {CLK_Q 360.0 CLK_V 620.0}
+# In the sixth round the walk goes on through the clock gates, and a buffer qualifies when its registers all lie
+# beyond an early bound. CLK_V's skew over the quadrant counts from the vaults' earliest registers (470.2 ps in the
+# report on quadrant-route-8) to the top's latest, the scan lockup latches and registers on column 3's gated tree
+# (578.1 ps): this session read those 615.3 ps in its own terms, so the bound of 590 ps takes about the top's
+# latest twenty, and the early bound of 560 ps keeps every swapped register well after the earliest. CLK_Q's
+# earliest registers lie at 277.6 ps in the report, about 305 ps here, under its early bound of 325 ps.
+set eco_late_subtrees {
+    4 {bounds {CLK_Q 360.0 CLK_V 620.0} gates 0}
+    6 {bounds {CLK_Q 360.0 CLK_V 590.0} early {CLK_Q 325.0 CLK_V 560.0} gates 1}
+}
 
 # vault pins, in the fourth round
 # A vault's port registers must arrive within 15 ps of the top's own registers' mean (review R10). The tree aims
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4}
+set eco_clock_trim_rounds {4 6}
 proc eco_clock_trim {} {
+    if {$::eco_round == 6} {
+        eco_clock_trim_weighed
+        eco_sram_trim
+        return
+    }
     source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]
     set mean [mean_clock_arrival CLK_V SS]
     set db [ord::get_db]
@@ -75,4 +89,246 @@ proc eco_clock_trim {} {
         puts [format "eco: u_vault%s port registers %+.1f ps from the mean of %.1f ps, %+.1f ps with %s" $index \
             $before $mean [lindex $best 1] [[lindex $best 0] getName]]
     }
+}
+
+# vault pins at both corners, in the sixth round
+# The fourth round aimed each vault pin at the slow corner alone. Flat timing (the own report, sign-off's
+# parasitics) then read the port registers of quadrant-route-8 these picoseconds from the top's mean, earliest and
+# latest, where this session predicted them within 4 ps of it at SS; at FF vaults 0, 6 and 7 came 11 to 30 ps late.
+# The view gives the vault's clock latency as one figure, whatever the edge at its pin, while the vault's first
+# buffer in flat timing sees the edge that the top's hang buffer drives over its wire. Before anything changes, the
+# difference between flat timing and this session's prediction is taken for each vault and corner, and its slope
+# in the pin's slow-corner slew is fitted over the eight vaults; each hang buffer then takes the size and flavour
+# whose port registers, so predicted, lie nearest the mean at the worse of the two corners. The figures hold for
+# quadrant-route-8's database only, which the first five rounds rebuild.
+set eco_flat_port_offsets {
+    SS {0 {1.4 16.1} 1 {2.0 16.7} 2 {4.3 19.1} 3 {4.6 19.4} 4 {0.4 15.1} 5 {4.2 19.0} 6 {-0.3 14.5} 7 {5.0 19.8}}
+    FF {0 {15.3 26.6} 1 {6.8 18.1} 2 {6.8 18.1} 3 {9.3 20.7} 4 {2.1 13.5} 5 {3.8 15.2} 6 {10.9 22.2} 7 {18.1 29.5}}
+}
+set eco_trim_corners {SS FF}
+# CLK_V's skew over the quadrant runs from the vaults' earliest registers, 42.8 ps ahead of their earliest port
+# registers in every vault, to the top's latest register, 64.5 ps after the top's mean (quadrant-route-8, own clock
+# report on sign-off's parasitics). A vault pin may not come so early that this exceeds 99 ps.
+set eco_vault_early_lead 42.8
+set eco_flat_top_latest 64.5
+set eco_skew_bound 99.0
+
+proc vault_views {} {
+    set views {}
+    foreach corner $::eco_trim_corners {
+        source [file join $::env(FLOW_BUILD) vault vault_${corner}_ports.tcl]
+        dict set views $corner [list $vault_port_latency {*}$vault_port_latency_spread]
+    }
+    return $views
+}
+
+# predicted port registers of a vault, as {corner {earliest latest}} from the top's mean, without the fit
+proc predicted_ports {index views means} {
+    set pin [get_pins u_vault$index/clk_v]
+    sta::worst_slack_cmd max
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] CLK_V]
+    set found {}
+    foreach corner $::eco_trim_corners {
+        set arrival [sta::time_sta_ui [dict get $arrivals $corner]]
+        lassign [dict get $views $corner] latency early late
+        dict set found $corner [list [expr {$arrival + $early - [dict get $means $corner]}] \
+            [expr {$arrival + $late - [dict get $means $corner]}]]
+    }
+    return $found
+}
+
+proc pin_slew_ps {index} {
+    return [get_property [get_pins u_vault$index/clk_v] slew_max]
+}
+
+# the top's latest CLK_V register at SS from the top's mean, in this session's terms
+proc top_latest_from_mean {} {
+    sta::worst_slack_cmd max
+    set latest ""
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] CLK_V] {
+        set time [sta::time_sta_ui [dict get $corners SS]]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    return [expr {$latest - [mean_clock_arrival CLK_V SS]}]
+}
+
+proc eco_before_repair {} {
+    if {$::eco_round != 6} return
+    set views [vault_views]
+    set means {}
+    foreach corner $::eco_trim_corners { dict set means $corner [mean_clock_arrival CLK_V $corner] }
+    set seen [top_latest_from_mean]
+    set ::eco_top_latest_correction [expr {$::eco_flat_top_latest - $seen}]
+    puts [format "eco: the top's latest CLK_V register %.1f ps after its mean here, %.1f ps in flat timing" $seen \
+        $::eco_flat_top_latest]
+    set ::eco_trim_fit {}
+    set ::eco_trim_base {}
+    foreach corner $::eco_trim_corners {
+        set xs {}
+        set ys {}
+        foreach index {0 1 2 3 4 5 6 7} {
+            lassign [dict get [predicted_ports $index $views $means] $corner] early late
+            lassign [dict get $::eco_flat_port_offsets $corner $index] flat_early flat_late
+            lappend xs [pin_slew_ps $index]
+            lappend ys [expr {($flat_early + $flat_late - $early - $late) / 2}]
+            dict set ::eco_trim_base $corner $index [list [lindex $ys end] [lindex $xs end]]
+        }
+        set n [llength $xs]
+        set mx [expr {[tcl::mathop::+ {*}$xs] / double($n)}]
+        set my [expr {[tcl::mathop::+ {*}$ys] / double($n)}]
+        set sxx 0.0
+        set sxy 0.0
+        foreach x $xs y $ys {
+            set sxx [expr {$sxx + ($x - $mx) ** 2}]
+            set sxy [expr {$sxy + ($x - $mx) * ($y - $my)}]
+        }
+        # the slope is held within what a buffer's delay can take from its input edge
+        set slope [expr {$sxx > 0 ? min(1.0, max(0.0, $sxy / $sxx)) : 0.0}]
+        set intercept [expr {$my - $slope * $mx}]
+        dict set ::eco_trim_fit $corner [list $intercept $slope]
+        set residuals [lmap x $xs y $ys { format %+.1f [expr {$y - $intercept - $slope * $x}] }]
+        puts [format "eco: %s flat offset %.1f ps %+.3f ps per ps of pin slew (slews %s ps), residuals %s ps" $corner \
+            $intercept $slope [lmap x $xs { format %.1f $x }] $residuals]
+    }
+}
+
+# the worse corner's farthest port register from the mean, as predicted with each vault's own offset and the
+# fitted slope
+proc weighed_error {index views means} {
+    set slew [pin_slew_ps $index]
+    set worst 0.0
+    set parts {}
+    dict for {corner range} [predicted_ports $index $views $means] {
+        lassign [dict get $::eco_trim_fit $corner] intercept slope
+        lassign [dict get $::eco_trim_base $corner $index] base base_slew
+        set offset [expr {$base + $slope * ($slew - $base_slew)}]
+        lassign $range early late
+        set early [expr {$early + $offset}]
+        set late [expr {$late + $offset}]
+        set worst [expr {max($worst, abs($early), abs($late))}]
+        lappend parts [format "%s %+.1f..%+.1f" $corner $early $late]
+        if {$corner eq "SS"} { set earliest [expr {$early - $::eco_vault_early_lead}] }
+    }
+    return [list $worst [join $parts ", "] $earliest]
+}
+
+proc eco_clock_trim_weighed {} {
+    set views [vault_views]
+    set means {}
+    foreach corner $::eco_trim_corners { dict set means $corner [mean_clock_arrival CLK_V $corner] }
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set top_latest [expr {[top_latest_from_mean] + $::eco_top_latest_correction}]
+    puts [format "eco: the top's latest CLK_V register now %.1f ps after its mean in flat terms" $top_latest]
+    # a choice within the skew bound goes first, then the nearest port registers; with none within it, the least skew
+    proc choice_key {error earliest top_latest} {
+        set skew [expr {$top_latest - $earliest}]
+        return [expr {$skew <= $::eco_skew_bound ? $error : 1000.0 + $skew}]
+    }
+    foreach index {0 1 2 3 4 5 6 7} {
+        set inst [$block findInst clkvault_hang$index]
+        set original [$inst getMaster]
+        lassign [weighed_error $index $views $means] before before_text before_earliest
+        set best [list $original [choice_key $before $before_earliest $top_latest] $before $before_text $before_earliest]
+        foreach size {BUFx24 BUFx16f BUFx12f BUFx8 BUFx6f BUFx5 BUFx4 BUFx3} {
+            foreach flavour {L R SL} {
+                $inst swapMaster [$db findMaster ${size}_ASAP7_75t_$flavour]
+                if {[pin_slew_ps $index] > $::eco_clock_slew_ps} continue
+                lassign [weighed_error $index $views $means] error text earliest
+                set key [choice_key $error $earliest $top_latest]
+                if {$key < [lindex $best 1]} { set best [list [$inst getMaster] $key $error $text $earliest] }
+            }
+        }
+        $inst swapMaster [lindex $best 0]
+        $inst setPlacementStatus PLACED
+        puts [format "eco: u_vault%d port registers within %.1f ps (%s), skew %.1f ps, with %s; %.1f ps (%s), skew %.1f ps, with %s" \
+            $index [lindex $best 2] [lindex $best 3] [expr {$top_latest - [lindex $best 4]}] [[lindex $best 0] getName] \
+            $before $before_text [expr {$top_latest - $before_earliest}] [$original getName]]
+    }
+}
+
+# SRAM clock pins, in the sixth round
+# The tree aims each SRAM clock pin 40 ps ahead of the mean arrival of the registers that launch its inputs, on
+# estimated wires. The own clock report read quadrant-route-8's 56 pins -10.3 to 89.8 ps ahead on sign-off's
+# parasitics, 29 of them outside 30 to 50. Each SRAM's hang buffer takes the size and flavour that brings its lead
+# nearest 40 ps on the extracted wires at SS, so long as setup stays above the floor and the clock slew within its
+# bound. A vault that launches counts with its pin's arrival, the view's port latency and the flat offset read
+# before the round.
+set eco_sram_lead_ps 40.0
+
+proc ss_arrival {pin clock} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock SS]} { return "" }
+    return [sta::time_sta_ui [dict get $arrivals $clock SS]]
+}
+
+proc sram_launch_mean {sram_pin clock views} {
+    set inst [$sram_pin getInst]
+    set inputs [expr {[[$sram_pin getMTerm] getName] eq "wclk" ? {wen_in waddr_in* wdata_in* wmask_in*} : {ren_in raddr_in*}}]
+    set pins {}
+    foreach input $inputs { lappend pins {*}[get_pins -quiet [$inst getName]/$input] }
+    set times {}
+    foreach start [get_fanin -to $pins -flat -startpoints_only] {
+        set db [sta::sta_to_db_pin $start]
+        if {$db eq "NULL" || $db eq ""} continue
+        set launcher [$db getInst]
+        if {[[$launcher getMaster] getName] eq "mvc_vault"} {
+            if {$clock ne "CLK_V"} continue
+            regexp {(\d+)$} [$launcher getName] -> index
+            set time [ss_arrival [get_pins [$launcher getName]/clk_v] CLK_V]
+            set offset [lindex [dict get $::eco_trim_base SS $index] 0]
+            dict set times [$launcher getName] [expr {$time + [lindex [dict get $views SS] 0] + $offset}]
+        } elseif {[regexp {^(DFF|SDF)} [[$launcher getMaster] getName]]} {
+            set time [ss_arrival [get_pins [$launcher getName]/CLK] $clock]
+            if {$time ne ""} { dict set times [$launcher getName] $time }
+        }
+    }
+    if {![dict size $times]} { return "" }
+    return [expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times])}]
+}
+
+proc eco_sram_trim {} {
+    set views [vault_views]
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::eco_setup_floor)}]
+    set masters {}
+    foreach size {BUFx24 BUFx16f BUFx12f BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2} {
+        foreach flavour {L R SL} { lappend masters [$db findMaster ${size}_ASAP7_75t_$flavour] }
+    }
+    set leads {}
+    foreach inst [$block getInsts] {
+        if {![string match clksram_hang* [$inst getName]]} continue
+        set sram_pin ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} { set sram_pin $iterm }
+        }
+        if {$sram_pin eq ""} continue
+        set pin [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]]
+        set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+        set launch [sram_launch_mean $sram_pin $clock $views]
+        if {$launch eq ""} continue
+        set original [$inst getMaster]
+        set before [expr {$launch - [ss_arrival $pin $clock]}]
+        set best [list $original [expr {abs($before - $::eco_sram_lead_ps)}] $before]
+        foreach master $masters {
+            $inst swapMaster $master
+            sta::worst_slack_cmd max
+            if {[get_property $pin slew_max] > $::eco_clock_slew_ps} continue
+            if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $floor} continue
+            set lead [expr {$launch - [ss_arrival $pin $clock]}]
+            if {abs($lead - $::eco_sram_lead_ps) < [lindex $best 1]} {
+                set best [list $master [expr {abs($lead - $::eco_sram_lead_ps)}] $lead]
+            }
+        }
+        $inst swapMaster [lindex $best 0]
+        $inst setPlacementStatus PLACED
+        lappend leads [lindex $best 2]
+        puts [format "eco: %s on %s %.1f ps ahead of its launching registers with %s, %.1f ps with %s" \
+            [get_full_name $pin] $clock [lindex $best 2] [[lindex $best 0] getName] $before [$original getName]]
+    }
+    sta::worst_slack_cmd max
+    puts [format "eco: %d SRAM clock pins %.1f to %.1f ps ahead, setup %.1f ps" [llength $leads] \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
