@@ -18,6 +18,12 @@ set eco_max_cells 12
 set eco_shift_sdc constraints/quadrant_shift.sdc
 set eco_shift_swap_margin 10.0
 
+# SRAM inputs that a vault launches, in the eighth round
+# Flat timing of quadrant-route-10 (the own report on the flow's extraction) read hold at FF 2.3 ps short at
+# u_column4.u_staging_sram1's wdata_in[60], where this session had left 5 ps: the vault's view times the launch
+# without the edge at its clock pin. The staging SRAMs' write inputs take 8 ps more than the margin.
+set eco_pin_hold_extra {8 {u_column*.u_staging_sram*.u_macro/w*_in* 8.0}}
+
 # slew bounds at the slow corner
 # The clock bound keeps the typical corner's 60 ps limit with a few ps for the routing of the new nets, and
 # the data bound keeps 20 ps under the kit's 320.
