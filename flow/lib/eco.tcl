@@ -185,11 +185,7 @@ if {[info exists eco_endpoint_hold]} {
     if {[info exists eco_port_hold_extra] && $eco_round in $eco_port_skew_rounds} {
         set port_extra $eco_port_hold_extra
     }
-    set pin_extra {}
-    if {[info exists eco_pin_hold_extra] && [dict exists $eco_pin_hold_extra $eco_round]} {
-        set pin_extra [dict get $eco_pin_hold_extra $eco_round]
-    }
-    repair_end_hold $eco_hold_margin $eco_setup_floor $eco_max_cells extracted $port_hold_margin $port_extra $pin_extra
+    repair_end_hold $eco_hold_margin $eco_setup_floor $eco_max_cells extracted $port_hold_margin $port_extra
 } else {
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin

@@ -4,8 +4,7 @@
 # (quadrant-route-3). Such endpoints have most of a period of setup slack, so delay cells go straight in front of
 # the pin, one at a time, until its hold slack reaches the margin. A pin takes a cell only while its setup slack
 # stays above the floor, so no setup path is made to fail.
-proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placement} {port_margin_ps {}} {port_extra {}} \
-    {pin_extra {}}} {
+proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placement} {port_margin_ps {}} {port_extra {}}} {
     # Slack is read after every cell. With global-route parasitics each read took seconds (twenty endpoints had not
     # finished in six minutes at the quadrant's global routing), so the cells are chosen with placement parasitics,
     # and the caller estimates again. On a routed design the extracted parasitics stay, and the new cells' short
@@ -53,20 +52,6 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placem
                 if {![dict exists $pin_margin $name] || [dict get $pin_margin $name] < $need} { dict set pin_margin $name $need }
                 lappend candidates $pin
             }
-        }
-    }
-    # some endpoint pins ask for more than the margin, as {pattern ps}
-    dict for {pattern extra} $pin_extra {
-        set need [expr {$margin_ps + $extra}]
-        set pins [get_pins -quiet $pattern]
-        if {![llength $pins]} continue
-        foreach path [find_timing_paths -to $pins -path_delay min -slack_max $need -group_path_count 100000 \
-            -endpoint_path_count 1] {
-            set pin [$path pin]
-            if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
-            set name [get_full_name $pin]
-            if {![dict exists $pin_margin $name] || [dict get $pin_margin $name] < $need} { dict set pin_margin $name $need }
-            lappend candidates $pin
         }
     }
     set short {}

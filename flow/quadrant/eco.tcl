@@ -18,12 +18,6 @@ set eco_max_cells 12
 set eco_shift_sdc constraints/quadrant_shift.sdc
 set eco_shift_swap_margin 10.0
 
-# SRAM inputs that a vault launches, in the eighth round
-# Flat timing of quadrant-route-10 (the own report on the flow's extraction) read hold at FF 2.3 ps short at
-# u_column4.u_staging_sram1's wdata_in[60], where this session had left 5 ps: the vault's view times the launch
-# without the edge at its clock pin. The staging SRAMs' write inputs take 8 ps more than the margin.
-set eco_pin_hold_extra {8 {u_column*.u_staging_sram*.u_macro/w*_in* 8.0}}
-
 # slew bounds at the slow corner
 # The clock bound keeps the typical corner's 60 ps limit with a few ps for the routing of the new nets, and
 # the data bound keeps 20 ps under the kit's 320.
@@ -60,15 +54,11 @@ set eco_late_subtrees {
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4 6 8}
+set eco_clock_trim_rounds {4 6}
 proc eco_clock_trim {} {
     if {$::eco_round == 6} {
         eco_clock_trim_weighed
         eco_sram_trim
-        return
-    }
-    if {$::eco_round == 8} {
-        eco_clock_trim_weighed
         return
     }
     source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]
@@ -101,7 +91,7 @@ proc eco_clock_trim {} {
     }
 }
 
-# vault pins at both corners, in the sixth and eighth rounds
+# vault pins at both corners, in the sixth round
 # The fourth round aimed each vault pin at the slow corner alone. Flat timing (the own report, sign-off's
 # parasitics) then read the port registers of quadrant-route-8 these picoseconds from the top's mean, earliest and
 # latest, where this session predicted them within 4 ps of it at SS; at FF vaults 0, 6 and 7 came 11 to 30 ps late.
@@ -109,29 +99,19 @@ proc eco_clock_trim {} {
 # buffer in flat timing sees the edge that the top's hang buffer drives over its wire. Before anything changes, the
 # difference between flat timing and this session's prediction is taken for each vault and corner, and its slope
 # in the pin's slow-corner slew is fitted over the eight vaults; each hang buffer then takes the size and flavour
-# whose port registers, so predicted, lie nearest the mean at the worse of the two corners. Each round's figures
-# hold only for the database that the rounds before it build.
+# whose port registers, so predicted, lie nearest the mean at the worse of the two corners. The figures hold for
+# quadrant-route-8's database only, which the first five rounds rebuild.
+set eco_flat_port_offsets {
+    SS {0 {1.4 16.1} 1 {2.0 16.7} 2 {4.3 19.1} 3 {4.6 19.4} 4 {0.4 15.1} 5 {4.2 19.0} 6 {-0.3 14.5} 7 {5.0 19.8}}
+    FF {0 {15.3 26.6} 1 {6.8 18.1} 2 {6.8 18.1} 3 {9.3 20.7} 4 {2.1 13.5} 5 {3.8 15.2} 6 {10.9 22.2} 7 {18.1 29.5}}
+}
+set eco_trim_corners {SS FF}
 # CLK_V's skew over the quadrant runs from the vaults' earliest registers, 42.8 ps ahead of their earliest port
 # registers in every vault, to the top's latest register, 64.5 ps after the top's mean (quadrant-route-8, own clock
 # report on sign-off's parasitics). A vault pin may not come so early that this exceeds 99 ps.
-# The eighth round trims the pins again against the same reports on quadrant-route-10, read on the flow's own
-# extraction before sign-off: CLK_V's skew there came to 102.2 ps, from vault 0's earliest register (456.7 ps) to
-# the top's latest (558.8 ps), 3.6 ps over the sixth round's prediction, so its bound is 97 ps. Each vault's
-# earliest register lay 43.2 ps ahead of its earliest port register there.
-set eco_trim_figures {
-    6 {
-        SS {0 {1.4 16.1} 1 {2.0 16.7} 2 {4.3 19.1} 3 {4.6 19.4} 4 {0.4 15.1} 5 {4.2 19.0} 6 {-0.3 14.5} 7 {5.0 19.8}}
-        FF {0 {15.3 26.6} 1 {6.8 18.1} 2 {6.8 18.1} 3 {9.3 20.7} 4 {2.1 13.5} 5 {3.8 15.2} 6 {10.9 22.2} 7 {18.1 29.5}}
-        early_lead 42.8 top_latest 64.5 skew_bound 99.0
-    }
-    8 {
-        SS {0 {-10.5 4.2} 1 {-6.2 8.6} 2 {-5.9 8.9} 3 {-4.8 10.0} 4 {-2.6 12.1} 5 {-9.7 5.0} 6 {-1.4 13.4} 7 {-7.3 7.5}}
-        FF {0 {8.8 20.2} 1 {3.2 14.6} 2 {0.9 12.3} 3 {5.2 16.6} 4 {0.9 12.3} 5 {-1.5 9.9} 6 {8.2 19.6} 7 {13.3 24.7}}
-        early_lead 43.2 top_latest 48.4 skew_bound 97.0
-    }
-}
-set eco_trim_corners {SS FF}
-proc trim_figure {name} { return [dict get $::eco_trim_figures $::eco_round $name] }
+set eco_vault_early_lead 42.8
+set eco_flat_top_latest 64.5
+set eco_skew_bound 99.0
 
 proc vault_views {} {
     set views {}
@@ -173,14 +153,14 @@ proc top_latest_from_mean {} {
 }
 
 proc eco_before_repair {} {
-    if {![dict exists $::eco_trim_figures $::eco_round]} return
+    if {$::eco_round != 6} return
     set views [vault_views]
     set means {}
     foreach corner $::eco_trim_corners { dict set means $corner [mean_clock_arrival CLK_V $corner] }
     set seen [top_latest_from_mean]
-    set ::eco_top_latest_correction [expr {[trim_figure top_latest] - $seen}]
+    set ::eco_top_latest_correction [expr {$::eco_flat_top_latest - $seen}]
     puts [format "eco: the top's latest CLK_V register %.1f ps after its mean here, %.1f ps in flat timing" $seen \
-        [trim_figure top_latest]]
+        $::eco_flat_top_latest]
     set ::eco_trim_fit {}
     set ::eco_trim_base {}
     foreach corner $::eco_trim_corners {
@@ -188,7 +168,7 @@ proc eco_before_repair {} {
         set ys {}
         foreach index {0 1 2 3 4 5 6 7} {
             lassign [dict get [predicted_ports $index $views $means] $corner] early late
-            lassign [dict get $::eco_trim_figures $::eco_round $corner $index] flat_early flat_late
+            lassign [dict get $::eco_flat_port_offsets $corner $index] flat_early flat_late
             lappend xs [pin_slew_ps $index]
             lappend ys [expr {($flat_early + $flat_late - $early - $late) / 2}]
             dict set ::eco_trim_base $corner $index [list [lindex $ys end] [lindex $xs end]]
@@ -227,7 +207,7 @@ proc weighed_error {index views means} {
         set late [expr {$late + $offset}]
         set worst [expr {max($worst, abs($early), abs($late))}]
         lappend parts [format "%s %+.1f..%+.1f" $corner $early $late]
-        if {$corner eq "SS"} { set earliest [expr {$early - [trim_figure early_lead]}] }
+        if {$corner eq "SS"} { set earliest [expr {$early - $::eco_vault_early_lead}] }
     }
     return [list $worst [join $parts ", "] $earliest]
 }
@@ -243,7 +223,7 @@ proc eco_clock_trim_weighed {} {
     # a choice within the skew bound goes first, then the nearest port registers; with none within it, the least skew
     proc choice_key {error earliest top_latest} {
         set skew [expr {$top_latest - $earliest}]
-        return [expr {$skew <= [trim_figure skew_bound] ? $error : 1000.0 + $skew}]
+        return [expr {$skew <= $::eco_skew_bound ? $error : 1000.0 + $skew}]
     }
     foreach index {0 1 2 3 4 5 6 7} {
         set inst [$block findInst clkvault_hang$index]
