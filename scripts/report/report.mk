@@ -141,7 +141,7 @@ report-bad-sram-lead: $(FLOW_PLATFORM_LIBS)/.unpacked
 	    tclsh tests/cases/report_sram_on_port.tcl > $(BAD)/sram_on_port_build.log 2>&1
 	! REPORT_LEVEL=quadrant REPORT_QUADRANT_NETLIST=$(BAD)/sram_on_port.v $(STA) scripts/report/clock_tree.tcl \
 	    > $(BAD)/sram_on_port.log 2>&1
-	@$(call expect_fail,$(BAD)/sram_on_port.log,sram_lead/SS/u_column0.u_header_sram.u_macro/wclk)
+	@$(call expect_fail,$(BAD)/sram_on_port.log,sram_lead/SS/u_column0.u_header_sram.u_macro/rclk)
 
 # inputs that can't be read: a missing database and an empty SPEF
 report-bad-input: $(BAD)/slow_clock_leaf/layout/final.v
