@@ -492,6 +492,45 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - 0
      - \-
      - \-
+   * - quadrant-route-10
+     - 8e591da
+     - quadrant
+     - quadrant-route-8 with the sixth and seventh rounds, GDS and views
+     - +56.6 (final, extracted)
+     - +6.2
+     - +3,534.8
+     - \-
+     - +3.4 (final, extracted)
+     - 0
+     - 0
+     - 67,631
+     - 9,631
+   * - quadrant-signoff-12
+     - 8e591da
+     - quadrant
+     - sign-off, PASS, recorded
+     - \-
+     - +6.2
+     - \-
+     - \-
+     - +3.4 (FF)
+     - \-
+     - clean
+     - \-
+     - 9,631
+   * - quadrant-route-11
+     - 3a08d24
+     - quadrant
+     - quadrant-route-10 with an eighth and ninth round, routing not clean, not kept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 627
+     - \-
+     - \-
 
 Records:
 
@@ -512,3 +551,4 @@ Records:
 - `vault-route-5, vault-signoff-6 and -7, quadrant-route-6 and quadrant-signoff-8 <freeze-layout.rst>`_
 - `the port round, quadrant-route-7, quadrant-signoff-9 and -10, and flat timing with every vault net read <port-round.rst>`_
 - `the port registers balanced for review case R10: vault-route-6, vault-signoff-8 and -9, quadrant-route-8 and -9, and quadrant-signoff-11 <clock-balance.rst>`_
+- `CLK_Q and R10 at SS met by a sixth routed round: quadrant-route-10, quadrant-signoff-12 and quadrant-route-11 <clock-closing.rst>`_

@@ -14,33 +14,35 @@ The routed vault (run vault-route-5): the write path at the south-west beside th
 the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
 in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-8): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-10): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-8): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-10): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
 **Status: RTL freeze at 6426790. `signoff` passes at both levels; the design is not yet signed off, because
-the project's own clock tree and port-spread reports still fail on the quadrant.** vault-signoff-8 and -9 read
-SIGNOFF PASS on vault-route-6, whose tree now balances the port registers behind the request, pool and response
-ports (262.7 to 277.5 ps at SS, a 37 ps spread before). quadrant-signoff-11 reads SIGNOFF PASS with 29 checks on
-quadrant-route-8, built on vault-route-6's views with the vault pins aimed by the port registers' arrival, the
-column gates advanced and the routed port round trimming the vault pins and taking late clock subtrees to the
-fastest flavour. CLK_V insertion now passes (578.1 ps against 600, from 646.7) and the vaults' mean arrivals lie
-within 5.3 ps of each other. Open are CLK_V skew (107.9 ps against 100), CLK_Q insertion and skew (365.7 ps
-against 350, 88.1 ps against 80), the port-register spread of review case R10 (up to 19.8 ps against 15, 7 of 8
-vaults over) and the SRAM clock lead; quadrant-route-9 trims the vault pins again and reads R10 within 15 ps for
-7 of 8 vaults at SS, but 5 of 8 are over at FF and flat hold misses by 1.9 ps there, so quadrant-route-8 stays
-the released layout (runs/clock-balance.rst). The mutants of
-both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
+the project's own clock, port-spread and flat timing reports still fail on the quadrant.** vault-signoff-8 and -9
+read SIGNOFF PASS on vault-route-6. quadrant-signoff-12 reads SIGNOFF PASS with 29 checks on quadrant-route-10,
+which is quadrant-route-8 with two more routed rounds: late clock subtrees taken to the fastest flavour through
+their clock gates, the vault pins aimed at SS and FF together with each vault's measured offset between its
+timing view and flat timing, and hold repaired after it (runs/clock-closing.rst). CLK_Q now meets insertion and
+skew (328.7 ps against 350, 61.5 ps against 80, from 365.7 and 88.1), and every vault's port registers lie within
+15 ps of the top's mean at SS (review case R10, from 7 of 8 over), 6 of 8 at TT and 4 of 8 at FF. Open are CLK_V
+skew (102.2 ps against 100, from 107.9), R10 at FF (up to 24.7 ps) and TT (up to 18.0 ps), the SRAM clock lead
+(32 of 56 pins outside 30 to 50 ps, now read on the routed layout) and flat hold at FF, 2.3 ps short at a staging
+SRAM's write data from vault 4, where quadrant-route-8 had +1.0 ps. quadrant-route-11, which aimed the vault pins
+once more and repaired that hold, did not route clean and was not kept. The mutants of both benches pass (vault
+96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
 
 Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-5 ran on
 the frozen RTL with the flow of c0d16a9, and vault-route-6 with that of e4024c9. quadrant-route-8 ran on
 vault-route-6's views with the flow of e4024c9 to febed86 through four routed rounds and the fifth round of
-bce61fe (runs/clock-balance.rst). quadrant-route-7 (runs/port-round.rst) was built on vault-route-5. Rows that
-name quadrant-route-4 come from the layout before freeze.
+bce61fe (runs/clock-balance.rst). quadrant-route-10 is quadrant-route-8's database with the sixth and seventh
+rounds of 8e591da, the flow that is committed now, and its GDS and views (runs/clock-closing.rst); the quadrant
+flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7 (runs/port-round.rst) was built on vault-route-5.
+Rows that name quadrant-route-4 come from the layout before freeze.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -53,12 +55,12 @@ name quadrant-route-4 come from the layout before freeze.
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-6 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-6 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-11, bce61fe | met |
-| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-11 | met |
+| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-12, 8e591da | met |
+| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-12 | met |
 | quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,448 synthesized, 22,565 at sign-off (buffers and ties aside), 31,910 placed and routed | vault-signoff-6 | within ceiling |
-| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,828 placed, 61,204 after the tree, 67,244 routed; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-8, quadrant-signoff-11 | over the plan, within sign-off's ceiling |
+| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,828 placed, 61,204 after the tree, 67,631 routed; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-10, quadrant-signoff-12 | over the plan, within sign-off's ceiling |
 | vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-signoff-6 | met |
 | quadrant outline | about 2.5:1, channels at most 12 um | die 580.176 x 228.150 um (2.54:1, 132,370 um2), 10.008 um channels | quadrant-route-6 | met |
 | vault setup, func, SS/TT/FF | 0 ps | +28.8 / +178.8 / +212.3 ps | vault-signoff-8 | met |
@@ -74,22 +76,22 @@ name quadrant-route-4 come from the layout before freeze.
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-6 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass | vault-signoff-6 | met |
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-8's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-10 on quadrant-route-7 passed too) | quadrant-signoff-11 on quadrant-route-8, bce61fe | met |
-| quadrant setup and hold | 0 ps | sign-off: setup +6.1 ps (CLK_Q, SS), hold +1.9 ps (FF), shift setup +4,339 ps, shift hold +5.0 ps (FF); the flow's final report: setup CLK_V +69.7, CLK_Q +6.1 ps, hold CLK_V +5.1, CLK_Q +1.9, CLK_R +5.1 ps | quadrant-signoff-11, quadrant-route-8 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each of the five routed repair rounds | quadrant-route-8 | met |
-| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.86% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 253.7 mW with the bumps as sources. Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-11 | met |
-| quadrant hold-buffer share | 10% of cell area | 7.79% | quadrant-route-8, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 4.4% (2,955 of 67,244, most of them clock buffers of the port round) | quadrant-route-8, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 470.2 to 578.1 ps over 53,250 registers, skew 107.9 ps (own report, SS, flat, sign-off's parasitics); the vaults' means lie 512.6 to 517.9 ps and their registers end by 554.4 ps, and a top register is the latest (quadrant-route-7: 646.7 ps, skew 163.1) | quadrant-route-8, `make report-clock-quadrant` | insertion met, skew open |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 277.6 to 365.7 ps over 10,761 registers, skew 88.1 ps (quadrant-route-7: 378.5 ps, skew 77.6) | quadrant-route-8, `make report-clock-quadrant` | open |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | 6.4 to 41.6 ps, 8 of 56 pins under 30 | quadrant-route-8 (tree stage) | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | 0.4 to 19.8 ps at SS, 7 of 8 vaults over (13.5 to 29.5 ps at FF); quadrant-route-9, trimmed with the flat offset, reads 1 of 8 vaults over at SS but 5 of 8 at FF and misses flat hold at FF by 1.9 ps, on the flow's extraction and without sign-off | own flat report on quadrant-route-8, `make report-flat` | open |
-| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.1, CLK_V +35.6 ps (SS); hold CLK_Q +3.7 / +5.4 / +1.9, CLK_V +9.6 / +9.3 / +1.0, CLK_R +27.7 / +18.0 / +5.3 ps | own flat report on quadrant-route-8 with sign-off's parasitics | met |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +112.8 ps (SS), hold +17.0 / +9.3 / +5.1 ps | own flat report on quadrant-route-8 with sign-off's parasitics | met |
-| packer select slack, SS (R12) | 0 ps | +6.1 ps, the worst CLK_Q path (+19.5 ps on quadrant-route-7) | quadrant-route-8, `make report-packer` | met |
-| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (0 differences in 64 random runs of 20,000 cycles) | quadrant-signoff-11 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-11's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-8 | met |
+| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-11 on quadrant-route-8 passed too) | quadrant-signoff-12 on quadrant-route-10, 8e591da | met |
+| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.2 ps (SS), hold +5.0 / +5.2 / +3.4 ps (SS/TT/FF); shift setup +95.7 ps (SS), hold +5.0 / +5.2 / +3.4 ps; the flow's final report: setup CLK_V +56.6, CLK_Q +6.2 ps, hold CLK_V +3.4, CLK_Q +5.0, CLK_R +5.1 ps | quadrant-signoff-12, quadrant-route-10 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each routed repair round but the sixth, whose 164 markers the seventh routed again clean | quadrant-route-10 | met |
+| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.85% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 254.0 mW with the bumps as sources. Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-12 | met |
+| quadrant hold-buffer share | 10% of cell area | 8.01% (771.0 of 9,631.0 um2; 7.79% on quadrant-route-8) | quadrant-route-10, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 5.1% (3,469 of 67,631, most of them clock buffers and gates of the routed rounds) | quadrant-route-10, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 456.7 to 558.8 ps over 53,250 registers, skew 102.2 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest; the vaults' means lie 499.1 to 508.3 ps (quadrant-route-8: 470.2 to 578.1 ps, skew 107.9) | quadrant-route-10, `make report-clock-quadrant` | insertion met, skew open |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 267.2 to 328.7 ps over 10,761 registers, skew 61.5 ps (quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-10, `make report-clock-quadrant` | met |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -11.1 to 92.8 ps ahead of the mean of each pin's launching registers, 32 of 56 pins outside 30 to 50, most of them CLK_Q pins too late behind a hang buffer already at the fastest size; read on the routed layout since this session (quadrant-route-8: -10.3 to 89.8 ps, 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-10, `make report-clock-quadrant` | open |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: all 8 vaults within 15 ps (largest 13.4 ps, vault 6); TT: 6 of 8 (vaults 6 and 7 at 16.4 and 18.0 ps); FF: 4 of 8 (vaults 0, 3, 6 and 7 at 20.2, 16.6, 19.6 and 24.7 ps). quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-10 with sign-off's parasitics, `make report-flat` | met at SS, open at TT and FF |
+| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.2, CLK_V +19.9 ps (SS); hold CLK_Q +5.0 / +5.2 / +5.0, CLK_R +27.7 / +18.0 / +5.3, CLK_V +10.2 / +5.4 / -2.3 ps: at FF eight data inputs of staging SRAMs written by vaults 4, 5 and 7 lie -2.3 to -0.2 ps, where sign-off, timing the vault by its view, reads the quadrant's hold at +3.4 ps (quadrant-route-8: all met, CLK_V FF +1.0) | own flat report on quadrant-route-10 with sign-off's parasitics | open at FF |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +106.3 ps (SS), hold +14.4 / +5.4 / +3.4 ps | own flat report on quadrant-route-10 with sign-off's parasitics | met |
+| packer select slack, SS (R12) | 0 ps | +6.2 ps, the worst CLK_Q path, 0 of 368 select endpoints failing (+6.1 ps on quadrant-route-8) | quadrant-route-10, `make report-packer` | met |
+| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (13 of 44,352 compare points rest on 20,000 random cycles) | quadrant-signoff-12 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-12's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-10 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -131,13 +133,14 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`, from the project's own reports on quadrant-route-8: CLK_V skew (107.9 ps), CLK_Q
-insertion and skew (365.7 and 88.1 ps), the port-register spread of review case R10 (up to 19.8 ps, 7 of 8 vaults
-over) and the SRAM clock lead. quadrant-route-9 trims the vault pins with the offset between the vault's view and
-flat timing, and reads R10 within 15 ps for 7 of 8 vaults at SS on the flow's extraction, but 5 of 8 are over
-at FF and flat CLK_V hold misses by 1.9 ps at an SRAM input there. R10 needs a trim that weighs SS and FF
-together, a faster pin for vault 3 and a hold round after it. A top register on a
-late branch sets the CLK_V skew, and the CLK_Q tree needs its earliest leaves brought later where its late
-subtrees were sped up (runs/clock-balance.rst). The CI run from a clean clone took 32.8 minutes on a machine that
-was also routing, against an aim of 20, almost all of it the quadrant's bench and mutants. After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+Listed in `signoff/pending`, from the project's own reports on quadrant-route-10 with sign-off's parasitics:
+CLK_V skew (102.2 ps against 100), the port-register spread of review case R10 at TT and FF (up to 18.0 and
+24.7 ps; every vault is within 15 ps at SS), the SRAM clock lead (32 of 56 pins outside 30 to 50 ps) and flat
+hold at FF (-2.3 ps at eight staging SRAM data inputs that the vaults write). The vault pins' path is mostly wire
+and the top's registers sit behind delay cells, so at FF the port registers of the outer vaults come later than at
+SS by more than a hang buffer can trim without breaking SS or the CLK_V skew; the next step is a pin path with the
+same share of cells as the top's. The flat hold misses need delay cells on the vault's side of those nets: placed
+at the SRAMs' pin edge (quadrant-route-11) they left the router 359 markers. The SRAM pins whose lead is short hang
+behind the fastest buffer already and need an earlier tap. The CI run from a clean clone took 32.8 minutes on a
+machine that was also routing, and the last landing's CI 26 minutes, against an aim of 20, almost all of it the
+quadrant's bench and mutants. After freeze an RTL change needs a reason from a report, a review or a failing test.
