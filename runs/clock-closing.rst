@@ -11,8 +11,9 @@ layout showed, what the sixth round changes, and what it reached.
 What quadrant-route-8 showed
 ============================
 
-All figures are at SS on quadrant-route-8's final netlists with sign-off's parasitics, from the project's own
-flat timing session (``scripts/report/timing.tcl``).
+All figures are at SS on quadrant-route-8's final netlists with sign-off's parasitics, from one-off queries in
+sta that load the layout as the project's reports do (``load_timing`` and ``register_latencies`` of
+``scripts/report/timing.tcl``); the queries themselves are not kept.
 
 CLK_Q. 135 of 10,761 registers arrive after 350 ps; 36 arrive before 280 ps. The latest are the link port's skid
 FLIT registers behind one copy of the skid gate (``_27804__split14``, an ICGx1 in the slow flavour), whose buffers
@@ -136,7 +137,7 @@ parasitics for the vaults (``make report-clock-quadrant report-flat-func-SS repo
    ... at FF vaults 1, 2, 4 and 5 within 15 ps, vaults 0, 3, 6 and 7 at 20.2, 16.6, 19.6 and 24.7 ps
    report: FAIL hold/func/FF/CLK_V -2.3 ps (limit 0 ps, worst at u_column4.u_staging_sram1.u_macro/wdata_in[60])
 
-A session of its own at FF listed every flat hold endpoint under 3 ps: eight, all data inputs of the staging
+A one-off sta query at FF on the same inputs (every hold endpoint under 3 ps) listed eight, all data inputs of the staging
 SRAMs that the vaults write, from -2.28 ps (column 4's ``wdata_in[60]``) to -0.18 ps. The ECO session had left
 each at its 5 ps margin through the vault's view.
 
@@ -161,7 +162,7 @@ Its routing stopped at 359 markers, nearly all shorts and end-of-line spacing on
 the staging SRAMs' write pins, on M4, where its delay cells stood: those pins lie along one edge, and the cells
 left their wires no room. The ninth round (hold alone, the marked nets routed again) met the same pin without an
 access point (DRT-1231) and ended at 627 markers. A hold repair at those inputs needs its cells away from the
-SRAM edge, on the vault's side of the net; that was not tried in this session, and quadrant-route-10 is the
+SRAM edge, on the vault's side of the net; that was not tried, and quadrant-route-10 is the
 layout taken to sign-off.
 
 quadrant-signoff-12

@@ -84,7 +84,7 @@ Rows that name quadrant-route-4 come from the layout before freeze.
 | quadrant SLVT share | 35% of cells | 5.1% (3,469 of 67,631, most of them clock buffers and gates of the routed rounds) | quadrant-route-10, `make report-physical` | met |
 | quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 456.7 to 558.8 ps over 53,250 registers, skew 102.2 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest; the vaults' means lie 499.1 to 508.3 ps (quadrant-route-8: 470.2 to 578.1 ps, skew 107.9) | quadrant-route-10, `make report-clock-quadrant` | insertion met, skew open |
 | quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 267.2 to 328.7 ps over 10,761 registers, skew 61.5 ps (quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-10, `make report-clock-quadrant` | met |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -11.1 to 92.8 ps ahead of the mean of each pin's launching registers, 32 of 56 pins outside 30 to 50, most of them CLK_Q pins too late behind a hang buffer already at the fastest size; read on the routed layout since this session (quadrant-route-8: -10.3 to 89.8 ps, 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-10, `make report-clock-quadrant` | open |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -11.1 to 92.8 ps ahead of the mean of each pin's launching registers, 32 of 56 pins outside 30 to 50, most of them CLK_Q pins too late behind a hang buffer already at the fastest size; read on the routed layout from quadrant-route-8 on (quadrant-route-8: -10.3 to 89.8 ps, 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-10, `make report-clock-quadrant` | open |
 | port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: all 8 vaults within 15 ps (largest 13.4 ps, vault 6); TT: 6 of 8 (vaults 6 and 7 at 16.4 and 18.0 ps); FF: 4 of 8 (vaults 0, 3, 6 and 7 at 20.2, 16.6, 19.6 and 24.7 ps). quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-10 with sign-off's parasitics, `make report-flat` | met at SS, open at TT and FF |
 | flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.2, CLK_V +19.9 ps (SS); hold CLK_Q +5.0 / +5.2 / +5.0, CLK_R +27.7 / +18.0 / +5.3, CLK_V +10.2 / +5.4 / -2.3 ps: at FF eight data inputs of staging SRAMs written by vaults 4, 5 and 7 lie -2.3 to -0.2 ps, where sign-off, timing the vault by its view, reads the quadrant's hold at +3.4 ps (quadrant-route-8: all met, CLK_V FF +1.0) | own flat report on quadrant-route-10 with sign-off's parasitics | open at FF |
 | flat timing, shift, SS/TT/FF | 0 ps | setup +106.3 ps (SS), hold +14.4 / +5.4 / +3.4 ps | own flat report on quadrant-route-10 with sign-off's parasitics | met |
