@@ -24,8 +24,10 @@ step() {
 }
 
 # signoff verdicts: PARTIAL and OPEN exit 0, FAIL and ERROR do not
+# The quadrant's bench and mutants are the longest step: on an idle machine they took 1,013 s with 8 cores. The
+# vault's take 3 and the flow 4, so the three together fill the machine's 15 cores.
 function_checks() {
-  signoff run "signoff/$1.toml" --only "$2" -j 4 --out "build/signoff/$1.function"
+  signoff run "signoff/$1.toml" --only "$2" -j "$3" --out "build/signoff/$1.function"
 }
 
 early_check() {
@@ -33,8 +35,8 @@ early_check() {
 }
 
 # the function checks build their own simulators, so they run beside the flow
-step vault-function function_checks vault "${CI_VAULT_CHECKS:-lock,design,bench,coverage,mutants}" &
-step quadrant-function function_checks quadrant "${CI_QUADRANT_CHECKS:-lock,design,bench,coverage,mutants}" &
+step vault-function function_checks vault "${CI_VAULT_CHECKS:-lock,design,bench,coverage,mutants}" 3 &
+step quadrant-function function_checks quadrant "${CI_QUADRANT_CHECKS:-lock,design,bench,coverage,mutants}" 8 &
 
 step vault-placement make vault-place vault-check
 step vault-early early_check vault build/vault/3_place.odb
