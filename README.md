@@ -141,6 +141,6 @@ and the top's registers sit behind delay cells, so at FF the port registers of t
 SS by more than a hang buffer can trim without breaking SS or the CLK_V skew; the next step is a pin path with the
 same share of cells as the top's. The flat hold misses need delay cells on the vault's side of those nets: placed
 at the SRAMs' pin edge (quadrant-route-11) they left the router 359 markers. The SRAM pins whose lead is short hang
-behind the fastest buffer already and need an earlier tap. The CI run from a clean clone took 32.8 minutes on a
-machine that was also routing, and the last landing's CI 26 minutes, against an aim of 20, almost all of it the
-quadrant's bench and mutants. After freeze an RTL change needs a reason from a report, a review or a failing test.
+behind the fastest buffer already and need an earlier tap. With the quadrant's function checks on 8 cores, CI from a clean clone with an
+empty HOME passed all 7 steps in 17.0 minutes (1,021 s, at 245fb11, on an otherwise idle machine), against an aim of
+20; the quadrant's bench and mutants are still the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
