@@ -78,6 +78,11 @@ proc eco_clock_trim {} {
         eco_sram_delay_trim
         return
     }
+    if {$::eco_round == 12} {
+        eco_late_latches
+        eco_sram_delay_remove
+        return
+    }
     source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]
     set mean [mean_clock_arrival CLK_V SS]
     set db [ord::get_db]
@@ -370,13 +375,13 @@ proc eco_sram_trim {} {
 # other move. Vaults that launch count with the flat offsets of quadrant-route-10 (own flat reports on sign-off's
 # parasitics).
 set eco_flat_port_offsets_by_round [dict create 6 $eco_flat_port_offsets]
-foreach round {8 9 10 11} {
+foreach round {8 9 10 11 12} {
     dict set eco_flat_port_offsets_by_round $round {
         SS {0 {-10.5 4.2} 1 {-6.2 8.6} 2 {-5.9 8.9} 3 {-4.8 10.0} 4 {-2.6 12.1} 5 {-9.7 5.0} 6 {-1.4 13.4} 7 {-7.3 7.5}}
         FF {0 {8.8 20.2} 1 {3.2 14.6} 2 {0.9 12.3} 3 {5.2 16.6} 4 {0.9 12.3} 5 {-1.5 9.9} 6 {8.2 19.6} 7 {13.3 24.7}}
     }
 }
-lappend eco_clock_trim_rounds 8 9 10 11
+lappend eco_clock_trim_rounds 8 9 10 11 12
 set eco_sram_vault_write_lead_ps 44.0
 set eco_sram_tap_tolerance_ps 7.0
 set eco_sram_delay_cell BUFx2_ASAP7_75t_L
@@ -556,8 +561,11 @@ proc eco_sram_retap {{moves 1}} {
 # flavour. A lockup latch of CLK_V within eco_latch_window_ps of the top's latest CLK_V register here moves its
 # clock pin one buffer up its tree, to the net that drives its leaf buffer, behind the same clock gate. Its edge
 # then comes one buffer earlier, far from the vaults' earliest registers, and the hold repair of the round that
-# follows judges its hops on the extracted wires.
-set eco_latch_window_ps 8.0
+# follows judges its hops on the extracted wires. The delay cells of the tenth and eleventh rounds load the chains
+# that clock the columns' own registers, and the flow's extraction of the eleventh round's layout read three
+# lockup latches on column 5's gated tree 568.8 to 571.8 ps and CLK_V's skew 114.0 ps (own clock report), so the
+# twelfth round moves the latches within 16 ps of the latest, about the eight latest in the report.
+set eco_latch_window_ps {9 8.0 12 16.0}
 
 proc eco_late_latches {} {
     sta::worst_slack_cmd max
@@ -576,7 +584,7 @@ proc eco_late_latches {} {
     set moved 0
     foreach entry [lsort -real -decreasing -index 1 $found] {
         lassign $entry iterm time master
-        if {$time < $latest - $::eco_latch_window_ps} break
+        if {$time < $latest - [dict get $::eco_latch_window_ps $::eco_round]} break
         set name [[$iterm getInst] getName]
         if {![string match DLL* $master]} {
             puts [format "eco: %s at %.1f ps is no lockup latch, kept" $name $time]
@@ -668,4 +676,45 @@ proc eco_sram_delay_trim {} {
             [$inst getName] [get_full_name $pin] [lindex $best 1] [lindex $best 2] [[lindex $best 0] getName] \
             $before_lead $before_hold [$original getName]]
     }
+}
+
+# SRAM delay cells short of hold, in the twelfth round
+# With the eleventh round's sizes, column 5's second staging SRAM's write inputs held 7.4 ps at FF in the session's
+# own terms, the most that any size gave, where flat timing on the flow's extraction read -0.3 ps at its
+# wdata_in[61]; flat timing read quadrant-route-10's staging SRAM inputs some 7 ps below the session. A delay
+# cell that leaves its SRAM's inputs under eco_sram_hold_ps at FF is taken out, so that the pin comes earlier by
+# the cell, and its lead is left to lie where it falls.
+proc eco_sram_delay_remove {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clksram_hang\d+_delay\d+$} [$inst getName]]} continue
+        set hang $inst
+        while {[string match clksram_hang*_delay* [$hang getName]]} {
+            set load ""
+            foreach iterm [[[$hang findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { set load [$iterm getInst] }
+            }
+            if {$load eq ""} break
+            set hang $load
+        }
+        set sram_pin [sram_hang_pin $hang]
+        if {$sram_pin eq ""} continue
+        sta::worst_slack_cmd max
+        set hold [sram_input_hold [$sram_pin getInst]]
+        if {$hold >= $::eco_sram_hold_ps} continue
+        set name [$inst getName]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        puts [format "eco: %s taken out, the inputs of %s held %.1f ps at FF" $name [[$sram_pin getInst] getName] $hold]
+    }
+    puts "eco: $removed SRAM delay cells taken out"
 }
