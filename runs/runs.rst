@@ -531,6 +531,32 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - 627
      - \-
      - \-
+   * - quadrant-route-12
+     - 6acb34c
+     - quadrant
+     - quadrant-route-10 with rounds 8 to 11, final and views; sign-off started and stopped, not kept
+     - +58.9 (final, extracted)
+     - +5.3
+     - +3,536.5
+     - \-
+     - +5.1 (final, extracted)
+     - 0
+     - 0
+     - \-
+     - \-
+   * - quadrant-route-13
+     - da772e4
+     - quadrant
+     - quadrant-route-12 with rounds 12 and 13, GDS and views
+     - +58.6 (final, extracted)
+     - +5.3
+     - +3,536.5
+     - \-
+     - +5.1 (final, extracted)
+     - 0
+     - 0
+     - 67,903
+     - 9,648
 
 Records:
 
@@ -552,3 +578,4 @@ Records:
 - `the port round, quadrant-route-7, quadrant-signoff-9 and -10, and flat timing with every vault net read <port-round.rst>`_
 - `the port registers balanced for review case R10: vault-route-6, vault-signoff-8 and -9, quadrant-route-8 and -9, and quadrant-signoff-11 <clock-balance.rst>`_
 - `CLK_Q and R10 at SS met by a sixth routed round: quadrant-route-10, quadrant-signoff-12 and quadrant-route-11 <clock-closing.rst>`_
+- `SRAM clock pins by tap and the late lockup latches: quadrant-route-12 and -13, and quadrant-signoff-13 <sram-taps.rst>`_
