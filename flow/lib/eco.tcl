@@ -193,10 +193,8 @@ if {[info exists eco_endpoint_hold]} {
     repair_hold
 }
 detailed_placement
-# a cell that a level's round took out has no placement to give back
 foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    [$block findInst $name] setPlacementStatus PLACED
 }
 
 # nets whose pins changed or moved lose their wires

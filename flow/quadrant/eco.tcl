@@ -61,28 +61,6 @@ proc eco_clock_trim {} {
         eco_sram_trim
         return
     }
-    if {$::eco_round == 8} {
-        eco_sram_retap
-        return
-    }
-    if {$::eco_round == 9} {
-        eco_late_latches
-        eco_sram_trim
-        return
-    }
-    if {$::eco_round == 10} {
-        eco_sram_retap 0
-        return
-    }
-    if {$::eco_round == 11} {
-        eco_sram_delay_trim
-        return
-    }
-    if {$::eco_round == 12} {
-        eco_late_latches
-        eco_sram_delay_remove
-        return
-    }
     source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]
     set mean [mean_clock_arrival CLK_V SS]
     set db [ord::get_db]
@@ -175,17 +153,14 @@ proc top_latest_from_mean {} {
 }
 
 proc eco_before_repair {} {
-    if {![dict exists $::eco_flat_port_offsets_by_round $::eco_round]} return
-    set flat_offsets [dict get $::eco_flat_port_offsets_by_round $::eco_round]
+    if {$::eco_round != 6} return
     set views [vault_views]
     set means {}
     foreach corner $::eco_trim_corners { dict set means $corner [mean_clock_arrival CLK_V $corner] }
-    if {$::eco_round == 6} {
-        set seen [top_latest_from_mean]
-        set ::eco_top_latest_correction [expr {$::eco_flat_top_latest - $seen}]
-        puts [format "eco: the top's latest CLK_V register %.1f ps after its mean here, %.1f ps in flat timing" $seen \
-            $::eco_flat_top_latest]
-    }
+    set seen [top_latest_from_mean]
+    set ::eco_top_latest_correction [expr {$::eco_flat_top_latest - $seen}]
+    puts [format "eco: the top's latest CLK_V register %.1f ps after its mean here, %.1f ps in flat timing" $seen \
+        $::eco_flat_top_latest]
     set ::eco_trim_fit {}
     set ::eco_trim_base {}
     foreach corner $::eco_trim_corners {
@@ -193,7 +168,7 @@ proc eco_before_repair {} {
         set ys {}
         foreach index {0 1 2 3 4 5 6 7} {
             lassign [dict get [predicted_ports $index $views $means] $corner] early late
-            lassign [dict get $flat_offsets $corner $index] flat_early flat_late
+            lassign [dict get $::eco_flat_port_offsets $corner $index] flat_early flat_late
             lappend xs [pin_slew_ps $index]
             lappend ys [expr {($flat_early + $flat_late - $early - $late) / 2}]
             dict set ::eco_trim_base $corner $index [list [lindex $ys end] [lindex $xs end]]
@@ -335,17 +310,16 @@ proc eco_sram_trim {} {
         set launch [sram_launch_mean $sram_pin $clock $views]
         if {$launch eq ""} continue
         set original [$inst getMaster]
-        set aim [sram_aim $sram_pin]
         set before [expr {$launch - [ss_arrival $pin $clock]}]
-        set best [list $original [expr {abs($before - $aim)}] $before]
+        set best [list $original [expr {abs($before - $::eco_sram_lead_ps)}] $before]
         foreach master $masters {
             $inst swapMaster $master
             sta::worst_slack_cmd max
             if {[get_property $pin slew_max] > $::eco_clock_slew_ps} continue
             if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $floor} continue
             set lead [expr {$launch - [ss_arrival $pin $clock]}]
-            if {abs($lead - $aim) < [lindex $best 1]} {
-                set best [list $master [expr {abs($lead - $aim)}] $lead]
+            if {abs($lead - $::eco_sram_lead_ps) < [lindex $best 1]} {
+                set best [list $master [expr {abs($lead - $::eco_sram_lead_ps)}] $lead]
             }
         }
         $inst swapMaster [lindex $best 0]
@@ -357,364 +331,4 @@ proc eco_sram_trim {} {
     sta::worst_slack_cmd max
     puts [format "eco: %d SRAM clock pins %.1f to %.1f ps ahead, setup %.1f ps" [llength $leads] \
         [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-}
-
-# SRAM clock taps, in the eighth round, and their trim, in the ninth
-# The sixth round's swaps left quadrant-route-10's 56 SRAM clock pins -11.1 to 92.8 ps ahead of their launching
-# registers, 32 of them outside 30 to 50 (own clock report on sign-off's parasitics): a swap moves a pin by a few
-# picoseconds, and some pins hang 25 to 50 ps from their aim, behind the tap that the tree chose on estimated wires.
-# Flat timing at FF read hold -2.3 ps at column 4's second staging SRAM, whose write clock came 23.7 ps ahead at SS.
-# In the eighth round a pin more than 7 ps from its aim has its hang buffer moved to another tap of its own tree
-# within 60 um, through buffers alone so that no clock gate is passed or left, where the tap's arrival with the
-# buffer and the wire to the pin comes within 7 ps of the aim by the tree's wire model. Otherwise a pin that comes
-# too late has its buffer moved beside it, so that the long wire, 46 to 81 um for some pins, carries the buffer's
-# input instead of the SRAM's clock pin, and a pin that comes too early takes delay cells in front of its buffer.
-# A staging SRAM's write clock, whose inputs the vaults launch, aims 44 ps ahead, so that flat hold at FF gains
-# some picoseconds over the other pins' aim of 40. In the ninth round the sixth round's swaps take each pin to its
-# aim on the extracted wires, and in the tenth a pin still more than 7 ps too early takes delay cells, with no
-# other move. Vaults that launch count with the flat offsets of quadrant-route-10 (own flat reports on sign-off's
-# parasitics).
-set eco_flat_port_offsets_by_round [dict create 6 $eco_flat_port_offsets]
-foreach round {8 9 10 11 12} {
-    dict set eco_flat_port_offsets_by_round $round {
-        SS {0 {-10.5 4.2} 1 {-6.2 8.6} 2 {-5.9 8.9} 3 {-4.8 10.0} 4 {-2.6 12.1} 5 {-9.7 5.0} 6 {-1.4 13.4} 7 {-7.3 7.5}}
-        FF {0 {8.8 20.2} 1 {3.2 14.6} 2 {0.9 12.3} 3 {5.2 16.6} 4 {0.9 12.3} 5 {-1.5 9.9} 6 {8.2 19.6} 7 {13.3 24.7}}
-    }
-}
-lappend eco_clock_trim_rounds 8 9 10 11 12
-set eco_sram_vault_write_lead_ps 44.0
-set eco_sram_tap_tolerance_ps 7.0
-set eco_sram_delay_cell BUFx2_ASAP7_75t_L
-set eco_sram_delay_step_ps 17.0
-set eco_sram_near_um 8.0
-
-# a pin's aim; the sixth round aimed every pin at eco_sram_lead_ps
-proc sram_aim {sram_pin} {
-    if {$::eco_round == 6} { return $::eco_sram_lead_ps }
-    if {[[$sram_pin getMTerm] getName] eq "wclk" && [string match u_column*.u_staging_sram* [[$sram_pin getInst] getName]]} {
-        return $::eco_sram_vault_write_lead_ps
-    }
-    return $::eco_sram_lead_ps
-}
-
-proc sram_hang_pin {inst} {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} { return $iterm }
-    }
-    return ""
-}
-
-proc tap_location {iterm} {
-    set box [[$iterm getInst] getBBox]
-    if {[[$iterm getInst] isBlock]} { set box [$iterm getBBox] }
-    set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]]
-}
-
-# the clock tree's wire model behind a tap buffer, fitted at SS over 30 to 290 um (the quadrant's clock step)
-proc tap_wire_ps {from to} {
-    lassign [tap_location $from] x0 y0
-    lassign [tap_location $to] x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    return [list [expr {0.65 * $length + 0.0018 * $length ** 2}] $length]
-}
-
-proc is_clock_buffer {inst} {
-    return [string match BUF* [[$inst getMaster] getName]]
-}
-
-# the nets of a pin's tree that reach it through buffers alone, leaving out the nets of the hang buffers
-proc buffer_domain {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    set nets {}
-    set open [list $net]
-    while {[llength $open]} {
-        set net [lindex $open 0]
-        set open [lrange $open 1 end]
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match clk*_hang* [[$driver getInst] getName]]} continue
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![is_clock_buffer $inst]} continue
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} { lappend open $output }
-        }
-    }
-    return $nets
-}
-
-proc eco_sram_retap {{moves 1}} {
-    set views [vault_views]
-    set block [ord::get_db_block]
-    set moved 0
-    set beside 0
-    set delayed 0
-    foreach inst [$block getInsts] {
-        if {![string match clksram_hang* [$inst getName]]} continue
-        set sram_pin [sram_hang_pin $inst]
-        if {$sram_pin eq ""} continue
-        set pin [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]]
-        sta::worst_slack_cmd max
-        set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
-        set launch [sram_launch_mean $sram_pin $clock $views]
-        if {$launch eq ""} continue
-        set aim [sram_aim $sram_pin]
-        set arrival [ss_arrival $pin $clock]
-        set lead [expr {$launch - $arrival}]
-        set name [get_full_name $pin]
-        if {abs($lead - $aim) <= $::eco_sram_tap_tolerance_ps} {
-            puts [format "eco: %s on %s %.1f ps ahead, aim %.1f ps, kept" $name $clock $lead $aim]
-            continue
-        }
-        set tap [[$inst findITerm A] getNet]
-        set driver [$tap getFirstOutput]
-        set driver_time [ss_arrival [get_pins [$driver getName]] $clock]
-        if {$driver_time eq ""} continue
-        set offset [expr {$arrival - $driver_time - [lindex [tap_wire_ps $driver $sram_pin] 0]}]
-        # the nearest tap within 60 um, as the wire model is rough beyond that, taken only where it brings the pin
-        # within the tolerance
-        set goal [expr {$launch - $aim}]
-        set best [list $tap [expr {abs($lead - $aim)}] $arrival [lindex [tap_wire_ps $driver $sram_pin] 1]]
-        foreach net [buffer_domain $tap] {
-            set candidate [$net getFirstOutput]
-            if {$candidate eq "NULL"} continue
-            set time [ss_arrival [get_pins [$candidate getName]] $clock]
-            if {$time eq ""} continue
-            lassign [tap_wire_ps $candidate $sram_pin] wire length
-            if {$length > 60.0} continue
-            set predicted [expr {$time + $offset + $wire}]
-            set error [expr {abs($predicted - $goal)}]
-            if {$error < [lindex $best 1]} { set best [list $net $error $predicted $length] }
-        }
-        lassign $best net error predicted length
-        if {$net ne $tap && (!$moves || $error > $::eco_sram_tap_tolerance_ps)} {
-            set net $tap
-            set predicted $arrival
-            set length [lindex [tap_wire_ps $driver $sram_pin] 1]
-        }
-        if {$net ne $tap} {
-            set input [$inst findITerm A]
-            $input disconnect
-            $input connect $net
-            lassign [tap_location [$net getFirstOutput]] x y
-            set microns [$block getDbUnitsPerMicron]
-            $inst setPlacementStatus PLACED
-            $inst setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
-            incr moved
-        }
-        set new_lead [expr {$launch - $predicted}]
-        # A pin still late by the model takes its buffer beside it, so that the long wire carries the buffer's input
-        # instead of the SRAM's clock pin.
-        set near ""
-        if {$moves && $aim - $new_lead > $::eco_sram_tap_tolerance_ps} {
-            set box [$sram_pin getBBox]
-            set microns [$block getDbUnitsPerMicron]
-            set x [expr {[$box xMin] - round($::eco_sram_near_um * $microns)}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            $inst setPlacementStatus PLACED
-            $inst setLocation $x $y
-            set near [format ", buffer moved %.1f um west of the pin" $::eco_sram_near_um]
-            incr beside
-        }
-        set cells 0
-        if {$new_lead - $aim > $::eco_sram_tap_tolerance_ps} {
-            set cells [expr {int(round(($new_lead - $aim) / $::eco_sram_delay_step_ps))}]
-            # A later read clock delays the read data, into the packer for a staging SRAM, so the cells stop where the
-            # worst setup slack of the paths that the pin launches would fall below the floor.
-            if {[[$sram_pin getMTerm] getName] eq "rclk"} {
-                set paths [find_timing_paths -from $pin -path_delay max -group_path_count 1 -sort_by_slack]
-                if {[llength $paths]} {
-                    set room [expr {[sta::time_sta_ui [[lindex $paths 0] slack]] - $::eco_setup_floor}]
-                    set cells [expr {min($cells, max(0, int(floor($room / $::eco_sram_delay_step_ps))))}]
-                }
-            }
-            lassign [tap_location [$net getFirstOutput]] x y
-            set pins [list [get_pins [$inst getName]/A]]
-            for {set step 0} {$step < $cells} {incr step} {
-                set cell_name [$inst getName]_delay$step
-                insert_buffer -buffer_cell $::eco_sram_delay_cell -load_pins $pins -location [list $x $y] \
-                    -buffer_name $cell_name -net_name ${cell_name}_net
-                set buffer [[[$inst findITerm A] getNet] getFirstOutput]
-                [[[$buffer getInst] findITerm Y] getNet] setSigType CLOCK
-                set pins [list [get_pins [[$buffer getInst] getName]/A]]
-            }
-            set new_lead [expr {$new_lead - $cells * $::eco_sram_delay_step_ps}]
-            incr delayed $cells
-        }
-        puts [format "eco: %s on %s %.1f ps ahead, aim %.1f ps: tap %s at %.0f um, %d delay cells, %.1f ps ahead by the model%s" \
-            $name $clock $lead $aim [$net getName] $length $cells $new_lead $near]
-    }
-    puts "eco: $moved SRAM hang buffers on other taps, $beside beside their pins, $delayed delay cells"
-}
-
-# late lockup latches, in the ninth round
-# CLK_V's skew over the quadrant read 102.2 ps at SS on quadrant-route-10, from vault 0's earliest register
-# (456.7 ps) to the top's latest ones, which are all scan lockup latches: three on column 0's gated tree at 558.6
-# to 558.8 ps, then two at 556.0 and 556.8 ps, and every latch from 551 ps up (one-off query of the own clock
-# report's latencies on sign-off's parasitics). The sixth round had already taken their subtrees to the fastest
-# flavour. A lockup latch of CLK_V within eco_latch_window_ps of the top's latest CLK_V register here moves its
-# clock pin one buffer up its tree, to the net that drives its leaf buffer, behind the same clock gate. Its edge
-# then comes one buffer earlier, far from the vaults' earliest registers, and the hold repair of the round that
-# follows judges its hops on the extracted wires. The delay cells of the tenth and eleventh rounds load the chains
-# that clock the columns' own registers, and the flow's extraction of the eleventh round's layout read three
-# lockup latches on column 5's gated tree 568.8 to 571.8 ps and CLK_V's skew 114.0 ps (own clock report), so the
-# twelfth round moves the latches within 16 ps of the latest, about the eight latest in the report.
-set eco_latch_window_ps {9 8.0 12 16.0}
-
-proc eco_late_latches {} {
-    sta::worst_slack_cmd max
-    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] CLK_V]
-    set latest ""
-    set found {}
-    dict for {pin corners} $latencies {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {![regexp {^(DFF|SDF|DHL|DLL)} $master]} continue
-        set time [sta::time_sta_ui [dict get $corners SS]]
-        if {$latest eq "" || $time > $latest} { set latest $time }
-        lappend found [list $iterm $time $master]
-    }
-    set moved 0
-    foreach entry [lsort -real -decreasing -index 1 $found] {
-        lassign $entry iterm time master
-        if {$time < $latest - [dict get $::eco_latch_window_ps $::eco_round]} break
-        set name [[$iterm getInst] getName]
-        if {![string match DLL* $master]} {
-            puts [format "eco: %s at %.1f ps is no lockup latch, kept" $name $time]
-            continue
-        }
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
-            puts [format "eco: %s at %.1f ps hangs on no buffer, kept" $name $time]
-            continue
-        }
-        set parent [[[$driver getInst] findITerm A] getNet]
-        $iterm disconnect
-        $iterm connect $parent
-        incr moved
-        puts [format "eco: %s at %.1f ps moves from %s to %s" $name $time [[$driver getInst] getName] [$parent getName]]
-    }
-    puts [format "eco: the top's latest CLK_V register at %.1f ps, %d lockup latches one buffer earlier" $latest $moved]
-}
-
-# SRAM delay cells, in the eleventh round
-# The tenth round's delay cells stand at their tap and drive the wire to a hang buffer that the eighth round moved
-# beside its SRAM, so a cell took 22 ps at FF where the session had counted its unrouted net, and the flow's final
-# extraction of the tenth round's layout read CLK_V hold -4.7 ps at FF at column 5's second staging SRAM's write
-# data. Each delay cell takes the size and flavour that brings its pin nearest the aim while the hold slack of the
-# SRAM's inputs at FF stays at least eco_sram_hold_ps and setup above the floor, or the one with the most hold
-# slack where none does.
-set eco_sram_hold_ps 8.0
-
-proc sram_input_hold {sram_inst} {
-    set pins {}
-    foreach pattern {wen_in waddr_in* wdata_in* wmask_in* ren_in raddr_in*} {
-        lappend pins {*}[get_pins -quiet [$sram_inst getName]/$pattern]
-    }
-    set paths [find_timing_paths -to $pins -path_delay min -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} { return 1e9 }
-    return [sta::time_sta_ui [[lindex $paths 0] slack]]
-}
-
-proc eco_sram_delay_trim {} {
-    set views [vault_views]
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    sta::worst_slack_cmd max
-    set floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::eco_setup_floor)}]
-    set masters {}
-    foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f} {
-        foreach flavour {L R SL} { lappend masters [$db findMaster ${size}_ASAP7_75t_$flavour] }
-    }
-    foreach inst [$block getInsts] {
-        if {![regexp {^(clksram_hang\d+)_delay\d+$} [$inst getName]]} continue
-        # the hang buffer at the end of the cell's chain, and its SRAM pin
-        set hang $inst
-        while {[string match clksram_hang*_delay* [$hang getName]]} {
-            set load ""
-            foreach iterm [[[$hang findITerm Y] getNet] getITerms] {
-                if {[$iterm isInputSignal]} { set load [$iterm getInst] }
-            }
-            if {$load eq ""} break
-            set hang $load
-        }
-        set sram_pin [sram_hang_pin $hang]
-        if {$sram_pin eq ""} continue
-        set sram [$sram_pin getInst]
-        set pin [get_pins [$sram getName]/[[$sram_pin getMTerm] getName]]
-        sta::worst_slack_cmd max
-        set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
-        set launch [sram_launch_mean $sram_pin $clock $views]
-        if {$launch eq ""} continue
-        set aim [sram_aim $sram_pin]
-        set original [$inst getMaster]
-        set before_lead [expr {$launch - [ss_arrival $pin $clock]}]
-        set before_hold [sram_input_hold $sram]
-        set best ""
-        set most ""
-        foreach master $masters {
-            $inst swapMaster $master
-            sta::worst_slack_cmd max
-            set lead [expr {$launch - [ss_arrival $pin $clock]}]
-            set hold [sram_input_hold $sram]
-            set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-            if {$most eq "" || $hold > [lindex $most 2]} { set most [list $master $lead $hold] }
-            if {$hold < $::eco_sram_hold_ps || $setup < $floor} continue
-            if {$best eq "" || abs($lead - $aim) < abs([lindex $best 1] - $aim)} { set best [list $master $lead $hold] }
-        }
-        if {$best eq ""} { set best $most }
-        $inst swapMaster [lindex $best 0]
-        $inst setPlacementStatus PLACED
-        puts [format "eco: %s for %s: %.1f ps ahead, hold %.1f ps with %s; %.1f ps ahead, hold %.1f ps with %s" \
-            [$inst getName] [get_full_name $pin] [lindex $best 1] [lindex $best 2] [[lindex $best 0] getName] \
-            $before_lead $before_hold [$original getName]]
-    }
-}
-
-# SRAM delay cells short of hold, in the twelfth round
-# With the eleventh round's sizes, column 5's second staging SRAM's write inputs held 7.4 ps at FF in the session's
-# own terms, the most that any size gave, where flat timing on the flow's extraction read -0.3 ps at its
-# wdata_in[61]; flat timing read quadrant-route-10's staging SRAM inputs some 7 ps below the session. A delay
-# cell that leaves its SRAM's inputs under eco_sram_hold_ps at FF is taken out, so that the pin comes earlier by
-# the cell, and its lead is left to lie where it falls.
-proc eco_sram_delay_remove {} {
-    set block [ord::get_db_block]
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^clksram_hang\d+_delay\d+$} [$inst getName]]} continue
-        set hang $inst
-        while {[string match clksram_hang*_delay* [$hang getName]]} {
-            set load ""
-            foreach iterm [[[$hang findITerm Y] getNet] getITerms] {
-                if {[$iterm isInputSignal]} { set load [$iterm getInst] }
-            }
-            if {$load eq ""} break
-            set hang $load
-        }
-        set sram_pin [sram_hang_pin $hang]
-        if {$sram_pin eq ""} continue
-        sta::worst_slack_cmd max
-        set hold [sram_input_hold [$sram_pin getInst]]
-        if {$hold >= $::eco_sram_hold_ps} continue
-        set name [$inst getName]
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-            if {![$iterm isInputSignal]} continue
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
-        puts [format "eco: %s taken out, the inputs of %s held %.1f ps at FF" $name [[$sram_pin getInst] getName] $hold]
-    }
-    puts "eco: $removed SRAM delay cells taken out"
 }

@@ -14,24 +14,25 @@ The routed vault (run vault-route-5): the write path at the south-west beside th
 the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
 in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-13): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-10): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-13): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-10): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
 **Status: RTL freeze at 6426790. `signoff` passes at both levels; the design is not yet signed off, because
-the project's own clock, port-spread and SRAM clock reports still fail on the quadrant.** vault-signoff-8 and -9
-read SIGNOFF PASS on vault-route-6. quadrant-signoff-13 reads SIGNOFF PASS with 29 checks on quadrant-route-13,
-which is quadrant-route-10 with six more routed rounds: SRAM clock pins moved to other taps of their trees, their
-hang buffers beside the pins or delay cells in front of them, the latest lockup latches one buffer up their trees,
-and hold repaired after each (runs/sram-taps.rst). Flat timing now meets hold in every mode and corner (+0.4 ps
-at FF, from -2.3), 19 of 56 SRAM clock pins lie outside 30 to 50 ps (from 32), and every vault's port registers
-lie within 15 ps of the top's mean at TT (from 6 of 8). CLK_Q meets insertion and skew (329.8 ps against 350,
-64.5 ps against 80). Open are CLK_V skew (105.9 ps against 100, from 102.2, since the new SRAM clock wires and
-cells load the chain that clocks column 5's registers), review case R10 at SS (vault 0 at 17.9 ps) and FF (vaults
-0, 6 and 7, up to 20.6 ps), and the SRAM clock lead. quadrant-route-11 and -12 were not kept. The mutants of both
-benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
+the project's own clock, port-spread and flat timing reports still fail on the quadrant.** vault-signoff-8 and -9
+read SIGNOFF PASS on vault-route-6. quadrant-signoff-12 reads SIGNOFF PASS with 29 checks on quadrant-route-10,
+which is quadrant-route-8 with two more routed rounds: late clock subtrees taken to the fastest flavour through
+their clock gates, the vault pins aimed at SS and FF together with each vault's measured offset between its
+timing view and flat timing, and hold repaired after it (runs/clock-closing.rst). CLK_Q now meets insertion and
+skew (328.7 ps against 350, 61.5 ps against 80, from 365.7 and 88.1), and every vault's port registers lie within
+15 ps of the top's mean at SS (review case R10, from 7 of 8 over), 6 of 8 at TT and 4 of 8 at FF. Open are CLK_V
+skew (102.2 ps against 100, from 107.9), R10 at FF (up to 24.7 ps) and TT (up to 18.0 ps), the SRAM clock lead
+(32 of 56 pins outside 30 to 50 ps, now read on the routed layout) and flat hold at FF, 2.3 ps short at a staging
+SRAM's write data from vault 4, where quadrant-route-8 had +1.0 ps. quadrant-route-11, which aimed the vault pins
+once more and repaired that hold, did not route clean and was not kept. The mutants of both benches pass (vault
+96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
 
@@ -39,9 +40,8 @@ Figures name their run (records in `runs/`) and the commit that the run was made
 the frozen RTL with the flow of c0d16a9, and vault-route-6 with that of e4024c9. quadrant-route-8 ran on
 vault-route-6's views with the flow of e4024c9 to febed86 through four routed rounds and the fifth round of
 bce61fe (runs/clock-balance.rst). quadrant-route-10 is quadrant-route-8's database with the sixth and seventh
-rounds of 8e591da (runs/clock-closing.rst), and quadrant-route-13 is quadrant-route-10's with rounds 8 to 13 of
-6acb34c, 4c32811 and da772e4, the flow that is committed now, and its GDS and views (runs/sram-taps.rst); the
-quadrant flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7 (runs/port-round.rst) was built on vault-route-5.
+rounds of 8e591da, the flow that is committed now, and its GDS and views (runs/clock-closing.rst); the quadrant
+flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7 (runs/port-round.rst) was built on vault-route-5.
 Rows that name quadrant-route-4 come from the layout before freeze.
 
 | target | limit | measured | run, commit | state |
@@ -78,20 +78,20 @@ Rows that name quadrant-route-4 come from the layout before freeze.
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-8's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
 | quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-11 on quadrant-route-8 passed too) | quadrant-signoff-12 on quadrant-route-10, 8e591da | met |
 | quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.2 ps (SS), hold +5.0 / +5.2 / +3.4 ps (SS/TT/FF); shift setup +95.7 ps (SS), hold +5.0 / +5.2 / +3.4 ps; the flow's final report: setup CLK_V +56.6, CLK_Q +6.2 ps, hold CLK_V +3.4, CLK_Q +5.0, CLK_R +5.1 ps | quadrant-signoff-12, quadrant-route-10 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each routed repair round but the sixth, whose 164 markers the seventh routed again clean; rounds 8 to 13 each routed clean | quadrant-route-13 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each routed repair round but the sixth, whose 164 markers the seventh routed again clean | quadrant-route-10 | met |
 | quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.85% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 254.0 mW with the bumps as sources. Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-12 | met |
-| quadrant hold-buffer share | 10% of cell area | 8.15% (786.2 of 9,648.2 um2; 8.01% on quadrant-route-10) | quadrant-route-13, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 5.1% (3,473 of 67,903, most of them clock buffers and gates of the routed rounds) | quadrant-route-13, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 457.8 to 563.7 ps over 53,250 registers, skew 105.9 ps (own report, SS, flat, the flow's extraction), from vault 0's earliest register to column 5's lockup latches and registers; the vaults' means lie 500.2 to 509.6 ps (quadrant-route-10: 456.7 to 558.8 ps, skew 102.2) | quadrant-route-13, `make report-clock-quadrant` | insertion met, skew open |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 265.3 to 329.8 ps over 10,761 registers, skew 64.5 ps (quadrant-route-10: 267.2 to 328.7 ps, skew 61.5) | quadrant-route-13, `make report-clock-quadrant` | met |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -16.9 to 64.1 ps ahead of the mean of each pin's launching registers, 19 of 56 pins outside 30 to 50, most of them header SRAM write clocks on CLK_Q that come late (quadrant-route-10: -11.1 to 92.8 ps, 32 outside) | quadrant-route-13, `make report-clock-quadrant` | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: 7 of 8 vaults within 15 ps (vault 0 at 17.9 ps, all its port registers early); TT: all 8 (largest 12.6 ps, vault 7); FF: 5 of 8 (vaults 0, 6 and 7 at 16.5, 15.4 and 20.6 ps). quadrant-route-10 had SS 8 of 8, TT 6 of 8, FF 4 of 8 | own flat report on quadrant-route-13 with the flow's extraction, `make report-flat` | met at TT, open at SS and FF |
-| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +5.3, CLK_V +21.9 ps (SS); hold CLK_Q +6.8 / +5.2 / +5.1, CLK_R +28.9 / +18.0 / +9.4, CLK_V +10.2 / +9.3 / +0.4 ps, the FF figure at column 6's second staging SRAM's write data (quadrant-route-10: CLK_V FF -2.3) | own flat report on quadrant-route-13 with the flow's extraction | met |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +107.5 ps (SS), hold +15.5 / +9.3 / +5.1 ps | own flat report on quadrant-route-13 with the flow's extraction | met |
-| packer select slack, SS (R12) | 0 ps | +5.3 ps, the worst CLK_Q path, 0 of 368 select endpoints failing (+6.2 ps on quadrant-route-10) | quadrant-route-13, `make report-packer` | met |
+| quadrant hold-buffer share | 10% of cell area | 8.01% (771.0 of 9,631.0 um2; 7.79% on quadrant-route-8) | quadrant-route-10, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 5.1% (3,469 of 67,631, most of them clock buffers and gates of the routed rounds) | quadrant-route-10, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 456.7 to 558.8 ps over 53,250 registers, skew 102.2 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest; the vaults' means lie 499.1 to 508.3 ps (quadrant-route-8: 470.2 to 578.1 ps, skew 107.9) | quadrant-route-10, `make report-clock-quadrant` | insertion met, skew open |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 267.2 to 328.7 ps over 10,761 registers, skew 61.5 ps (quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-10, `make report-clock-quadrant` | met |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -11.1 to 92.8 ps ahead of the mean of each pin's launching registers, 32 of 56 pins outside 30 to 50, most of them CLK_Q pins too late behind a hang buffer already at the fastest size; read on the routed layout from quadrant-route-8 on (quadrant-route-8: -10.3 to 89.8 ps, 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-10, `make report-clock-quadrant` | open |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: all 8 vaults within 15 ps (largest 13.4 ps, vault 6); TT: 6 of 8 (vaults 6 and 7 at 16.4 and 18.0 ps); FF: 4 of 8 (vaults 0, 3, 6 and 7 at 20.2, 16.6, 19.6 and 24.7 ps). quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-10 with sign-off's parasitics, `make report-flat` | met at SS, open at TT and FF |
+| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.2, CLK_V +19.9 ps (SS); hold CLK_Q +5.0 / +5.2 / +5.0, CLK_R +27.7 / +18.0 / +5.3, CLK_V +10.2 / +5.4 / -2.3 ps: at FF eight data inputs of staging SRAMs written by vaults 4, 5 and 7 lie -2.3 to -0.2 ps, where sign-off, timing the vault by its view, reads the quadrant's hold at +3.4 ps (quadrant-route-8: all met, CLK_V FF +1.0) | own flat report on quadrant-route-10 with sign-off's parasitics | open at FF |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +106.3 ps (SS), hold +14.4 / +5.4 / +3.4 ps | own flat report on quadrant-route-10 with sign-off's parasitics | met |
+| packer select slack, SS (R12) | 0 ps | +6.2 ps, the worst CLK_Q path, 0 of 368 select endpoints failing (+6.1 ps on quadrant-route-8) | quadrant-route-10, `make report-packer` | met |
 | quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (13 of 44,352 compare points rest on 20,000 random cycles) | quadrant-signoff-12 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-13's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-13 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-12's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-10 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -133,14 +133,14 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`, from the project's own reports on quadrant-route-13: CLK_V skew (105.9 ps against
-100), the port-register spread of review case R10 at SS and FF (vault 0 at 17.9 ps at SS; vaults 0, 6 and 7 at up
-to 20.6 ps at FF; every vault is within 15 ps at TT) and the SRAM clock lead (19 of 56 pins outside 30 to 50 ps).
-The vault pins' path is mostly wire and the top's registers sit behind delay cells, so vault 0's port registers
-lie 17.9 ps early at SS and 16.5 ps late at FF, a spread that no single arrival covers; the next step is a pin
-path with the same share of cells as the top's. The SRAM pins that are still late hang behind the fastest buffer,
-and moving that buffer beside the pin or to another tap loads the chains that clock the columns' registers, which
-is what took CLK_V's skew from 102.2 to 105.9 ps: each column's SRAM clocks need a tap buffer of their own, apart
-from the columns' trees. Flat hold at FF is met by 0.4 ps at a staging SRAM's write data. With the quadrant's function checks on 8 cores, CI from a clean clone with an
+Listed in `signoff/pending`, from the project's own reports on quadrant-route-10 with sign-off's parasitics:
+CLK_V skew (102.2 ps against 100), the port-register spread of review case R10 at TT and FF (up to 18.0 and
+24.7 ps; every vault is within 15 ps at SS), the SRAM clock lead (32 of 56 pins outside 30 to 50 ps) and flat
+hold at FF (-2.3 ps at eight staging SRAM data inputs that the vaults write). The vault pins' path is mostly wire
+and the top's registers sit behind delay cells, so at FF the port registers of the outer vaults come later than at
+SS by more than a hang buffer can trim without breaking SS or the CLK_V skew; the next step is a pin path with the
+same share of cells as the top's. The flat hold misses need delay cells on the vault's side of those nets: placed
+at the SRAMs' pin edge (quadrant-route-11) they left the router 359 markers. The SRAM pins whose lead is short hang
+behind the fastest buffer already and need an earlier tap. With the quadrant's function checks on 8 cores, CI from a clean clone with an
 empty HOME passed all 7 steps in 17.0 minutes (1,021 s, at 245fb11, on an otherwise idle machine), against an aim of
 20; the quadrant's bench and mutants are still the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
