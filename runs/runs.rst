@@ -547,7 +547,7 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
    * - quadrant-route-13
      - da772e4
      - quadrant
-     - quadrant-route-12 with rounds 12 and 13, GDS and views
+     - quadrant-route-12 with rounds 12 and 13, GDS and views, not kept
      - +58.6 (final, extracted)
      - +5.3
      - +3,536.5
@@ -556,6 +556,19 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - 0
      - 0
      - 67,903
+     - 9,648
+   * - quadrant-signoff-13
+     - da772e4
+     - quadrant
+     - sign-off, FAIL (clock slew at TT), recorded and not committed
+     - \-
+     - +5.3
+     - \-
+     - \-
+     - +5.1 (FF)
+     - \-
+     - clean
+     - \-
      - 9,648
 
 Records:
@@ -578,4 +591,4 @@ Records:
 - `the port round, quadrant-route-7, quadrant-signoff-9 and -10, and flat timing with every vault net read <port-round.rst>`_
 - `the port registers balanced for review case R10: vault-route-6, vault-signoff-8 and -9, quadrant-route-8 and -9, and quadrant-signoff-11 <clock-balance.rst>`_
 - `CLK_Q and R10 at SS met by a sixth routed round: quadrant-route-10, quadrant-signoff-12 and quadrant-route-11 <clock-closing.rst>`_
-- `SRAM clock pins by tap and the late lockup latches: quadrant-route-12 and -13, and quadrant-signoff-13 <sram-taps.rst>`_
+- `SRAM clock pins by tap and the late lockup latches: quadrant-route-12 and -13 and quadrant-signoff-13, not kept <sram-taps.rst>`_

@@ -1,5 +1,5 @@
 =====================================================================================
-SRAM clock pins by tap and the late lockup latches (quadrant-route-12 and -13)
+SRAM clock pins by tap and the late lockup latches (quadrant-route-12 and -13, not kept)
 =====================================================================================
 
 quadrant-route-10 passed sign-off (quadrant-signoff-12) with four of the project's own targets open on sign-off's
@@ -108,6 +108,7 @@ lockup latches on column 5's gated tree, 568.8 to 571.8 ps, which the ninth roun
 column 2's at 559.9 and 560.0 ps; the earliest register is vault 0's at 457.8 ps. quadrant-route-12's sign-off
 was started and stopped for the twelfth round; it has no sign-off result.
 
+
 Rounds 12 and 13 (quadrant-route-13)
 ====================================
 
@@ -160,4 +161,43 @@ registers 17.9 ps ahead of it at SS, and the vault's earliest register stays 457
 Against quadrant-route-10, quadrant-route-13 meets flat hold in every mode and corner (FF from -2.3 to +0.4 ps),
 brings the SRAM clock pins outside 30 to 50 ps from 32 to 19 and R10 at TT within 15 ps for all eight vaults (R10
 misses from six vault-corners to four: vault 0 at SS, vaults 0, 6 and 7 at FF), and takes CLK_V's skew from 102.2
-to 105.9 ps. The flat hold at FF rests on 0.4 ps at column 6's second staging SRAM.
+to 105.9 ps. The flat hold at FF rests on 0.4 ps at column 6's second staging SRAM. The same reports on
+sign-off's final netlist and parasitics (``make report-clock-quadrant report-flat report-packer``) read every
+figure above unchanged, and the gate-level simulations on that netlist with vault-signoff-8's (``make
+gatesim-scan-quadrant gatesim-reset-quadrant``) passed: 8 chains of 8,249 to 8,318 cycles, and no unknown control
+output in 799 CLK_V cycles after reset.
+
+quadrant-signoff-13, not kept
+=============================
+
+``signoff run signoff/quadrant.toml --record -j 8`` on quadrant-route-13 with vault-route-6's views:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 13 items passed, 4361 s
+           fail slew/func/TT: 78.355 ps (at most 60), scan5_lockup_end/CLK; 10 of 11739 pins over
+           fail slew/shift/TT: 78.355 ps (at most 60), scan5_lockup_end/CLK; 10 of 11739 pins over
+   PASS  routing      5 of 5 items passed, 4702 s
+   figures: ... cell_area_um2=9648.2 wire_length_um=1.2959e+06 power_mw=254.06 period_ns=1.25 setup_slack_ns=0.00527 hold_slack_ns=0.005058 ...
+   SIGNOFF FAIL quadrant (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: func setup +5.3 / +191.9 / +244.5 ps and hold +6.8 / +5.2 / +5.1 ps at SS / TT / FF,
+shift setup +97.2 ps at SS, static IR drop VSS 2.17% and VDD 1.86%, both at column 7's header SRAM. The clock pin
+at 78.4 ps belongs to ``scan5_lockup_end``, a lockup latch that the ninth round moved one buffer up column 4's
+gated tree; sign-off names only the worst of the ten pins over 60 ps. The latch moves of the ninth and twelfth
+rounds hang each latch on its tree's upper net, whose wire to the latch is long, and neither round checked the
+clock slew, which the flow bounds only in its first two rounds (52 ps at SS). ``runs/signoff.csv`` as written by
+this run was not committed.
+
+quadrant-route-10 stays the release, signed off by quadrant-signoff-12, and the committed flow goes back to its
+seven rounds; rounds 8 to 13 stay in the history (6acb34c, 4c32811, da772e4). What this attempt leaves for the
+next one:
+
+- SRAM clock pins need a way to come earlier that does not load the chains that clock the columns' registers,
+  such as a tap buffer of their own at the head of each chain; a hang buffer beside its pin helped most late pins
+  by a few picoseconds and hurt five.
+- The tree's wire model is not fit for retaps over tens of microns (a prediction off by 63 ps).
+- A delay cell or a move on a clock net needs its own routed round before the hold repair relies on it, and a
+  move of a clock sink needs the slew bound, as the clock sinks of the first two rounds have.
+- Flat hold at the staging SRAMs' write data was met here by the write clocks' lead (44 ps aimed), not by delay
+  cells at the SRAM edge.

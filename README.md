@@ -31,7 +31,11 @@ skew (328.7 ps against 350, 61.5 ps against 80, from 365.7 and 88.1), and every 
 skew (102.2 ps against 100, from 107.9), R10 at FF (up to 24.7 ps) and TT (up to 18.0 ps), the SRAM clock lead
 (32 of 56 pins outside 30 to 50 ps, now read on the routed layout) and flat hold at FF, 2.3 ps short at a staging
 SRAM's write data from vault 4, where quadrant-route-8 had +1.0 ps. quadrant-route-11, which aimed the vault pins
-once more and repaired that hold, did not route clean and was not kept. The mutants of both benches pass (vault
+once more and repaired that hold, did not route clean and was not kept. quadrant-route-13, which moved SRAM clock
+pins to other taps or their hang buffers beside them and the latest lockup latches one buffer up their trees, met
+flat hold (+0.4 ps at FF), left 19 SRAM pins outside the window and R10 within 15 ps at TT for every vault, but
+took CLK_V skew to 105.9 ps and failed sign-off's clock slew at TT (78.4 ps at a moved latch, quadrant-signoff-13),
+so it was not kept either (runs/sram-taps.rst). The mutants of both benches pass (vault
 96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
@@ -139,8 +143,11 @@ CLK_V skew (102.2 ps against 100), the port-register spread of review case R10 a
 hold at FF (-2.3 ps at eight staging SRAM data inputs that the vaults write). The vault pins' path is mostly wire
 and the top's registers sit behind delay cells, so at FF the port registers of the outer vaults come later than at
 SS by more than a hang buffer can trim without breaking SS or the CLK_V skew; the next step is a pin path with the
-same share of cells as the top's. The flat hold misses need delay cells on the vault's side of those nets: placed
-at the SRAMs' pin edge (quadrant-route-11) they left the router 359 markers. The SRAM pins whose lead is short hang
-behind the fastest buffer already and need an earlier tap. With the quadrant's function checks on 8 cores, CI from a clean clone with an
+same share of cells as the top's. The flat hold misses need delay cells on the vault's side of those nets, or a
+longer lead on the staging SRAMs' write clocks: delay cells at the SRAMs' pin edge (quadrant-route-11) left the
+router 359 markers, and a 44 ps lead met flat hold on quadrant-route-13. The SRAM pins whose lead is short hang
+behind the fastest buffer already; moving that buffer beside the pin or to another tap (quadrant-route-13) loads
+the chains that clock the columns' registers and raised CLK_V's skew, so they need a tap buffer of their own at the
+head of each chain, and any move of a clock sink needs the slew bound. With the quadrant's function checks on 8 cores, CI from a clean clone with an
 empty HOME passed all 7 steps in 17.0 minutes (1,021 s, at 245fb11, on an otherwise idle machine), against an aim of
 20; the quadrant's bench and mutants are still the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
