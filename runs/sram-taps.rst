@@ -1,6 +1,6 @@
-=====================================================================================
+========================================================================================
 SRAM clock pins by tap and the late lockup latches (quadrant-route-12 and -13, not kept)
-=====================================================================================
+========================================================================================
 
 quadrant-route-10 passed sign-off (quadrant-signoff-12) with four of the project's own targets open on sign-off's
 parasitics: CLK_V skew over the quadrant (102.2 ps against 100), the SRAM clock lead (32 of 56 pins outside 30 to
