@@ -129,7 +129,8 @@ $$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
 # The fourth round's flavour swaps move clock edges that its own hold repair judges on the wires of the round
 # before, and left CLK_Q hold at -1.5 ps at SS once extracted (quadrant-route-8), so a fifth round repairs hold alone.
 # The sixth takes late subtrees through their clock gates and aims the vault pins at both corners, and the seventh
-# repairs hold alone after it.
+# repairs hold alone after it. The eighth takes buffers above the top's latest CLK_V sinks to the fastest flavour,
+# and changes nothing else.
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=1 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_2.log)
@@ -138,6 +139,7 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=5 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_5.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=6 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_6.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=7 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_7.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=8 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_8.log)
 
 $$($(1)_DIR)/.final.stamp: $$($(1)_FINAL_START) FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_FINAL_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \

@@ -143,7 +143,10 @@ if {[info exists eco_endpoint_hold]} {
     }
 }
 
-global_route -start_incremental
+# A level may name rounds that change masters alone: they keep every wire, repair nothing that would add a cell, and
+# route nothing again.
+set swap_only [expr {[info exists eco_swap_only_rounds] && $eco_round in $eco_swap_only_rounds}]
+if {!$swap_only} { global_route -start_incremental }
 
 # clock sinks at the end of long leaf wires
 # One synchronizer's clock pin hung 92 um from its leaf buffer and read 65.4 ps at the typical corner, against a
@@ -180,7 +183,9 @@ if {[info exists eco_clock_trim_rounds] && $eco_round in $eco_clock_trim_rounds}
     eco_clock_trim
 }
 
-if {[info exists eco_endpoint_hold]} {
+if {$swap_only} {
+    puts "eco: round $eco_round changes masters alone: no repair and no routing"
+} elseif {[info exists eco_endpoint_hold]} {
     set port_extra {}
     if {[info exists eco_port_hold_extra] && $eco_round in $eco_port_skew_rounds} {
         set port_extra $eco_port_hold_extra
@@ -192,116 +197,119 @@ if {[info exists eco_endpoint_hold]} {
     set hold_margin $eco_hold_margin
     repair_hold
 }
-detailed_placement
+if {!$swap_only} { detailed_placement }
 foreach name $locked {
     [$block findInst $name] setPlacementStatus PLACED
 }
+if {$swap_only} { check_placement }
 
-# nets whose pins changed or moved lose their wires
-set changed 0
-set block [ord::get_db_block]
-dict for {name pins} [net_connections] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+if {!$swap_only} {
+    # nets whose pins changed or moved lose their wires
+    set changed 0
+    set block [ord::get_db_block]
+    dict for {name pins} [net_connections] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
     }
-    incr changed
-}
-puts "eco: $changed nets to route again"
+    puts "eco: $changed nets to route again"
 
-# neighbours of new and moved cells
-# A delay cell placed against a register can leave that register's other pins without an access point, and the
-# router then stops (DRT-1231) on a net that the repair did not touch: the scan enable and scan input of packer
-# registers on quadrant-route-8. Every signal net of a cell that stands within a micron of a new or moved cell, in
-# its row, loses its wires as well.
-set rows {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set margin [$block getDbUnitsPerMicron]
-set neighbour_nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set entry [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $entry} continue
-    set box [$inst getBBox]
-    foreach y [list [$box yMin]] {
-        if {![dict exists $rows $y]} continue
-        foreach other [dict get $rows $y] {
-            lassign $other x0 x1 neighbour
-            if {$x1 < [$box xMin] - $margin || $x0 > [$box xMax] + $margin} continue
-            foreach iterm [$neighbour getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-                dict set neighbour_nets [$net getName] $net
+    # neighbours of new and moved cells
+    # A delay cell placed against a register can leave that register's other pins without an access point, and the
+    # router then stops (DRT-1231) on a net that the repair did not touch: the scan enable and scan input of packer
+    # registers on quadrant-route-8. Every signal net of a cell that stands within a micron of a new or moved cell, in
+    # its row, loses its wires as well.
+    set rows {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set margin [$block getDbUnitsPerMicron]
+    set neighbour_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set entry [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $entry} continue
+        set box [$inst getBBox]
+        foreach y [list [$box yMin]] {
+            if {![dict exists $rows $y]} continue
+            foreach other [dict get $rows $y] {
+                lassign $other x0 x1 neighbour
+                if {$x1 < [$box xMin] - $margin || $x0 > [$box xMax] + $margin} continue
+                foreach iterm [$neighbour getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+                    dict set neighbour_nets [$net getName] $net
+                }
             }
         }
     }
-}
-set ripped 0
-dict for {name net} $neighbour_nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr ripped
-}
-puts "eco: $ripped more nets beside new and moved cells to route again"
-
-# nets that the last round's routing left with violations
-# The sixth round's detailed routing ended with 164 markers, mostly between the new hold cells' nets in the packer
-# and the power rails, which its later iterations never reduced (quadrant-route-10). The signal nets that the
-# round before named in its report lose their wires, so that the router takes them up again from the guides.
-set drc_report [file join $out_dir 5_3_eco_drc.rpt]
-if {$eco_round > 1 && [file exists $drc_report]} {
-    set handle [open $drc_report]
-    set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] { dict set names $name 1 }
-    close $handle
-    set marked 0
-    foreach name [dict keys $names] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set ripped 0
+    dict for {name net} $neighbour_nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         odb::dbWire_destroy $wire
-        incr marked
+        incr ripped
     }
-    puts "eco: $marked nets with violations in the last round's routing to route again"
-}
-global_route -end_incremental
-global_connect
-check_placement
+    puts "eco: $ripped more nets beside new and moved cells to route again"
 
-# The router can stop on a pin without an access point (DRT-1231), on a net that the repair did not touch
-# (quadrant-route-8, the scan enable of a packer register). That net loses its wires too, and routing runs again.
-foreach attempt {1 2 3 4 5 6} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc [file join $out_dir 5_3_eco_drc.rpt] \
-            -save_guide_updates \
-            -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt == 6 || ![llength $pins]} { error $message }
-    foreach {line pin} $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name term
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-        if {$inst eq "NULL"} { error "eco: no instance $inst_name for the pin without access" }
-        set iterm [$inst findITerm $term]
-        set net [$iterm getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "eco: $pin has no access point, [$net getName] is routed again"
+    # nets that the last round's routing left with violations
+    # The sixth round's detailed routing ended with 164 markers, mostly between the new hold cells' nets in the packer
+    # and the power rails, which its later iterations never reduced (quadrant-route-10). The signal nets that the
+    # round before named in its report lose their wires, so that the router takes them up again from the guides.
+    set drc_report [file join $out_dir 5_3_eco_drc.rpt]
+    if {$eco_round > 1 && [file exists $drc_report]} {
+        set handle [open $drc_report]
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] { dict set names $name 1 }
+        close $handle
+        set marked 0
+        foreach name [dict keys $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            odb::dbWire_destroy $wire
+            incr marked
+        }
+        puts "eco: $marked nets with violations in the last round's routing to route again"
     }
+    global_route -end_incremental
+    global_connect
+    check_placement
+
+    # The router can stop on a pin without an access point (DRT-1231), on a net that the repair did not touch
+    # (quadrant-route-8, the scan enable of a packer register). That net loses its wires too, and routing runs again.
+    foreach attempt {1 2 3 4 5 6} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc [file join $out_dir 5_3_eco_drc.rpt] \
+                -save_guide_updates \
+                -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$attempt == 6 || ![llength $pins]} { error $message }
+        foreach {line pin} $pins {
+            regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+            if {$inst eq "NULL"} { error "eco: no instance $inst_name for the pin without access" }
+            set iterm [$inst findITerm $term]
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "eco: $pin has no access point, [$net getName] is routed again"
+        }
+    }
+    puts "eco: [detailed_route_num_drvs] violations"
 }
-puts "eco: [detailed_route_num_drvs] violations"
 
 write_stage 5_3_eco
 file delete $spef

@@ -54,8 +54,12 @@ set eco_late_subtrees {
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4 6}
+set eco_clock_trim_rounds {4 6 8}
 proc eco_clock_trim {} {
+    if {$::eco_round == 8} {
+        eco_latest_leaves CLK_V $::eco_latest_window_ps
+        return
+    }
     if {$::eco_round == 6} {
         eco_clock_trim_weighed
         eco_sram_trim
@@ -331,4 +335,144 @@ proc eco_sram_trim {} {
     sta::worst_slack_cmd max
     puts [format "eco: %d SRAM clock pins %.1f to %.1f ps ahead, setup %.1f ps" [llength $leads] \
         [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# the top's latest CLK_V sinks, in the eighth round
+# CLK_V's skew over the quadrant read 102.2 ps against 100 on quadrant-route-10 (own clock report, sign-off's
+# parasitics), from vault 0's earliest register at 456.7 ps to the top's latest at 558.8 ps. The top's latest sinks
+# are scan lockup latches, timed on their clock's falling edge, which comes some picoseconds after the rising edge
+# that times the registers on the same leaves: column 0's three at 558.6 to 558.8 ps, then 556.8, 556.0, 553.8 and
+# 553.2 ps. Their leaf buffers and chain cells are BUFx12f_ASAP7_75t_L: the sixth round swaps only a buffer whose
+# registers all lie beyond its early bound.
+# The round changes masters alone, so the routed wires stay as they are and nothing is routed again. In each pass,
+# every sink within eco_latest_window_ps of this session's latest has the lowest buffer between it and its clock
+# gate that is not yet of the fastest flavour take that flavour. A group of swaps is kept only while setup stays
+# above its floor, hold above the lower of its margin and its slack before the round, and the top's mean CLK_V
+# arrival within eco_latest_mean_ps of where it was at each corner; a group that breaks one is halved, and single
+# buffers are given up. The mean bounds R10 (review case): each vault's port registers lie that much later from
+# the mean once it moves, and on quadrant-route-10 they reached 13.4 ps at SS and 14.6 ps at FF against 15.
+# Clock gates keep their flavour, since a vault hangs behind each column gate, and the vaults' registers do not move.
+# Trials on quadrant-route-10's routed database, in this session's terms: two passes without the bound on the mean
+# took the latest sink from 596.0 to 588.4 ps and the top's mean from 552.7 to 551.0 ps at SS. Moving the seven
+# latest latches one buffer up their trees, each within 25 um of its new driver, left 132 routing violations, and 290
+# after a round that routed those nets again (runs/latest-sinks.rst).
+set eco_latest_window_ps 6.0
+set eco_latest_passes 4
+set eco_latest_mean_ps {SS 0.8 FF 0.3}
+set eco_swap_only_rounds {8}
+
+proc latest_sinks {clock count} {
+    set rows {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        lappend rows [list [sta::time_sta_ui [dict get $corners SS]] $pin]
+    }
+    return [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]]
+}
+
+# whether a buffer's subtree reaches a clock gate or a vault, through buffers
+proc drives_gate_or_vault {inst} {
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq "mvc_vault" || [string match ICG* [$master getName]]} { return 1 }
+        if {[passes_through [$iterm getInst]] && [drives_gate_or_vault [$iterm getInst]]} { return 1 }
+    }
+    return 0
+}
+
+# the lowest buffer between a clock pin and its clock gate or root that is not yet of the fastest flavour; a buffer
+# whose subtree reaches a clock gate or a vault ends the search. An SRAM clock pin behind a swapped buffer comes
+# earlier with its registers.
+proc slow_buffer_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {![passes_through $inst] || [drives_gate_or_vault $inst]} { return "" }
+        if {[regexp {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc worst_hold_ps {} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return 1e9 }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# whether the swaps so far keep setup, hold and the top's mean within their bounds
+proc latest_swaps_hold {clock} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup < $::latest_floor(setup)} { return 0 }
+    if {[worst_hold_ps] < $::latest_floor(hold)} { return 0 }
+    dict for {corner bound} $::eco_latest_mean_ps {
+        if {abs([mean_clock_arrival $clock $corner] - $::latest_mean($corner)) > $bound} { return 0 }
+    }
+    return 1
+}
+
+proc swap_checked {group clock} {
+    set db [ord::get_db]
+    set changed {}
+    foreach inst $group {
+        set master [$inst getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} continue
+        $inst swapMaster [$db findMaster ${stem}SL]
+        lappend changed [list $inst $master]
+    }
+    if {![llength $changed]} { return 0 }
+    sta::worst_slack_cmd max
+    if {[latest_swaps_hold $clock]} { return [llength $changed] }
+    foreach entry $changed {
+        lassign $entry inst master
+        $inst swapMaster $master
+    }
+    sta::worst_slack_cmd max
+    if {[llength $group] <= 1} { return 0 }
+    set half [expr {[llength $group] / 2}]
+    return [expr {[swap_checked [lrange $group 0 [expr {$half - 1}]] $clock] + [swap_checked [lrange $group $half end] $clock]}]
+}
+
+proc eco_latest_leaves {clock window_ps} {
+    sta::worst_slack_cmd max
+    set ::latest_floor(setup) [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::eco_setup_floor)}]
+    set ::latest_floor(hold) [expr {min([worst_hold_ps], $::eco_hold_margin)}]
+    foreach corner {SS FF} { set ::latest_mean($corner) [mean_clock_arrival $clock $corner] }
+    set first [lindex [latest_sinks $clock 1] 0 0]
+    set latest $first
+    set total 0
+    for {set pass 1} {$pass <= $::eco_latest_passes} {incr pass} {
+        set buffers {}
+        set sinks 0
+        foreach row [latest_sinks $clock 300] {
+            lassign $row time pin
+            if {$time < $latest - $window_ps} break
+            incr sinks
+            set buffer [slow_buffer_above [sta::sta_to_db_pin $pin]]
+            set text "none left to swap"
+            if {$buffer ne ""} {
+                dict set buffers [$buffer getName] $buffer
+                set text "[$buffer getName] ([[$buffer getMaster] getName])"
+            }
+            puts [format "eco: %s pass %d late sink %s at %.1f ps, buffer %s" $clock $pass [get_full_name $pin] $time $text]
+        }
+        set group [lsort -command compare_x [dict values $buffers]]
+        set changed [swap_checked $group $clock]
+        incr total $changed
+        set now [lindex [latest_sinks $clock 1] 0]
+        puts [format "eco: %s pass %d, %d sinks within %.1f ps of the latest at %.1f ps, %d of %d buffers to the fastest\
+            flavour; latest now %s at %.1f ps" $clock $pass $sinks $window_ps $latest $changed [llength $group] \
+            [get_full_name [lindex $now 1]] [lindex $now 0]]
+        if {!$changed || [lindex $now 0] >= $latest - 0.05} break
+        set latest [lindex $now 0]
+    }
+    puts [format "eco: %s latest sink %.1f ps, %.1f ps before; %d buffers swapped; setup %.1f ps, hold %.1f ps (floors %.1f\
+        and %.1f); the top's mean %.1f ps at SS and %.1f ps at FF, %.1f and %.1f ps before" $clock \
+        [lindex [latest_sinks $clock 1] 0 0] $first $total [sta::time_sta_ui [sta::worst_slack_cmd max]] [worst_hold_ps] \
+        $::latest_floor(setup) $::latest_floor(hold) [mean_clock_arrival $clock SS] [mean_clock_arrival $clock FF] \
+        $::latest_mean(SS) $::latest_mean(FF)]
 }
