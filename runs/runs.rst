@@ -570,6 +570,45 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 9,648
+   * - quadrant-route-14 trials
+     - before 7027876
+     - quadrant
+     - eighth-round trials on quadrant-route-10: flavour passes without a bound on the mean, stopped before routing; lockup latches moved up their trees, with and without delay cells behind the vaults' outputs, routing not clean; not kept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 132 to 661
+     - \-
+     - \-
+   * - quadrant-route-14
+     - 7027876
+     - quadrant
+     - quadrant-route-10 with the eighth round (14 clock buffers to the fastest flavour, nothing routed again), GDS and views
+     - +56.6 (final, extracted)
+     - +6.2
+     - +3,534.8
+     - \-
+     - +3.4 (final, extracted)
+     - 0
+     - 0
+     - 67,631
+     - 9,631
+   * - quadrant-signoff-14
+     - 7027876
+     - quadrant
+     - sign-off, PASS, recorded
+     - \-
+     - +6.2
+     - \-
+     - \-
+     - +3.4 (FF)
+     - \-
+     - clean
+     - \-
+     - 9,631
 
 Records:
 
@@ -592,3 +631,4 @@ Records:
 - `the port registers balanced for review case R10: vault-route-6, vault-signoff-8 and -9, quadrant-route-8 and -9, and quadrant-signoff-11 <clock-balance.rst>`_
 - `CLK_Q and R10 at SS met by a sixth routed round: quadrant-route-10, quadrant-signoff-12 and quadrant-route-11 <clock-closing.rst>`_
 - `SRAM clock pins by tap and the late lockup latches: quadrant-route-12 and -13 and quadrant-signoff-13, not kept <sram-taps.rst>`_
+- `CLK_V skew met by the top's latest sinks in the fastest flavour: quadrant-route-14 and quadrant-signoff-14 <latest-sinks.rst>`_

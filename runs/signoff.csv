@@ -12,7 +12,7 @@ quadrant,exceptions,19
 quadrant,hold_slack_ns,0.003447
 quadrant,max_delays_ns,2.25
 quadrant,period_ns,1.25
-quadrant,power_mw,253.959
+quadrant,power_mw,253.975
 quadrant,setup_slack_ns,0.006208
 quadrant,synth_cells,38782
 quadrant,timed_endpoints,60329

@@ -35,8 +35,10 @@ driver, so that the long wire to the pin carries the pin's load (35 fF on the 12
 the eighth round below moved had their hang buffers 29 to 100 um away (the round's log).
 
 CLK_V skew. The top's latest CLK_V sinks are scan lockup latches on the columns' gated trees (column 0's
-``clkbuf_2_*__f`` leaves at 558.6 to 558.8 ps, then 556.8 and 556.0 ps), whose subtrees the sixth round had
-already taken to the fastest flavour; the earliest register is vault 0's at 456.7 ps.
+``clkbuf_2_*__f`` leaves at 558.6 to 558.8 ps, then 556.8 and 556.0 ps); the earliest register is vault 0's at
+456.7 ps. This record first said that the sixth round had taken their subtrees to the fastest flavour. It had not:
+their leaf buffers and chain cells are BUFx12f_ASAP7_75t_L in quadrant-route-10's database, since the sixth round
+swaps only a buffer whose registers all lie beyond its early bound (runs/latest-sinks.rst).
 
 Rounds 8 to 11 (quadrant-route-12)
 ==================================

@@ -14,29 +14,27 @@ The routed vault (run vault-route-5): the write path at the south-west beside th
 the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
 in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-10): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-14): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-10): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-14, whose layout is quadrant-route-10's: its last round changed cell
+flavours alone, and the picture is the same): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
 **Status: RTL freeze at 6426790. `signoff` passes at both levels; the design is not yet signed off, because
-the project's own clock, port-spread and flat timing reports still fail on the quadrant.** vault-signoff-8 and -9
-read SIGNOFF PASS on vault-route-6. quadrant-signoff-12 reads SIGNOFF PASS with 29 checks on quadrant-route-10,
-which is quadrant-route-8 with two more routed rounds: late clock subtrees taken to the fastest flavour through
-their clock gates, the vault pins aimed at SS and FF together with each vault's measured offset between its
-timing view and flat timing, and hold repaired after it (runs/clock-closing.rst). CLK_Q now meets insertion and
-skew (328.7 ps against 350, 61.5 ps against 80, from 365.7 and 88.1), and every vault's port registers lie within
-15 ps of the top's mean at SS (review case R10, from 7 of 8 over), 6 of 8 at TT and 4 of 8 at FF. Open are CLK_V
-skew (102.2 ps against 100, from 107.9), R10 at FF (up to 24.7 ps) and TT (up to 18.0 ps), the SRAM clock lead
-(32 of 56 pins outside 30 to 50 ps, now read on the routed layout) and flat hold at FF, 2.3 ps short at a staging
-SRAM's write data from vault 4, where quadrant-route-8 had +1.0 ps. quadrant-route-11, which aimed the vault pins
-once more and repaired that hold, did not route clean and was not kept. quadrant-route-13, which moved SRAM clock
-pins to other taps or their hang buffers beside them and the latest lockup latches one buffer up their trees, met
-flat hold (+0.4 ps at FF), left 19 SRAM pins outside the window and R10 within 15 ps at TT for every vault, but
-took CLK_V skew to 105.9 ps and failed sign-off's clock slew at TT (78.4 ps at a moved latch, quadrant-signoff-13),
-so it was not kept either (runs/sram-taps.rst). The mutants of both benches pass (vault
-96.7% and 85%, quadrant 90% and 95%).
+the project's own port-spread, SRAM clock lead and flat timing reports still fail on the quadrant.**
+vault-signoff-8 and -9 read SIGNOFF PASS on vault-route-6. quadrant-signoff-14 reads SIGNOFF PASS with 29 checks
+on quadrant-route-14, which is quadrant-route-10 with an eighth routed round that changes cell flavours alone:
+the buffers above the top's latest CLK_V sinks, scan lockup latches timed on the falling edge, take the fastest
+flavour within bounds on setup, hold and the top's mean CLK_V arrival (runs/latest-sinks.rst). CLK_V's skew over
+the quadrant is now met (96.9 ps against 100, from 102.2), as are CLK_V insertion and CLK_Q insertion and skew.
+Every vault's port registers lie within 15 ps of the top's mean at SS (review case R10), 6 of 8 at TT and 4 of 8
+at FF. Open are R10 at TT (up to 18.5 ps) and FF (up to 25.0 ps), the SRAM clock lead (32 of 56 pins outside 30
+to 50 ps) and flat hold at FF, 2.3 ps short at a staging SRAM's write data from vault 4. Trials that moved the
+latest lockup latches one buffer up their trees, or put delay cells behind the vaults' outputs for flat hold,
+left 132 to 661 routing violations that a further routed round did not clear, and were not kept.
+quadrant-route-11 and quadrant-route-13 were not kept either (runs/clock-closing.rst, runs/sram-taps.rst). The
+mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
 
@@ -44,8 +42,9 @@ Figures name their run (records in `runs/`) and the commit that the run was made
 the frozen RTL with the flow of c0d16a9, and vault-route-6 with that of e4024c9. quadrant-route-8 ran on
 vault-route-6's views with the flow of e4024c9 to febed86 through four routed rounds and the fifth round of
 bce61fe (runs/clock-balance.rst). quadrant-route-10 is quadrant-route-8's database with the sixth and seventh
-rounds of 8e591da, the flow that is committed now, and its GDS and views (runs/clock-closing.rst); the quadrant
-flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7 (runs/port-round.rst) was built on vault-route-5.
+rounds of 8e591da, and its GDS and views (runs/clock-closing.rst). quadrant-route-14 is quadrant-route-10's
+database with the eighth round of 7027876, the flow that is committed now, and its GDS and views
+(runs/latest-sinks.rst); the quadrant flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7 (runs/port-round.rst) was built on vault-route-5.
 Rows that name quadrant-route-4 come from the layout before freeze.
 
 | target | limit | measured | run, commit | state |
@@ -59,8 +58,8 @@ Rows that name quadrant-route-4 come from the layout before freeze.
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-6 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-6 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-12, 8e591da | met |
-| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-12 | met |
+| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-14, 7027876 | met |
+| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-14 | met |
 | quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,448 synthesized, 22,565 at sign-off (buffers and ties aside), 31,910 placed and routed | vault-signoff-6 | within ceiling |
@@ -80,22 +79,22 @@ Rows that name quadrant-route-4 come from the layout before freeze.
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-6 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass | vault-signoff-6 | met |
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-8's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-11 on quadrant-route-8 passed too) | quadrant-signoff-12 on quadrant-route-10, 8e591da | met |
-| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.2 ps (SS), hold +5.0 / +5.2 / +3.4 ps (SS/TT/FF); shift setup +95.7 ps (SS), hold +5.0 / +5.2 / +3.4 ps; the flow's final report: setup CLK_V +56.6, CLK_Q +6.2 ps, hold CLK_V +3.4, CLK_Q +5.0, CLK_R +5.1 ps | quadrant-signoff-12, quadrant-route-10 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each routed repair round but the sixth, whose 164 markers the seventh routed again clean | quadrant-route-10 | met |
-| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.85% (13.0 mV), both worst at column 7's header SRAM (549.95, 82.1 um), at 254.0 mW with the bumps as sources. Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-12 | met |
-| quadrant hold-buffer share | 10% of cell area | 8.01% (771.0 of 9,631.0 um2; 7.79% on quadrant-route-8) | quadrant-route-10, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 5.1% (3,469 of 67,631, most of them clock buffers and gates of the routed rounds) | quadrant-route-10, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 456.7 to 558.8 ps over 53,250 registers, skew 102.2 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest; the vaults' means lie 499.1 to 508.3 ps (quadrant-route-8: 470.2 to 578.1 ps, skew 107.9) | quadrant-route-10, `make report-clock-quadrant` | insertion met, skew open |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 267.2 to 328.7 ps over 10,761 registers, skew 61.5 ps (quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-10, `make report-clock-quadrant` | met |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -11.1 to 92.8 ps ahead of the mean of each pin's launching registers, 32 of 56 pins outside 30 to 50, most of them CLK_Q pins too late behind a hang buffer already at the fastest size; read on the routed layout from quadrant-route-8 on (quadrant-route-8: -10.3 to 89.8 ps, 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-10, `make report-clock-quadrant` | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: all 8 vaults within 15 ps (largest 13.4 ps, vault 6); TT: 6 of 8 (vaults 6 and 7 at 16.4 and 18.0 ps); FF: 4 of 8 (vaults 0, 3, 6 and 7 at 20.2, 16.6, 19.6 and 24.7 ps). quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-10 with sign-off's parasitics, `make report-flat` | met at SS, open at TT and FF |
-| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.2, CLK_V +19.9 ps (SS); hold CLK_Q +5.0 / +5.2 / +5.0, CLK_R +27.7 / +18.0 / +5.3, CLK_V +10.2 / +5.4 / -2.3 ps: at FF eight data inputs of staging SRAMs written by vaults 4, 5 and 7 lie -2.3 to -0.2 ps, where sign-off, timing the vault by its view, reads the quadrant's hold at +3.4 ps (quadrant-route-8: all met, CLK_V FF +1.0) | own flat report on quadrant-route-10 with sign-off's parasitics | open at FF |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +106.3 ps (SS), hold +14.4 / +5.4 / +3.4 ps | own flat report on quadrant-route-10 with sign-off's parasitics | met |
-| packer select slack, SS (R12) | 0 ps | +6.2 ps, the worst CLK_Q path, 0 of 368 select endpoints failing (+6.1 ps on quadrant-route-8) | quadrant-route-10, `make report-packer` | met |
-| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (13 of 44,352 compare points rest on 20,000 random cycles) | quadrant-signoff-12 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-12's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-10 | met |
+| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-12 on quadrant-route-10 and quadrant-signoff-11 on quadrant-route-8 passed too) | quadrant-signoff-14 on quadrant-route-14, 7027876 | met |
+| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.2 ps (SS), hold +5.0 / +5.2 / +3.4 ps (SS/TT/FF); shift setup +95.6 ps (SS), hold +5.0 / +5.2 / +3.4 ps; the flow's final report: setup CLK_V +56.6, CLK_Q +6.2 ps, hold CLK_V +3.4, CLK_Q +5.0, CLK_R +5.1 ps | quadrant-signoff-14, quadrant-route-14 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each routed repair round but the sixth, whose 164 markers the seventh routed again clean; the eighth routes nothing; sign-off's routing check passes | quadrant-route-14, quadrant-signoff-14 | met |
+| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.85% (13.0 mV) at 254.0 mW with the bumps as sources; on quadrant-signoff-12 both were worst at column 7's header SRAM (549.95, 82.1 um). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-14 | met |
+| quadrant hold-buffer share | 10% of cell area | 8.01% (771.0 of 9,631.0 um2; 7.79% on quadrant-route-8) | quadrant-route-14, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 5.2% (3,483 of 67,631, most of them clock buffers and gates of the routed rounds; 3,469 on quadrant-route-10) | quadrant-route-14, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 456.7 to 553.5 ps over 53,250 registers, skew 96.9 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest; the vaults' means lie 499.1 to 508.3 ps (quadrant-route-10: 456.7 to 558.8 ps, skew 102.2; quadrant-route-8: 470.2 to 578.1 ps, skew 107.9) | quadrant-route-14, `make report-clock-quadrant` | met |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 267.2 to 328.7 ps over 10,761 registers, skew 61.5 ps (quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-14, `make report-clock-quadrant` | met |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -11.1 to 92.8 ps ahead of the mean of each pin's launching registers, 32 of 56 pins outside 30 to 50, most of them CLK_Q pins too late behind a hang buffer already at the fastest size; read on the routed layout from quadrant-route-8 on (quadrant-route-8: -10.3 to 89.8 ps, 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-14, `make report-clock-quadrant` | open |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: all 8 vaults within 15 ps (largest 14.2 ps, vault 6); TT: 6 of 8 (vaults 6 and 7 at 16.9 and 18.5 ps); FF: 4 of 8 (vaults 0, 3, 6 and 7 at 20.5, 16.9, 19.8 and 25.0 ps). quadrant-route-10 read 13.4 ps at SS, 16.4 and 18.0 at TT, 20.2 to 24.7 at FF; quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-14 with sign-off's parasitics, `make report-flat` | met at SS, open at TT and FF |
+| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.2, CLK_V +19.9 ps (SS); hold CLK_Q +5.0 / +5.2 / +5.0, CLK_R +27.7 / +18.0 / +5.3, CLK_V +7.2 / +5.4 / -2.3 ps: at FF the worst is u_column4.u_staging_sram1's wdata_in[60], written by vault 4, where sign-off, timing the vault by its view, reads the quadrant's hold at +3.4 ps; on quadrant-route-10 eight data inputs of staging SRAMs written by vaults 4, 5 and 7 read -2.3 to -0.2 ps (quadrant-route-8: all met, CLK_V FF +1.0) | own flat report on quadrant-route-14 with sign-off's parasitics | open at FF |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +106.3 ps (SS), hold +14.4 / +5.4 / +3.4 ps | own flat report on quadrant-route-14 with sign-off's parasitics | met |
+| packer select slack, SS (R12) | 0 ps | +6.2 ps, the worst CLK_Q path, 0 of 368 select endpoints failing (+6.1 ps on quadrant-route-8) | quadrant-route-14, `make report-packer` | met |
+| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (12 of 44,427 compare points rest on 20,000 random cycles) | quadrant-signoff-14 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-14's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-14 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -137,17 +136,20 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`, from the project's own reports on quadrant-route-10 with sign-off's parasitics:
-CLK_V skew (102.2 ps against 100), the port-register spread of review case R10 at TT and FF (up to 18.0 and
-24.7 ps; every vault is within 15 ps at SS), the SRAM clock lead (32 of 56 pins outside 30 to 50 ps) and flat
-hold at FF (-2.3 ps at eight staging SRAM data inputs that the vaults write). The vault pins' path is mostly wire
-and the top's registers sit behind delay cells, so at FF the port registers of the outer vaults come later than at
-SS by more than a hang buffer can trim without breaking SS or the CLK_V skew; the next step is a pin path with the
-same share of cells as the top's. The flat hold misses need delay cells on the vault's side of those nets, or a
-longer lead on the staging SRAMs' write clocks: delay cells at the SRAMs' pin edge (quadrant-route-11) left the
-router 359 markers, and a 44 ps lead met flat hold on quadrant-route-13. The SRAM pins whose lead is short hang
-behind the fastest buffer already; moving that buffer beside the pin or to another tap (quadrant-route-13) loads
-the chains that clock the columns' registers and raised CLK_V's skew, so they need a tap buffer of their own at the
-head of each chain, and any move of a clock sink needs the slew bound. With the quadrant's function checks on 8 cores, CI from a clean clone with an
+Listed in `signoff/pending`, from the project's own reports on quadrant-route-14 with sign-off's parasitics:
+the port-register spread of review case R10 at TT and FF (up to 18.5 and 25.0 ps; every vault is within 15 ps at
+SS), the SRAM clock lead (32 of 56 pins outside 30 to 50 ps) and flat hold at FF (-2.3 ps at a staging SRAM data
+input that vault 4 writes). The vault pins' path is mostly wire and the top's registers sit behind delay cells, so
+at FF the port registers of the outer vaults come later than at SS by more than a hang buffer can trim without
+breaking SS or the CLK_V skew; the next step is a pin path with the same share of cells as the top's. The flat
+hold misses need delay cells on the vault's side of those nets, or a longer lead on the staging SRAMs' write
+clocks: delay cells at the SRAMs' pin edge (quadrant-route-11 and a trial on quadrant-route-10) and at the vaults'
+output pins (a trial) left the router 228 to 661 markers, and a 44 ps lead met flat hold on quadrant-route-13. The
+SRAM pins whose lead is short hang behind the fastest buffer already; moving that buffer beside the pin or to
+another tap (quadrant-route-13) loads the chains that clock the columns' registers and raised CLK_V's skew, so
+they need a tap buffer of their own at the head of each chain, and any move of a clock sink needs the slew bound.
+Routed rounds on this database have not routed clean since the seventh: the trials of an eighth round ended with
+132 to 661 violations that a further round did not clear, so the next change that adds cells should start from a
+fresh detailed route. With the quadrant's function checks on 8 cores, CI from a clean clone with an
 empty HOME passed all 7 steps in 17.0 minutes (1,021 s, at 245fb11, on an otherwise idle machine), against an aim of
 20; the quadrant's bench and mutants are still the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
