@@ -32,7 +32,8 @@ Every vault's port registers lie within 15 ps of the top's mean at SS (review ca
 at FF. Open are R10 at TT (up to 18.5 ps) and FF (up to 25.0 ps), the SRAM clock lead (32 of 56 pins outside 30
 to 50 ps) and flat hold at FF, 2.3 ps short at a staging SRAM's write data from vault 4. Trials that moved the
 latest lockup latches one buffer up their trees, or put delay cells behind the vaults' outputs for flat hold,
-left 132 to 661 routing violations that a further routed round did not clear, and were not kept.
+left 132 to 446 routing violations, which a further routed round, where one was run, took to 290 and 661 instead
+of clearing; they were not kept.
 quadrant-route-11 and quadrant-route-13 were not kept either (runs/clock-closing.rst, runs/sram-taps.rst). The
 mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
@@ -44,8 +45,9 @@ vault-route-6's views with the flow of e4024c9 to febed86 through four routed ro
 bce61fe (runs/clock-balance.rst). quadrant-route-10 is quadrant-route-8's database with the sixth and seventh
 rounds of 8e591da, and its GDS and views (runs/clock-closing.rst). quadrant-route-14 is quadrant-route-10's
 database with the eighth round of 7027876, the flow that is committed now, and its GDS and views
-(runs/latest-sinks.rst); the quadrant flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7 (runs/port-round.rst) was built on vault-route-5.
-Rows that name quadrant-route-4 come from the layout before freeze.
+(runs/latest-sinks.rst); the quadrant flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7
+(runs/port-round.rst) was built on vault-route-5. Rows that name quadrant-route-4 come from the layout before
+freeze.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -149,7 +151,7 @@ SRAM pins whose lead is short hang behind the fastest buffer already; moving tha
 another tap (quadrant-route-13) loads the chains that clock the columns' registers and raised CLK_V's skew, so
 they need a tap buffer of their own at the head of each chain, and any move of a clock sink needs the slew bound.
 Routed rounds on this database have not routed clean since the seventh: the trials of an eighth round ended with
-132 to 661 violations that a further round did not clear, so the next change that adds cells should start from a
-fresh detailed route. With the quadrant's function checks on 8 cores, CI from a clean clone with an
-empty HOME passed all 7 steps in 17.0 minutes (1,021 s, at 245fb11, on an otherwise idle machine), against an aim of
+132 to 446 violations, and a further round took them to 290 and 661, so the next change that adds cells should
+start from a fresh detailed route. With the quadrant's function checks on 8 cores, CI from a clean clone with an
+empty HOME passed all 7 steps in 15.1 minutes (907 s, at 8508bac, on an otherwise idle machine), against an aim of
 20; the quadrant's bench and mutants are still the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
