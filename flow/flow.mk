@@ -130,7 +130,9 @@ $$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
 # before, and left CLK_Q hold at -1.5 ps at SS once extracted (quadrant-route-8), so a fifth round repairs hold alone.
 # The sixth takes late subtrees through their clock gates and aims the vault pins at both corners, and the seventh
 # repairs hold alone after it. The eighth takes buffers above the top's latest CLK_V sinks to the fastest flavour,
-# and changes nothing else.
+# and changes nothing else. The ninth joins SRAM hang buffers to other taps beside them and routes those nets alone,
+# the tenth trims their flavour on the extracted wires and repairs hold, and the eleventh and twelfth repair hold
+# alone; each routed round takes up again the nets that the routing of the round before left with violations.
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=1 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_2.log)
@@ -140,6 +142,10 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=6 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_6.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=7 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_7.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=8 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_8.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=9 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_9.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=10 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_10.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=11 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_11.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=12 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_12.log)
 
 $$($(1)_DIR)/.final.stamp: $$($(1)_FINAL_START) FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_FINAL_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \

@@ -183,8 +183,13 @@ if {[info exists eco_clock_trim_rounds] && $eco_round in $eco_clock_trim_rounds}
     eco_clock_trim
 }
 
+# A level may name rounds that change connections and repair nothing: their new nets are unextracted, so the next
+# round repairs hold on their extraction.
+set route_only [expr {[info exists eco_route_only_rounds] && $eco_round in $eco_route_only_rounds}]
 if {$swap_only} {
     puts "eco: round $eco_round changes masters alone: no repair and no routing"
+} elseif {$route_only} {
+    puts "eco: round $eco_round repairs nothing: its changed nets are routed, and the next round repairs hold on their extraction"
 } elseif {[info exists eco_endpoint_hold]} {
     set port_extra {}
     if {[info exists eco_port_hold_extra] && $eco_round in $eco_port_skew_rounds} {

@@ -54,8 +54,16 @@ set eco_late_subtrees {
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4 6 8}
+set eco_clock_trim_rounds {4 6 8 9 10}
 proc eco_clock_trim {} {
+    if {$::eco_round == 9} {
+        eco_sram_retap
+        return
+    }
+    if {$::eco_round == 10} {
+        eco_sram_flavours
+        return
+    }
     if {$::eco_round == 8} {
         eco_latest_leaves CLK_V $::eco_latest_window_ps
         return
@@ -475,4 +483,368 @@ proc eco_latest_leaves {clock window_ps} {
         [lindex [latest_sinks $clock 1] 0 0] $first $total [sta::time_sta_ui [sta::worst_slack_cmd max]] [worst_hold_ps] \
         $::latest_floor(setup) $::latest_floor(hold) [mean_clock_arrival $clock SS] [mean_clock_arrival $clock FF] \
         $::latest_mean(SS) $::latest_mean(FF)]
+}
+
+# SRAM clock pins by tap, in the ninth round, and by flavour, in the tenth
+# The own clock report on quadrant-route-14 (sign-off's parasitics) read the 56 SRAM clock pins -11.1 to 92.8 ps
+# ahead of the mean of the registers that launch their inputs, 32 of them outside 30 to 50 ps. Flat hold at FF read
+# -2.3 ps at the write data of column 4's second staging SRAM, whose write clock came 23.5 ps ahead at SS. Each pin
+# hangs behind its own buffer (clksram_hang*), which stands where the tree's tap was; the nets of the delay chains and
+# of the tree lie a few microns from it, one chain cell (20 to 35 ps) apart. The eighth round of quadrant-route-12
+# moved such buffers to taps tens of microns away, and its wire model missed by up to 63 ps (runs/sram-taps.rst).
+# Here the buffer stays where it is, so the wire to its pin stays as it is, and only its input is joined to another
+# net of the same tree within eco_sram_tap_um of it, whose nearest pin gives the arrival. A pin whose lead lies
+# outside eco_sram_window takes the tap and flavour of its buffer's size whose lead, predicted as the report's lead
+# less the change in arrival at the buffer's input and the flavour's own change, comes nearest its aim: 40 ps, and
+# 44 ps for a staging SRAM's write clock, whose inputs the vaults launch, to leave flat hold at FF some room. A
+# choice stands only while the setup and hold slack of the SRAM's pins that the change moves keep the round's floor.
+# The ninth round routes the changed nets and repairs nothing, since its new connections are unextracted; the tenth
+# reads them extracted, trims each pin still outside the narrower eco_sram_trim_window by its buffer's flavour, which
+# keeps the wires, and repairs hold.
+# The report's leads count each vault register that launches an SRAM input at its flat arrival, which this session,
+# holding the vault as its view, cannot read: the ninth round keeps each pin's difference between the report's lead
+# and its own, and the tenth adds it to its own reading. The leads below hold for quadrant-route-14's database only,
+# which rounds 1 to 8 rebuild; each is the pin's sram_lead/SS figure in that report (make report-clock-quadrant).
+set eco_flat_sram_leads {
+    u_column0.u_header_sram.u_macro/rclk 35.4 u_column0.u_header_sram.u_macro/wclk 16.7
+    u_column0.u_staging_sram0.u_macro/rclk 13.7 u_column0.u_staging_sram0.u_macro/wclk 35.3
+    u_column0.u_staging_sram1.u_macro/rclk 28.2 u_column0.u_staging_sram1.u_macro/wclk 27.1
+    u_column1.u_header_sram.u_macro/rclk 37.1 u_column1.u_header_sram.u_macro/wclk 24.8
+    u_column1.u_staging_sram0.u_macro/rclk 32.0 u_column1.u_staging_sram0.u_macro/wclk 41.8
+    u_column1.u_staging_sram1.u_macro/rclk 92.8 u_column1.u_staging_sram1.u_macro/wclk 38.6
+    u_column2.u_header_sram.u_macro/rclk 38.7 u_column2.u_header_sram.u_macro/wclk 27.0
+    u_column2.u_staging_sram0.u_macro/rclk 68.2 u_column2.u_staging_sram0.u_macro/wclk 43.5
+    u_column2.u_staging_sram1.u_macro/rclk 26.1 u_column2.u_staging_sram1.u_macro/wclk 48.0
+    u_column3.u_header_sram.u_macro/rclk 40.0 u_column3.u_header_sram.u_macro/wclk 18.2
+    u_column3.u_staging_sram0.u_macro/rclk 45.0 u_column3.u_staging_sram0.u_macro/wclk 58.4
+    u_column3.u_staging_sram1.u_macro/rclk 38.7 u_column3.u_staging_sram1.u_macro/wclk 60.2
+    u_column4.u_header_sram.u_macro/rclk 31.1 u_column4.u_header_sram.u_macro/wclk 8.2
+    u_column4.u_staging_sram0.u_macro/rclk 31.2 u_column4.u_staging_sram0.u_macro/wclk 31.4
+    u_column4.u_staging_sram1.u_macro/rclk 76.6 u_column4.u_staging_sram1.u_macro/wclk 23.5
+    u_column5.u_header_sram.u_macro/rclk 39.8 u_column5.u_header_sram.u_macro/wclk 22.6
+    u_column5.u_staging_sram0.u_macro/rclk 27.1 u_column5.u_staging_sram0.u_macro/wclk 36.9
+    u_column5.u_staging_sram1.u_macro/rclk 29.6 u_column5.u_staging_sram1.u_macro/wclk 23.2
+    u_column6.u_header_sram.u_macro/rclk 38.4 u_column6.u_header_sram.u_macro/wclk 5.2
+    u_column6.u_staging_sram0.u_macro/rclk 19.4 u_column6.u_staging_sram0.u_macro/wclk 45.6
+    u_column6.u_staging_sram1.u_macro/rclk 26.6 u_column6.u_staging_sram1.u_macro/wclk 42.5
+    u_column7.u_header_sram.u_macro/rclk 38.2 u_column7.u_header_sram.u_macro/wclk 5.5
+    u_column7.u_staging_sram0.u_macro/rclk 12.1 u_column7.u_staging_sram0.u_macro/wclk 56.1
+    u_column7.u_staging_sram1.u_macro/rclk -11.1 u_column7.u_staging_sram1.u_macro/wclk 37.8
+    u_pool.u_sram0.u_macro/rclk 2.0 u_pool.u_sram0.u_macro/wclk 28.3 u_pool.u_sram1.u_macro/rclk 24.9
+    u_pool.u_sram1.u_macro/wclk 40.9 u_pool.u_sram2.u_macro/rclk 13.4 u_pool.u_sram2.u_macro/wclk 16.8
+    u_pool.u_sram3.u_macro/rclk 24.6 u_pool.u_sram3.u_macro/wclk 38.4
+}
+set eco_sram_aim_ps 40.0
+set eco_sram_write_aim_ps 44.0
+set eco_sram_window {32.0 48.0}
+set eco_sram_trim_window {33.0 47.0}
+set eco_sram_tap_um 20.0
+set eco_sram_flat_hold_gap_ps 8.0
+# a tap whose edge at the nearest pin is slower than this at SS is passed over: the clock slew limit is 60 ps at TT
+set eco_sram_tap_slew_ps 40.0
+set eco_route_only_rounds {9}
+
+proc sram_aim {name} {
+    if {[regexp {staging_sram\d\.u_macro/wclk$} $name]} { return $::eco_sram_write_aim_ps }
+    return $::eco_sram_aim_ps
+}
+
+# the SRAM clock pin that a hang buffer drives, or ""
+proc hang_sram_pin {inst} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} { return $iterm }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc sram_pin_clock {pin} {
+    return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+}
+
+# the SRAM pins that a clock pin's edge times, as {inputs outputs}
+proc sram_data_pins {sram_pin} {
+    set name [[$sram_pin getInst] getName]
+    if {[[$sram_pin getMTerm] getName] eq "wclk"} {
+        set inputs {wen_in waddr_in* wdata_in* wmask_in*}
+        set outputs {}
+    } else {
+        set inputs {ren_in raddr_in*}
+        set outputs {rdata_out*}
+    }
+    set found {}
+    foreach group [list $inputs $outputs] {
+        set pins {}
+        foreach pattern $group { lappend pins {*}[get_pins -quiet $name/$pattern] }
+        lappend found $pins
+    }
+    return $found
+}
+
+# this session's lead of an SRAM clock pin at SS: the mean arrival of the registers that launch its inputs, a vault
+# counted at its pin's arrival and its view's port latency, less the pin's arrival
+proc session_sram_lead {sram_pin} {
+    set pin [sta_pin $sram_pin]
+    set clock [sram_pin_clock $pin]
+    lassign [sram_data_pins $sram_pin] inputs
+    set times {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+        set db [sta::sta_to_db_pin $start]
+        if {$db eq "NULL" || $db eq ""} continue
+        set launcher [$db getInst]
+        set master [[$launcher getMaster] getName]
+        if {$master eq "mvc_vault"} {
+            if {$clock ne "CLK_V"} continue
+            set time [ss_arrival [get_pins [$launcher getName]/clk_v] CLK_V]
+            if {$time ne ""} { dict set times [$launcher getName] [expr {$time + $::vault_port_latency}] }
+        } elseif {[regexp {^(DFF|SDF)} $master]} {
+            set time [ss_arrival [get_pins [$launcher getName]/CLK] $clock]
+            if {$time ne ""} { dict set times [$launcher getName] $time }
+        }
+    }
+    if {![dict size $times]} { error "eco: no register launches the inputs of [get_full_name $pin]" }
+    return [expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times]) - [ss_arrival $pin $clock]}]
+}
+
+proc worst_pin_slack {pins kind} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin $kind]
+        if {$slack eq "INF" || $slack eq ""} continue
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+# whether moving an SRAM clock pin's arrival by delta ps keeps the slack of the SRAM pins that it times: earlier
+# takes setup from its inputs and hold from its outputs, later the other way round. Each slack must stay at the
+# round's floor, or where it was if already under it. A staging SRAM's write inputs, which the vaults launch, keep
+# eco_sram_flat_hold_gap_ps more hold: flat timing read hold there up to 5.7 ps worse than this session's terms,
+# which time the vault by its view (quadrant-route-14: -2.3 ps flat at FF against +3.4 ps at sign-off).
+proc sram_move_keeps_slack {sram_pin delta} {
+    lassign [sram_data_pins $sram_pin] inputs outputs
+    set checks [expr {$delta < 0 ? [list $inputs slack_max $outputs slack_min] : [list $inputs slack_min $outputs slack_max]}]
+    set hold_floor $::eco_hold_margin
+    if {[regexp {staging_sram\d\.u_macro$} [[$sram_pin getInst] getName]] && [[$sram_pin getMTerm] getName] eq "wclk"} {
+        set hold_floor [expr {$hold_floor + $::eco_sram_flat_hold_gap_ps}]
+    }
+    foreach {pins kind} $checks {
+        set floor [expr {$kind eq "slack_max" ? $::eco_setup_floor : $hold_floor}]
+        set before [worst_pin_slack $pins $kind]
+        if {$before >= 1e9} continue
+        set after [expr {$before - abs($delta)}]
+        if {$after < min($floor, $before)} { return 0 }
+    }
+    return 1
+}
+
+# arrival changes at the pin for each flavour of its buffer's size, measured on the buffer's present tap, within
+# the clock slew bound, as {master delta}
+proc flavour_deltas {inst pin clock} {
+    set db [ord::get_db]
+    set original [$inst getMaster]
+    sta::worst_slack_cmd max
+    set base [ss_arrival $pin $clock]
+    set deltas [list $original 0.0]
+    if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$original getName] -> stem]} {
+        foreach flavour {L R SL} {
+            set master [$db findMaster $stem$flavour]
+            if {$master eq "NULL" || $master eq $original} continue
+            $inst swapMaster $master
+            sta::worst_slack_cmd max
+            if {[get_property $pin slew_max] <= $::eco_clock_slew_ps} {
+                lappend deltas $master [expr {[ss_arrival $pin $clock] - $base}]
+            }
+        }
+        $inst swapMaster $original
+        sta::worst_slack_cmd max
+    }
+    return $deltas
+}
+
+proc buffer_like {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# nets of the tree that a hang buffer's tap belongs to: up through buffers to a clock gate or the root, and down
+# through buffers; other hang buffers' and sink buffers' outputs are no taps
+proc sram_tap_nets {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^(clksram_hang|clkvault_hang|clocksink_)} [[$driver getInst] getName]]} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![buffer_like [$iterm getInst]]} continue
+            set out [[[$iterm getInst] findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend queue $out }
+        }
+    }
+    return $nets
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+}
+
+# taps within reach of a hang buffer, as {net delta distance}: delta is the arrival at the net's pin nearest the
+# buffer less the arrival at the buffer's input
+proc sram_taps {inst clock} {
+    set current [[$inst findITerm A] getNet]
+    set here [ss_arrival [get_pins [$inst getName]/A] $clock]
+    lassign [inst_centre $inst] x y
+    set taps [list [list $current 0.0 0.0]]
+    foreach net [sram_tap_nets $inst] {
+        if {$net eq $current} continue
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] isBlock]} continue
+            lassign [inst_centre [$iterm getInst]] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $iterm $distance] }
+        }
+        if {$nearest eq "" || [lindex $nearest 1] > $::eco_sram_tap_um} continue
+        set pin [sta_pin [lindex $nearest 0]]
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF" || $slew > $::eco_sram_tap_slew_ps} continue
+        set time [ss_arrival $pin $clock]
+        if {$time eq ""} continue
+        lappend taps [list $net [expr {$time - $here}] [lindex $nearest 1]]
+    }
+    return $taps
+}
+
+proc sram_offsets_file {} {
+    return [file join $::out_dir eco_sram_offsets.tcl]
+}
+
+proc eco_sram_retap {} {
+    uplevel #0 [list source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]]
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    lassign $::eco_sram_window low high
+    set offsets {}
+    set retapped 0
+    set swapped 0
+    set predicted {}
+    foreach inst [lsort -command compare_names [$block getInsts]] {
+        if {![string match clksram_hang* [$inst getName]]} continue
+        set sram_pin [hang_sram_pin $inst]
+        if {$sram_pin eq ""} continue
+        set pin [sta_pin $sram_pin]
+        set name [get_full_name $pin]
+        if {![dict exists $::eco_flat_sram_leads $name]} { error "eco: no lead from the report for $name" }
+        set lead [dict get $::eco_flat_sram_leads $name]
+        dict set offsets $name [expr {$lead - [session_sram_lead $sram_pin]}]
+        if {$lead >= $low && $lead <= $high} {
+            lappend predicted $lead
+            continue
+        }
+        set clock [sram_pin_clock $pin]
+        set aim [sram_aim $name]
+        set flavours [flavour_deltas $inst $pin $clock]
+        set best [list [expr {abs($lead - $aim)}] [[$inst findITerm A] getNet] [$inst getMaster] 0.0 0.0 $lead]
+        foreach tap [sram_taps $inst $clock] {
+            lassign $tap net tap_delta distance
+            foreach {master flavour_delta} $flavours {
+                set delta [expr {$tap_delta + $flavour_delta}]
+                set new_lead [expr {$lead - $delta}]
+                # a new tap costs a routed net, so it must do better by 2 ps
+                set score [expr {abs($new_lead - $aim) + ($net eq [[$inst findITerm A] getNet] ? 0.0 : 2.0)}]
+                if {$score >= [lindex $best 0]} continue
+                if {![sram_move_keeps_slack $sram_pin $delta]} continue
+                set best [list $score $net $master $delta $distance $new_lead]
+            }
+        }
+        lassign $best score net master delta distance new_lead
+        set old_net [[$inst findITerm A] getNet]
+        set old_master [$inst getMaster]
+        if {$net ne $old_net} {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $net
+            incr retapped
+        }
+        if {$master ne $old_master} {
+            $inst swapMaster $master
+            incr swapped
+        }
+        lappend predicted $new_lead
+        puts [format "eco: %s on %s %.1f ps ahead (aim %.1f), predicted %.1f ps: tap %s (%.1f um), %s; was %s, %s" \
+            $name $clock $lead $aim $new_lead [$net getName] $distance [$master getName] [$old_net getName] \
+            [$old_master getName]]
+    }
+    set handle [open [sram_offsets_file] w]
+    puts $handle "# written by the ninth routed round of flow/quadrant/eco.tcl: the own report's SRAM clock lead less this session's"
+    puts $handle [list set eco_sram_offsets $offsets]
+    close $handle
+    set outside [llength [lmap value $predicted { if {$value >= 30.0 && $value <= 50.0} continue; set value }]]
+    puts [format "eco: %d SRAM hang buffers on other taps, %d of other flavour; predicted leads %.1f to %.1f ps, %d outside 30 to 50" \
+        $retapped $swapped [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted] $outside]
+}
+
+proc compare_names {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+
+# the tenth round: each pin outside the trim window, in the report's terms, takes the flavour that brings it nearest
+# its aim
+proc eco_sram_flavours {} {
+    uplevel #0 [list source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]]
+    if {![file exists [sram_offsets_file]]} { error "eco: [sram_offsets_file] missing; the ninth round writes it" }
+    source [sram_offsets_file]
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    lassign $::eco_sram_trim_window low high
+    set leads {}
+    set swapped 0
+    foreach inst [lsort -command compare_names [$block getInsts]] {
+        if {![string match clksram_hang* [$inst getName]]} continue
+        set sram_pin [hang_sram_pin $inst]
+        if {$sram_pin eq ""} continue
+        set pin [sta_pin $sram_pin]
+        set name [get_full_name $pin]
+        set lead [expr {[session_sram_lead $sram_pin] + [dict get $eco_sram_offsets $name]}]
+        if {$lead >= $low && $lead <= $high} {
+            lappend leads $lead
+            puts [format "eco: %s %.1f ps ahead" $name $lead]
+            continue
+        }
+        set clock [sram_pin_clock $pin]
+        set aim [sram_aim $name]
+        set original [$inst getMaster]
+        set best [list [expr {abs($lead - $aim)}] $original $lead]
+        foreach {master delta} [flavour_deltas $inst $pin $clock] {
+            set new_lead [expr {$lead - $delta}]
+            if {abs($new_lead - $aim) >= [lindex $best 0]} continue
+            if {![sram_move_keeps_slack $sram_pin $delta]} continue
+            set best [list [expr {abs($new_lead - $aim)}] $master $new_lead]
+        }
+        lassign $best score master new_lead
+        if {$master ne $original} {
+            $inst swapMaster $master
+            sta::worst_slack_cmd max
+            incr swapped
+        }
+        lappend leads $new_lead
+        puts [format "eco: %s %.1f ps ahead (aim %.1f), %.1f ps with %s, was %s" $name $lead $aim $new_lead \
+            [$master getName] [$original getName]]
+    }
+    set outside [llength [lmap value $leads { if {$value >= 30.0 && $value <= 50.0} continue; set value }]]
+    puts [format "eco: %d SRAM hang buffers of other flavour; leads %.1f to %.1f ps, %d outside 30 to 50" $swapped \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $outside]
 }
