@@ -609,6 +609,32 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 9,631
+   * - quadrant-route-15
+     - 6247929
+     - quadrant
+     - quadrant-route-14 with rounds 9 to 12 (30 SRAM hang buffers on taps beside them, 269 hold cells), GDS and views
+     - +57.9 (final, extracted)
+     - +6.3
+     - +3,535.2
+     - \-
+     - +4.9 (final, extracted)
+     - 0
+     - 0
+     - 67,900
+     - 9,647
+   * - quadrant-signoff-15
+     - 6247929
+     - quadrant
+     - sign-off, PASS, recorded
+     - \-
+     - +6.3
+     - \-
+     - \-
+     - +4.9 (FF)
+     - \-
+     - clean
+     - \-
+     - 9,647
 
 Records:
 
@@ -632,3 +658,4 @@ Records:
 - `CLK_Q and R10 at SS met by a sixth routed round: quadrant-route-10, quadrant-signoff-12 and quadrant-route-11 <clock-closing.rst>`_
 - `SRAM clock pins by tap and the late lockup latches: quadrant-route-12 and -13 and quadrant-signoff-13, not kept <sram-taps.rst>`_
 - `CLK_V skew met by the top's latest sinks in the fastest flavour: quadrant-route-14 and quadrant-signoff-14 <latest-sinks.rst>`_
+- `SRAM clock pins joined to taps beside their hang buffers: quadrant-route-15 and quadrant-signoff-15 <sram-retap.rst>`_

@@ -14,26 +14,26 @@ The routed vault (run vault-route-5): the write path at the south-west beside th
 the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
 in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-14): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-15): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-14, whose layout is quadrant-route-10's: its last round changed cell
-flavours alone, and the picture is the same): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-15): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
 **Status: RTL freeze at 6426790. `signoff` passes at both levels; the design is not yet signed off, because
-the project's own port-spread, SRAM clock lead and flat timing reports still fail on the quadrant.**
-vault-signoff-8 and -9 read SIGNOFF PASS on vault-route-6. quadrant-signoff-14 reads SIGNOFF PASS with 29 checks
-on quadrant-route-14, which is quadrant-route-10 with an eighth routed round that changes cell flavours alone:
-the buffers above the top's latest CLK_V sinks, scan lockup latches timed on the falling edge, take the fastest
-flavour within bounds on setup, hold and the top's mean CLK_V arrival (runs/latest-sinks.rst). CLK_V's skew over
-the quadrant is now met (96.9 ps against 100, from 102.2), as are CLK_V insertion and CLK_Q insertion and skew.
-Every vault's port registers lie within 15 ps of the top's mean at SS (review case R10), 6 of 8 at TT and 4 of 8
-at FF. Open are R10 at TT (up to 18.5 ps) and FF (up to 25.0 ps), the SRAM clock lead (32 of 56 pins outside 30
-to 50 ps) and flat hold at FF, 2.3 ps short at a staging SRAM's write data from vault 4. Trials that moved the
-latest lockup latches one buffer up their trees, or put delay cells behind the vaults' outputs for flat hold,
-left 132 to 446 routing violations, which a further routed round, where one was run, took to 290 and 661 instead
-of clearing; they were not kept.
+the project's own port-spread and SRAM clock lead reports still fail on the quadrant.**
+vault-signoff-8 and -9 read SIGNOFF PASS on vault-route-6. quadrant-signoff-15 reads SIGNOFF PASS with 29 checks
+on quadrant-route-15, which is quadrant-route-14 with four more routed rounds: the ninth joins the hang buffers of
+30 SRAM clock pins to other taps of their own trees beside them, without moving them, the tenth trims flavours on
+the extracted wires and repairs hold, and the eleventh and twelfth repair hold alone (runs/sram-retap.rst). The
+SRAM pins outside 30 to 50 ps fell from 32 to 17, and flat hold at FF is now met (+1.7 ps, from -2.3 ps at a
+staging SRAM's write data from vault 4). CLK_V's skew over the quadrant (97.8 ps against 100), CLK_V insertion and
+CLK_Q insertion and skew stay met. Every vault's port registers lie within 15 ps of the top's mean at SS (review
+case R10), 6 of 8 at TT and 4 of 8 at FF. Open are R10 at TT (up to 18.1 ps) and FF (up to 24.6 ps) and the SRAM
+clock lead (17 of 56 pins outside 30 to 50 ps). quadrant-route-14, signed off by quadrant-signoff-14, was the
+release before (runs/latest-sinks.rst); trials on it that moved the latest lockup latches one buffer up their
+trees, or put delay cells behind the vaults' outputs for flat hold, left 132 to 446 routing violations and were
+not kept.
 quadrant-route-11 and quadrant-route-13 were not kept either (runs/clock-closing.rst, runs/sram-taps.rst). The
 mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
@@ -44,8 +44,9 @@ the frozen RTL with the flow of c0d16a9, and vault-route-6 with that of e4024c9.
 vault-route-6's views with the flow of e4024c9 to febed86 through four routed rounds and the fifth round of
 bce61fe (runs/clock-balance.rst). quadrant-route-10 is quadrant-route-8's database with the sixth and seventh
 rounds of 8e591da, and its GDS and views (runs/clock-closing.rst). quadrant-route-14 is quadrant-route-10's
-database with the eighth round of 7027876, the flow that is committed now, and its GDS and views
-(runs/latest-sinks.rst); the quadrant flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7
+database with the eighth round of 7027876, and its GDS and views (runs/latest-sinks.rst). quadrant-route-15 is
+quadrant-route-14's database with the ninth to twelfth rounds of 6247929, the flow that is committed now, and its
+GDS and views (runs/sram-retap.rst); the quadrant flow runs with 11 threads (`FLOW_THREADS=11`). quadrant-route-7
 (runs/port-round.rst) was built on vault-route-5. Rows that name quadrant-route-4 come from the layout before
 freeze.
 
@@ -60,12 +61,12 @@ freeze.
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-6 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-6 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-14, 7027876 | met |
-| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-14 | met |
+| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-15, 6247929 | met |
+| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-15 | met |
 | quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,448 synthesized, 22,565 at sign-off (buffers and ties aside), 31,910 placed and routed | vault-signoff-6 | within ceiling |
-| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,828 placed, 61,204 after the tree, 67,631 routed; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-10, quadrant-signoff-12 | over the plan, within sign-off's ceiling |
+| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,828 placed, 61,204 after the tree, 67,631 routed, 67,900 after the ninth to twelfth rounds; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-10, quadrant-signoff-12; quadrant-route-15 | over the plan, within sign-off's ceiling |
 | vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-signoff-6 | met |
 | quadrant outline | about 2.5:1, channels at most 12 um | die 580.176 x 228.150 um (2.54:1, 132,370 um2), 10.008 um channels | quadrant-route-6 | met |
 | vault setup, func, SS/TT/FF | 0 ps | +28.8 / +178.8 / +212.3 ps | vault-signoff-8 | met |
@@ -81,22 +82,22 @@ freeze.
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-6 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass | vault-signoff-6 | met |
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-8's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-12 on quadrant-route-10 and quadrant-signoff-11 on quadrant-route-8 passed too) | quadrant-signoff-14 on quadrant-route-14, 7027876 | met |
-| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.2 ps (SS), hold +5.0 / +5.2 / +3.4 ps (SS/TT/FF); shift setup +95.6 ps (SS), hold +5.0 / +5.2 / +3.4 ps; the flow's final report: setup CLK_V +56.6, CLK_Q +6.2 ps, hold CLK_V +3.4, CLK_Q +5.0, CLK_R +5.1 ps | quadrant-signoff-14, quadrant-route-14 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and after each routed repair round but the sixth, whose 164 markers the seventh routed again clean; the eighth routes nothing; sign-off's routing check passes | quadrant-route-14, quadrant-signoff-14 | met |
-| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.85% (13.0 mV) at 254.0 mW with the bumps as sources; on quadrant-signoff-12 both were worst at column 7's header SRAM (549.95, 82.1 um). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-14 | met |
-| quadrant hold-buffer share | 10% of cell area | 8.01% (771.0 of 9,631.0 um2; 7.79% on quadrant-route-8) | quadrant-route-14, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 5.2% (3,483 of 67,631, most of them clock buffers and gates of the routed rounds; 3,469 on quadrant-route-10) | quadrant-route-14, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 456.7 to 553.5 ps over 53,250 registers, skew 96.9 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest; the vaults' means lie 499.1 to 508.3 ps (quadrant-route-10: 456.7 to 558.8 ps, skew 102.2; quadrant-route-8: 470.2 to 578.1 ps, skew 107.9) | quadrant-route-14, `make report-clock-quadrant` | met |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 267.2 to 328.7 ps over 10,761 registers, skew 61.5 ps (quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-14, `make report-clock-quadrant` | met |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -11.1 to 92.8 ps ahead of the mean of each pin's launching registers, 32 of 56 pins outside 30 to 50, most of them CLK_Q pins too late behind a hang buffer already at the fastest size; read on the routed layout from quadrant-route-8 on (quadrant-route-8: -10.3 to 89.8 ps, 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-14, `make report-clock-quadrant` | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: all 8 vaults within 15 ps (largest 14.2 ps, vault 6); TT: 6 of 8 (vaults 6 and 7 at 16.9 and 18.5 ps); FF: 4 of 8 (vaults 0, 3, 6 and 7 at 20.5, 16.9, 19.8 and 25.0 ps). quadrant-route-10 read 13.4 ps at SS, 16.4 and 18.0 at TT, 20.2 to 24.7 at FF; quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-14 with sign-off's parasitics, `make report-flat` | met at SS, open at TT and FF |
-| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.2, CLK_V +19.9 ps (SS); hold CLK_Q +5.0 / +5.2 / +5.0, CLK_R +27.7 / +18.0 / +5.3, CLK_V +7.2 / +5.4 / -2.3 ps: at FF the worst is u_column4.u_staging_sram1's wdata_in[60], written by vault 4, where sign-off, timing the vault by its view, reads the quadrant's hold at +3.4 ps; on quadrant-route-10 eight data inputs of staging SRAMs written by vaults 4, 5 and 7 read -2.3 to -0.2 ps (quadrant-route-8: all met, CLK_V FF +1.0) | own flat report on quadrant-route-14 with sign-off's parasitics | open at FF |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +106.3 ps (SS), hold +14.4 / +5.4 / +3.4 ps | own flat report on quadrant-route-14 with sign-off's parasitics | met |
-| packer select slack, SS (R12) | 0 ps | +6.2 ps, the worst CLK_Q path, 0 of 368 select endpoints failing (+6.1 ps on quadrant-route-8) | quadrant-route-14, `make report-packer` | met |
-| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (12 of 44,427 compare points rest on 20,000 random cycles) | quadrant-signoff-14 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-14's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-14 | met |
+| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-14 on quadrant-route-14, -12 on quadrant-route-10 and -11 on quadrant-route-8 passed too) | quadrant-signoff-15 on quadrant-route-15, 6247929 | met |
+| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.3 ps (SS), hold +6.8 / +5.1 / +4.9 ps (SS/TT/FF); shift setup +96.3 ps (SS), hold +6.8 / +5.1 / +4.9 ps; the flow's final report: setup CLK_V +57.9, CLK_Q +6.3 ps, hold CLK_V +5.1, CLK_Q +4.9, CLK_R +10.5 ps | quadrant-signoff-15, quadrant-route-15 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and at the end of the routed repair rounds: the sixth, ninth and eleventh stopped with 164, 134 and 136 markers, which the round after each routed again clean; the eighth routes nothing; sign-off's routing check passes | quadrant-route-15, quadrant-signoff-15 | met |
+| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.85% (13.0 mV) at 254.0 mW with the bumps as sources, both worst at column 7's header SRAM (549.95, 82.1 and 82.8 um). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-15 | met |
+| quadrant hold-buffer share | 10% of cell area | 8.15% (786.6 of 9,646.6 um2; 8.01% on quadrant-route-14) | quadrant-route-15, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 5.1% (3,483 of 67,900, most of them clock buffers and gates of the routed rounds) | quadrant-route-15, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 457.8 to 555.6 ps over 53,250 registers, skew 97.8 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest; the vaults' means lie 500.3 to 508.9 ps (quadrant-route-14: 456.7 to 553.5 ps, skew 96.9; quadrant-route-10: skew 102.2; quadrant-route-8: skew 107.9) | quadrant-route-15, `make report-clock-quadrant` | met |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 265.6 to 337.6 ps over 10,761 registers, skew 72.0 ps (quadrant-route-14: 267.2 to 328.7 ps, skew 61.5; quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-15, `make report-clock-quadrant` | met |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | 7.1 to 61.4 ps ahead of the mean of each pin's launching registers, 17 of 56 pins outside 30 to 50: 13 short, most of them on CLK_Q, and 4 long (quadrant-route-14: -11.1 to 92.8 ps, 32 outside; quadrant-route-8: 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-15, `make report-clock-quadrant` | open |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: all 8 vaults within 15 ps (largest 13.6 ps, vault 6); TT: 6 of 8 (vaults 6 and 7 at 16.5 and 18.1 ps); FF: 4 of 8 (vaults 0, 3, 6 and 7 at 20.6, 16.5, 19.5 and 24.6 ps). quadrant-route-14 read 14.2 ps at SS, 16.9 and 18.5 at TT, 16.9 to 25.0 at FF; quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-15 with sign-off's parasitics, `make report-flat` | met at SS, open at TT and FF |
+| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.3, CLK_V +21.1 ps (SS); hold CLK_Q +6.8 / +5.1 / +4.9, CLK_R +28.4 / +18.0 / +9.4, CLK_V +7.6 / +5.2 / +1.7 ps; at FF the worst CLK_V hold is u_column6.u_staging_sram1's wdata_in[58], written by vault 6 (quadrant-route-14: CLK_V FF -2.3 ps at u_column4.u_staging_sram1's wdata_in[60]) | own flat report on quadrant-route-15 with sign-off's parasitics | met |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +116.8 ps (SS), hold +14.2 / +5.2 / +5.1 ps | own flat report on quadrant-route-15 with sign-off's parasitics | met |
+| packer select slack, SS (R12) | 0 ps | +6.3 ps, the worst CLK_Q path, 0 of 368 select endpoints failing (+6.1 ps on quadrant-route-8) | quadrant-route-15, `make report-packer` | met |
+| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (13 of 44,352 compare points rest on 20,000 random cycles) | quadrant-signoff-15 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-15's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-15 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -138,20 +139,18 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`, from the project's own reports on quadrant-route-14 with sign-off's parasitics:
-the port-register spread of review case R10 at TT and FF (up to 18.5 and 25.0 ps; every vault is within 15 ps at
-SS), the SRAM clock lead (32 of 56 pins outside 30 to 50 ps) and flat hold at FF (-2.3 ps at a staging SRAM data
-input that vault 4 writes). The vault pins' path is mostly wire and the top's registers sit behind delay cells, so
-at FF the port registers of the outer vaults come later than at SS by more than a hang buffer can trim without
-breaking SS or the CLK_V skew; the next step is a pin path with the same share of cells as the top's. The flat
-hold misses need delay cells on the vault's side of those nets, or a longer lead on the staging SRAMs' write
-clocks: delay cells at the SRAMs' pin edge (quadrant-route-11 and a trial on quadrant-route-10) and at the vaults'
-output pins (a trial) left the router 228 to 661 markers, and a 44 ps lead met flat hold on quadrant-route-13. The
-SRAM pins whose lead is short hang behind the fastest buffer already; moving that buffer beside the pin or to
-another tap (quadrant-route-13) loads the chains that clock the columns' registers and raised CLK_V's skew, so
-they need a tap buffer of their own at the head of each chain, and any move of a clock sink needs the slew bound.
-Routed rounds on this database have not routed clean since the seventh: the trials of an eighth round ended with
-132 to 446 violations, and a further round took them to 290 and 661, so the next change that adds cells should
-start from a fresh detailed route. With the quadrant's function checks on 8 cores, CI from a clean clone with an
-empty HOME passed all 7 steps in 15.1 minutes (907 s, at 8508bac, on an otherwise idle machine), against an aim of
-20; the quadrant's bench and mutants are still the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
+Listed in `signoff/pending`, from the project's own reports on quadrant-route-15 with sign-off's parasitics:
+the port-register spread of review case R10 at TT and FF (up to 18.1 and 24.6 ps; every vault is within 15 ps at
+SS) and the SRAM clock lead (17 of 56 pins outside 30 to 50 ps). The vault pins' path is mostly wire and the
+top's registers sit behind delay cells, so at FF the port registers of the outer vaults come later than at SS by
+more than a hang buffer can trim without breaking SS or the CLK_V skew; the next step is a pin path with the same
+share of cells as the top's. Of the SRAM pins, 13 come too late, most of them on CLK_Q, and 4 too early. Joining
+a hang buffer to a tap beside it loads that tap: the moved pins came 6 ps later than predicted in the median, and
+three moved to taps 14 to 17 um away came later than before, so the short pins need a tap buffer of their own at
+the head of each chain, whose load the chain does not see. The early staging write clocks of column 3 cannot come
+later without taking hold from the write data that the vaults launch. Routed rounds that add cells to a clean
+database stopped with 132 to 446 router markers that their later iterations never reduced; the round after each
+of the ninth and eleventh, which took up the nets that the markers named, routed clean, while on
+quadrant-route-10's trials such a round took them to 290 and 661. With the quadrant's function checks on 8 cores,
+CI from a clean clone with an empty HOME passed all 7 steps in 15.7 minutes (941 s, at 6247929, while the
+quadrant's own reports and gate-level simulations ran beside it), against an aim of 20; the quadrant's bench and mutants are still the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
