@@ -135,5 +135,8 @@ quadrant-route-15's database reads the hold-buffer share at 8.15% (786.6 of 9,64
 control output in 799 CLK_V cycles after reset.
 
 quadrant-route-15 is the release. Left open: review case R10 at TT and FF and the SRAM clock lead (17 of 56 pins),
-each in ``signoff/pending``. Rounds 9 to 12 were run once, by hand, in the order and with the thread count that
-``flow/flow.mk`` gives them; unlike the eighth round, they were not run a second time to compare the databases.
+each in ``signoff/pending``. Rounds 9 to 12 were first run by hand, in the order and with the thread count that
+``flow/flow.mk`` gives them. A second run of the committed rounds (commit 9a288c3) from the eighth round's database,
+in a build of its own with 11 threads, wrote after each round a database byte for byte the same as the first
+(SHA-256 383f18cacdafbb2f..., 6009a8b93b2f98e6..., 64758cdc071891da... and c4f5d4f3b870b957... after rounds 9 to
+12).

@@ -31,9 +31,9 @@ staging SRAM's write data from vault 4). CLK_V's skew over the quadrant (97.8 ps
 CLK_Q insertion and skew stay met. Every vault's port registers lie within 15 ps of the top's mean at SS (review
 case R10), 6 of 8 at TT and 4 of 8 at FF. Open are R10 at TT (up to 18.1 ps) and FF (up to 24.6 ps) and the SRAM
 clock lead (17 of 56 pins outside 30 to 50 ps). quadrant-route-14, signed off by quadrant-signoff-14, was the
-release before (runs/latest-sinks.rst); trials on it that moved the latest lockup latches one buffer up their
-trees, or put delay cells behind the vaults' outputs for flat hold, left 132 to 446 routing violations and were
-not kept.
+release before (runs/latest-sinks.rst); trials on quadrant-route-10 that moved the latest lockup latches one
+buffer up their trees, or put delay cells behind the vaults' outputs for flat hold, left 132 to 446 routing
+violations and were not kept.
 quadrant-route-11 and quadrant-route-13 were not kept either (runs/clock-closing.rst, runs/sram-taps.rst). The
 mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
