@@ -132,7 +132,10 @@ $$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
 # repairs hold alone after it. The eighth takes buffers above the top's latest CLK_V sinks to the fastest flavour,
 # and changes nothing else. The ninth joins SRAM hang buffers to other taps beside them and routes those nets alone,
 # the tenth trims their flavour on the extracted wires and repairs hold, and the eleventh and twelfth repair hold
-# alone; each routed round takes up again the nets that the routing of the round before left with violations.
+# alone. The thirteenth to sixteenth do the same again from the twelfth's report, with nearer taps and other sizes.
+# The seventeenth trims vault hang buffers by flavour alone, and the eighteenth and nineteenth repair hold with more
+# margin at the staging SRAMs' write inputs. Each routed round takes up again the nets that the routing of the round
+# before left with violations.
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=1 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_2.log)
@@ -146,6 +149,13 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=10 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_10.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=11 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_11.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=12 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_12.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=13 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_13.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=14 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_14.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=15 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_15.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=16 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_16.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=17 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_17.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=18 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_18.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=19 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_19.log)
 
 $$($(1)_DIR)/.final.stamp: $$($(1)_FINAL_START) FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_FINAL_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \

@@ -195,7 +195,12 @@ if {$swap_only} {
     if {[info exists eco_port_hold_extra] && $eco_round in $eco_port_skew_rounds} {
         set port_extra $eco_port_hold_extra
     }
-    repair_end_hold $eco_hold_margin $eco_setup_floor $eco_max_cells extracted $port_hold_margin $port_extra
+    # some endpoints may ask for more than the margin in the rounds that a level names
+    set pin_extra {}
+    if {[info exists eco_pin_hold_extra] && $eco_round in $eco_pin_hold_extra_rounds} {
+        set pin_extra $eco_pin_hold_extra
+    }
+    repair_end_hold $eco_hold_margin $eco_setup_floor $eco_max_cells extracted $port_hold_margin $port_extra $pin_extra
 } else {
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin

@@ -4,7 +4,7 @@
 # (quadrant-route-3). Such endpoints have most of a period of setup slack, so delay cells go straight in front of
 # the pin, one at a time, until its hold slack reaches the margin. A pin takes a cell only while its setup slack
 # stays above the floor, so no setup path is made to fail.
-proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placement} {port_margin_ps {}} {port_extra {}}} {
+proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placement} {port_margin_ps {}} {port_extra {}} {pin_extra {}}} {
     # Slack is read after every cell. With global-route parasitics each read took seconds (twenty endpoints had not
     # finished in six minutes at the quadrant's global routing), so the cells are chosen with placement parasitics,
     # and the caller estimates again. On a routed design the extracted parasitics stay, and the new cells' short
@@ -22,9 +22,12 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placem
     # at quadrant-route-3's global routing, cells at an SRAM's write enable read 229 ps of setup lost once
     # legalized and routed, which the setup repair of that stage took back.
     set candidates [all_registers -data_pins]
+    # endpoints that match a pattern may ask for more than the margin, as {pattern ps}
+    set reach $margin_ps
+    dict for {pattern extra} $pin_extra { set reach [expr {max($reach, $margin_ps + $extra)}] }
     if {$parasitics eq "extracted"} {
         # every short endpoint on an instance, SRAM and vault inputs too, once the setup of each is known
-        set candidates [lmap path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100000 \
+        set candidates [lmap path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 100000 \
             -endpoint_path_count 1] {
             set pin [$path pin]
             if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
@@ -54,6 +57,15 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placem
             }
         }
     }
+    set port_count [dict size $pin_margin]
+    foreach pin $candidates {
+        set name [get_full_name $pin]
+        dict for {pattern extra} $pin_extra {
+            if {![string match $pattern $name]} continue
+            set need [expr {$margin_ps + $extra}]
+            if {![dict exists $pin_margin $name] || [dict get $pin_margin $name] < $need} { dict set pin_margin $name $need }
+        }
+    }
     set short {}
     foreach pin $candidates {
         set name [get_full_name $pin]
@@ -63,8 +75,11 @@ proc repair_end_hold {margin_ps setup_floor_ps {max_cells 12} {parasitics placem
         lappend short $name
     }
     set short [lsort -unique $short]
-    puts "end hold: [llength $short] endpoints short of [format %.1f $margin_ps] ps, with [dict size $pin_margin]\
+    puts "end hold: [llength $short] endpoints short of [format %.1f $margin_ps] ps, with $port_count\
         endpoints of input ports held to [expr {$port_margin_ps eq "" ? "the same" : [format "%.1f ps" $port_margin_ps]}]"
+    if {[dict size $pin_extra]} {
+        puts "end hold: [expr {[dict size $pin_margin] - $port_count}] endpoints named by pattern held to more"
+    }
     set inserted 0
     set left 0
     set setup_bound 0

@@ -54,8 +54,25 @@ set eco_late_subtrees {
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4 6 8 9 10}
+set eco_clock_trim_rounds {4 6 8 9 10 13 14 17}
 proc eco_clock_trim {} {
+    if {$::eco_round == 13} {
+        set ::eco_flat_sram_leads $::eco_flat_sram_leads_15
+        set ::eco_sram_window $::eco_sram_window_15
+        set ::eco_sram_tap_um $::eco_sram_tap_um_15
+        set ::eco_sram_sizes 1
+        set ::eco_sram_tap_bias_ps $::eco_sram_tap_bias_15
+        eco_sram_retap
+        return
+    }
+    if {$::eco_round == 14} {
+        eco_sram_flavours
+        return
+    }
+    if {$::eco_round == 17} {
+        eco_vault_flavour_trim
+        return
+    }
     if {$::eco_round == 9} {
         eco_sram_retap
         return
@@ -367,7 +384,7 @@ proc eco_sram_trim {} {
 set eco_latest_window_ps 6.0
 set eco_latest_passes 4
 set eco_latest_mean_ps {SS 0.8 FF 0.3}
-set eco_swap_only_rounds {8}
+set eco_swap_only_rounds {8 17}
 
 proc latest_sinks {clock count} {
     set rows {}
@@ -534,6 +551,74 @@ set eco_flat_sram_leads {
     u_pool.u_sram1.u_macro/wclk 40.9 u_pool.u_sram2.u_macro/rclk 13.4 u_pool.u_sram2.u_macro/wclk 16.8
     u_pool.u_sram3.u_macro/rclk 24.6 u_pool.u_sram3.u_macro/wclk 38.4
 }
+# The thirteenth round takes the pins that quadrant-route-15's own report (sign-off's parasitics) read outside 30 to
+# 50 ps, 17 of 56, the same way, with three changes from what the ninth round showed: a pin that it moved came 6 ps
+# later than predicted in the median, as its new input loaded the tap, so a new tap's prediction takes 6 ps off the
+# lead; three pins moved to taps 14 to 17 um away came later than before, so taps lie within 8 um; and the buffer
+# may take another size as well as another flavour. The fourteenth round trims flavours and repairs hold, as the
+# tenth does, and the fifteenth and sixteenth repair hold alone. The leads below hold for quadrant-route-15's
+# database only, which rounds 1 to 12 rebuild; each is the pin's sram_lead/SS figure in that report.
+set eco_sram_window_15 {30.0 50.0}
+set eco_sram_tap_um_15 8.0
+set eco_sram_tap_bias_15 6.0
+set eco_flat_sram_leads_15 {
+    u_column0.u_header_sram.u_macro/wclk 25.2
+    u_column0.u_header_sram.u_macro/rclk 33.4
+    u_column0.u_staging_sram0.u_macro/wclk 30.7
+    u_column0.u_staging_sram0.u_macro/rclk 25.2
+    u_column0.u_staging_sram1.u_macro/wclk 43.6
+    u_column0.u_staging_sram1.u_macro/rclk 41.2
+    u_column1.u_header_sram.u_macro/wclk 44.2
+    u_column1.u_header_sram.u_macro/rclk 36.8
+    u_column1.u_staging_sram0.u_macro/wclk 41.7
+    u_column1.u_staging_sram0.u_macro/rclk 29.5
+    u_column1.u_staging_sram1.u_macro/wclk 38.5
+    u_column1.u_staging_sram1.u_macro/rclk 41.3
+    u_column2.u_header_sram.u_macro/wclk 35.9
+    u_column2.u_header_sram.u_macro/rclk 38.5
+    u_column2.u_staging_sram0.u_macro/wclk 43.4
+    u_column2.u_staging_sram0.u_macro/rclk 26.8
+    u_column2.u_staging_sram1.u_macro/wclk 48.0
+    u_column2.u_staging_sram1.u_macro/rclk 43.4
+    u_column3.u_header_sram.u_macro/wclk 37.4
+    u_column3.u_header_sram.u_macro/rclk 39.8
+    u_column3.u_staging_sram0.u_macro/wclk 60.7
+    u_column3.u_staging_sram0.u_macro/rclk 49.6
+    u_column3.u_staging_sram1.u_macro/wclk 61.4
+    u_column3.u_staging_sram1.u_macro/rclk 40.9
+    u_column4.u_header_sram.u_macro/wclk 38.4
+    u_column4.u_header_sram.u_macro/rclk 29.1
+    u_column4.u_staging_sram0.u_macro/wclk 29.4
+    u_column4.u_staging_sram0.u_macro/rclk 31.4
+    u_column4.u_staging_sram1.u_macro/wclk 47.4
+    u_column4.u_staging_sram1.u_macro/rclk 40.7
+    u_column5.u_header_sram.u_macro/wclk 30.6
+    u_column5.u_header_sram.u_macro/rclk 39.6
+    u_column5.u_staging_sram0.u_macro/wclk 35.5
+    u_column5.u_staging_sram0.u_macro/rclk 18.0
+    u_column5.u_staging_sram1.u_macro/wclk 53.2
+    u_column5.u_staging_sram1.u_macro/rclk 20.0
+    u_column6.u_header_sram.u_macro/wclk 21.9
+    u_column6.u_header_sram.u_macro/rclk 38.2
+    u_column6.u_staging_sram0.u_macro/wclk 45.6
+    u_column6.u_staging_sram0.u_macro/rclk 55.6
+    u_column6.u_staging_sram1.u_macro/wclk 42.5
+    u_column6.u_staging_sram1.u_macro/rclk 35.9
+    u_column7.u_header_sram.u_macro/wclk 15.0
+    u_column7.u_header_sram.u_macro/rclk 43.6
+    u_column7.u_staging_sram0.u_macro/wclk 40.4
+    u_column7.u_staging_sram0.u_macro/rclk 30.0
+    u_column7.u_staging_sram1.u_macro/wclk 42.1
+    u_column7.u_staging_sram1.u_macro/rclk 7.1
+    u_pool.u_sram0.u_macro/wclk 29.3
+    u_pool.u_sram0.u_macro/rclk 33.7
+    u_pool.u_sram1.u_macro/wclk 38.9
+    u_pool.u_sram1.u_macro/rclk 32.0
+    u_pool.u_sram2.u_macro/wclk 32.9
+    u_pool.u_sram2.u_macro/rclk 33.1
+    u_pool.u_sram3.u_macro/wclk 36.4
+    u_pool.u_sram3.u_macro/rclk 20.5
+}
 set eco_sram_aim_ps 40.0
 set eco_sram_write_aim_ps 44.0
 set eco_sram_window {32.0 48.0}
@@ -542,7 +627,7 @@ set eco_sram_tap_um 20.0
 set eco_sram_flat_hold_gap_ps 8.0
 # a tap whose edge at the nearest pin is slower than this at SS is passed over: the clock slew limit is 60 ps at TT
 set eco_sram_tap_slew_ps 40.0
-set eco_route_only_rounds {9}
+set eco_route_only_rounds {9 13}
 
 proc sram_aim {name} {
     if {[regexp {staging_sram\d\.u_macro/wclk$} $name]} { return $::eco_sram_write_aim_ps }
@@ -667,6 +752,33 @@ proc flavour_deltas {inst pin clock} {
     return $deltas
 }
 
+# as flavour_deltas, over the sizes of eco_sram_sizes_list as well, where a round allows other sizes
+set eco_sram_sizes 0
+set eco_sram_tap_bias_ps 0.0
+set eco_sram_sizes_list {BUFx24 BUFx16f BUFx12f BUFx8 BUFx6f BUFx4 BUFx3}
+proc master_deltas {inst pin clock} {
+    if {!$::eco_sram_sizes} { return [flavour_deltas $inst $pin $clock] }
+    set db [ord::get_db]
+    set original [$inst getMaster]
+    sta::worst_slack_cmd max
+    set base [ss_arrival $pin $clock]
+    set deltas [list $original 0.0]
+    foreach size $::eco_sram_sizes_list {
+        foreach flavour {L R SL} {
+            set master [$db findMaster ${size}_ASAP7_75t_$flavour]
+            if {$master eq "NULL" || $master eq $original} continue
+            $inst swapMaster $master
+            sta::worst_slack_cmd max
+            if {[get_property $pin slew_max] <= $::eco_clock_slew_ps} {
+                lappend deltas $master [expr {[ss_arrival $pin $clock] - $base}]
+            }
+        }
+    }
+    $inst swapMaster $original
+    sta::worst_slack_cmd max
+    return $deltas
+}
+
 proc buffer_like {inst} {
     return [regexp {^BUF} [[$inst getMaster] getName]]
 }
@@ -757,12 +869,14 @@ proc eco_sram_retap {} {
         }
         set clock [sram_pin_clock $pin]
         set aim [sram_aim $name]
-        set flavours [flavour_deltas $inst $pin $clock]
+        set flavours [master_deltas $inst $pin $clock]
         set best [list [expr {abs($lead - $aim)}] [[$inst findITerm A] getNet] [$inst getMaster] 0.0 0.0 $lead]
         foreach tap [sram_taps $inst $clock] {
             lassign $tap net tap_delta distance
+            # a new input loads the tap's net, which then comes later
+            set bias [expr {$net eq [[$inst findITerm A] getNet] ? 0.0 : $::eco_sram_tap_bias_ps}]
             foreach {master flavour_delta} $flavours {
-                set delta [expr {$tap_delta + $flavour_delta}]
+                set delta [expr {$tap_delta + $flavour_delta + $bias}]
                 set new_lead [expr {$lead - $delta}]
                 # a new tap costs a routed net, so it must do better by 2 ps
                 set score [expr {abs($new_lead - $aim) + ($net eq [[$inst findITerm A] getNet] ? 0.0 : 2.0)}]
@@ -780,7 +894,9 @@ proc eco_sram_retap {} {
             incr retapped
         }
         if {$master ne $old_master} {
+            set resized [expr {[$master getWidth] != [$old_master getWidth]}]
             $inst swapMaster $master
+            if {$resized} { $inst setPlacementStatus PLACED }
             incr swapped
         }
         lappend predicted $new_lead
@@ -789,7 +905,7 @@ proc eco_sram_retap {} {
             [$old_master getName]]
     }
     set handle [open [sram_offsets_file] w]
-    puts $handle "# written by the ninth routed round of flow/quadrant/eco.tcl: the own report's SRAM clock lead less this session's"
+    puts $handle "# written by routed round $::eco_round of flow/quadrant/eco.tcl: the own report's SRAM clock lead less this session's"
     puts $handle [list set eco_sram_offsets $offsets]
     close $handle
     set outside [llength [lmap value $predicted { if {$value >= 30.0 && $value <= 50.0} continue; set value }]]
@@ -847,4 +963,85 @@ proc eco_sram_flavours {} {
     set outside [llength [lmap value $leads { if {$value >= 30.0 && $value <= 50.0} continue; set value }]]
     puts [format "eco: %d SRAM hang buffers of other flavour; leads %.1f to %.1f ps, %d outside 30 to 50" $swapped \
         [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $outside]
+}
+
+# vault pins by flavour, in the seventeenth round
+# Own flat report on rounds 13 to 16 (the flow's extraction): the SRAM rounds moved the top's mean CLK_V arrival at
+# FF 0.2 ps earlier, and vault 1's latest port register came 15.1 ps after it there, against 14.9 before. The
+# seventeenth round changes masters alone: a vault pin whose farthest port register lies over 14.5 ps from the mean
+# at SS or FF, as predicted from this session's arrival, the view's latency and each vault's difference between the
+# flat report below and this session before the change, takes the flavour of its hang buffer's size that brings
+# that figure lowest, while its earliest port register at SS stays within eco_vault_early_ps of the mean (CLK_V's
+# skew over the quadrant counts from the vaults' earliest registers, 42.8 ps ahead of their port registers: 97.8 ps
+# against 100 on the release before). The wires stay. A vault pin earlier at FF takes hold from the vault's writes
+# into its column's staging SRAMs, 2.1 ps in flat timing at FF for vault 1, and flat timing read hold there up to
+# 5.7 ps worse than this session does (quadrant-route-14), so the eighteenth and nineteenth rounds hold those
+# inputs to 6 ps more than the margin. The windows below hold for the sixteenth round's database only, which
+# rounds 1 to 16 rebuild; they are the port_spread figures of the own flat report on it (make report-flat).
+set eco_flat_port_windows_16 {
+    SS {0 {-9.5 5.3} 1 {-5.1 9.6} 2 {-5.3 9.5} 3 {-4.2 10.6} 4 {-2.0 12.8} 5 {-9.2 5.6} 6 {-0.8 13.9} 7 {-6.7 8.1}}
+    FF {0 {9.4 20.8} 1 {3.7 15.1} 2 {1.0 12.4} 3 {5.3 16.7} 4 {1.1 12.5} 5 {-1.4 10.0} 6 {8.3 19.7} 7 {13.4 24.8}}
+}
+set eco_vault_trim_bound_ps 14.5
+set eco_vault_early_ps -11.0
+set eco_pin_hold_extra {u_column*.u_staging_sram*.u_macro/wdata_in* 6.0 u_column*.u_staging_sram*.u_macro/wmask_in* 6.0}
+set eco_pin_hold_extra_rounds {18 19}
+
+proc window_worst {windows} {
+    set worst 0.0
+    dict for {corner range} $windows {
+        foreach value $range { set worst [expr {max($worst, abs($value))}] }
+    }
+    return $worst
+}
+
+proc format_window_list {windows} {
+    return [join [lmap {corner range} $windows { format "%s %+.1f..%+.1f" $corner {*}$range }] ", "]
+}
+
+# a vault's port registers from the mean at each corner, this session's prediction plus the vault's offsets
+proc predicted_windows {index views means offsets} {
+    set found {}
+    dict for {corner range} [predicted_ports $index $views $means] {
+        dict set found $corner [lmap value $range { expr {$value + [dict get $offsets $corner]} }]
+    }
+    return $found
+}
+
+proc eco_vault_flavour_trim {} {
+    set views [vault_views]
+    set means {}
+    foreach corner $::eco_trim_corners { dict set means $corner [mean_clock_arrival CLK_V $corner] }
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    foreach index {0 1 2 3 4 5 6 7} {
+        set offsets {}
+        dict for {corner range} [predicted_ports $index $views $means] {
+            lassign $range early late
+            lassign [dict get $::eco_flat_port_windows_16 $corner $index] flat_early flat_late
+            dict set offsets $corner [expr {($flat_early + $flat_late - $early - $late) / 2.0}]
+        }
+        set inst [$block findInst clkvault_hang$index]
+        set original [$inst getMaster]
+        set before [predicted_windows $index $views $means $offsets]
+        set worst_before [window_worst $before]
+        if {$worst_before <= $::eco_vault_trim_bound_ps} continue
+        set best [list $worst_before $original $before]
+        if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$original getName] -> stem]} {
+            foreach flavour {L R SL} {
+                set master [$db findMaster $stem$flavour]
+                if {$master eq "NULL" || $master eq $original} continue
+                $inst swapMaster $master
+                if {[pin_slew_ps $index] > $::eco_clock_slew_ps} continue
+                set windows [predicted_windows $index $views $means $offsets]
+                if {[lindex [dict get $windows SS] 0] < $::eco_vault_early_ps} continue
+                set worst [window_worst $windows]
+                if {$worst < [lindex $best 0] - 0.5} { set best [list $worst $master $windows] }
+            }
+        }
+        $inst swapMaster [lindex $best 1]
+        puts [format "eco: u_vault%d port registers %s with %s; %s with %s" $index [format_window_list [lindex $best 2]] \
+            [[lindex $best 1] getName] [format_window_list $before] [$original getName]]
+    }
+    sta::worst_slack_cmd max
 }
