@@ -635,6 +635,71 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 9,647
+   * - quadrant-lines-1
+     - trial, not kept
+     - quadrant
+     - quadrant-route-15's twelfth round with two trial rounds: lines of clock buffers to four vault pins, stopped in the second round's routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (first round)
+     - \-
+     - \-
+   * - quadrant-route-16
+     - ab8aa11
+     - quadrant
+     - quadrant-route-15 with rounds 13 to 16 (10 SRAM hang buffers on other taps or sizes, 97 hold cells), GDS and views
+     - +58.0 (final, extracted)
+     - +6.2
+     - +3,535.3
+     - \-
+     - +5.0 (final, extracted)
+     - 0
+     - 0
+     - 67,997
+     - 9,652
+   * - quadrant-signoff-16
+     - ab8aa11
+     - quadrant
+     - sign-off of quadrant-route-16, PASS, recorded
+     - \-
+     - +6.2
+     - \-
+     - \-
+     - +5.0 (FF)
+     - \-
+     - clean
+     - \-
+     - 9,652
+   * - quadrant-route-17
+     - ab8aa11
+     - quadrant
+     - quadrant-route-16 with rounds 17 to 19 (two vault hang buffers by flavour, 16 hold cells), GDS and views
+     - +58.0 (final, extracted)
+     - +6.2
+     - +3,535.4
+     - \-
+     - +5.0 (final, extracted)
+     - 0
+     - 0
+     - 68,013
+     - 9,653
+   * - quadrant-signoff-17
+     - ab8aa11
+     - quadrant
+     - sign-off of quadrant-route-17, PASS, recorded
+     - \-
+     - +6.2
+     - \-
+     - \-
+     - +5.0 (FF)
+     - \-
+     - clean
+     - \-
+     - 9,653
 
 Records:
 
@@ -659,3 +724,5 @@ Records:
 - `SRAM clock pins by tap and the late lockup latches: quadrant-route-12 and -13 and quadrant-signoff-13, not kept <sram-taps.rst>`_
 - `CLK_V skew met by the top's latest sinks in the fastest flavour: quadrant-route-14 and quadrant-signoff-14 <latest-sinks.rst>`_
 - `SRAM clock pins joined to taps beside their hang buffers: quadrant-route-15 and quadrant-signoff-15 <sram-retap.rst>`_
+- `vault clock lines from the root, a trial on quadrant-route-15, not kept: quadrant-lines-1 <vault-lines.rst>`_
+- `SRAM clock pins retapped again and vault pins by flavour: quadrant-route-16 and -17, quadrant-signoff-16 and -17 <sram-retap-2.rst>`_
