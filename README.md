@@ -24,7 +24,7 @@ below them above the link pins, the distributor (orange) west of it and the link
 the project's own port-spread and SRAM clock lead reports still fail on the quadrant.**
 vault-signoff-8 and -9 read SIGNOFF PASS on vault-route-6. quadrant-signoff-17 reads SIGNOFF PASS with 29 checks
 on quadrant-route-17, which is quadrant-route-15 with seven more routed rounds (runs/sram-retap-2.rst): the
-thirteenth joins 9 SRAM hang buffers to other taps within 8 um and gives one another size, the fourteenth trims
+thirteenth joins 9 SRAM hang buffers to other taps within 8 um and gives 2 another size, the fourteenth trims
 flavours and repairs hold, the fifteenth and sixteenth repair hold, the seventeenth gives the hang buffers of
 vaults 6 and 7 another flavour, and the eighteenth and nineteenth repair hold with 6 ps more at the staging SRAMs'
 write data. The SRAM pins outside 30 to 50 ps fell from 17 to 12, the review case R10 misses from 6 to 5, and flat
