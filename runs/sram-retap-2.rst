@@ -139,5 +139,9 @@ quadrant-route-17 is the release. Left open: R10 at TT (vault 7) and FF (vaults 
 lead (12 of 56 pins), each in ``signoff/pending``. Rounds 13 to 19 were run by hand in the order that ``flow/flow.mk``
 gives them, with 11 threads (``FLOW_THREADS=11``). The committed flow differs from what ran only in two lines that
 reach no database: round 18's hold message, split before round 19, and the comment at the head of the offsets file
-that rounds 9 and 13 write. No second run from the committed flow was made this session.
+that rounds 9 and 13 write. A second run of the committed rounds (commit 84fa33e) from the twelfth round's database, in a
+build of its own with 11 threads, wrote after each round a database byte for byte the same as the first (SHA-256
+faf35ab9e0156542..., 64e7df6988d64d3f..., d34f837a6eb435c8..., d7b3621236094400..., 1ceaa70545557baa...,
+1c5afaf309f99d72... and f349264154f1bfe5... after rounds 13 to 19); its round 18 logged the split message, 15
+endpoints named by pattern and none of the input ports.
 
