@@ -416,15 +416,17 @@ A read or a write is admitted when all of the following hold:
   or one FLIT (write) not yet reserved, and for a write a pool entry is free,
 * admission is open (no reset, flush or recovery in progress, ``LINK_STATUS`` bit 0).
 
-A vault accepts requests while its ``VAULT_ENABLE`` bit is set, its sleep request is low and it is not
-asleep. A request for any other vault (disabled, going to sleep or still waking) and a bad command need
-only the tag slot, which they take like any request, and are answered with an error response. A refused
-write still takes its data FLIT.
+A vault accepts requests while its ``VAULT_ENABLE`` bit is set, its sleep request is low and its
+``ctl_asleep``, seen through a synchronizer, is low. A waking vault is therefore served again from about the
+time of its SRX, and its requests wait in its header FIFO until after PREA. A request for any other vault
+(disabled, going to sleep or asleep) and a bad command need only the tag slot, which they take like any
+request, and are answered with an error response. A refused write still takes its data FLIT.
 
 A tag slot is taken at admission and freed when the header FLIT of the tag's response is sent on
-``link_rsp_``. The link issues tags in arrival order modulo 512, so at most 256 admitted tags are
-outstanding and at most two more wait in the port, and no live tag is reused. Each request accepted
-at ``link_req_`` gets exactly one response, except the requests that a CLK_Q reset ends.
+``link_rsp_``. The link issues tags in arrival order modulo 512, so at most 256 admitted tags are outstanding
+and at most two more wait in the port, and no live tag is reused. The first tag after a CLK_Q reset may have
+any value. Each request accepted at ``link_req_`` gets exactly one response, except the requests that a CLK_Q
+reset ends.
 
 
 Link response port and credits
@@ -458,7 +460,9 @@ the read buffer again takes the place of a new read in this pacing, and ``req_re
 waits for its turn. ``req_ready`` is also low while:
 
 * ``rst_v_n`` is low, and during the restart sequence after it,
-* ``ctl_sleep_request`` or ``ctl_asleep`` is high,
+* ``ctl_sleep_request`` was high at the edge before,
+* the vault is in self-refresh or in the wake after it, from the edge at which SRE goes out to the edge at
+  which PREA goes out, both included,
 * the queue has no room for one more request, counting the requests on their way into it,
 * a finished write response or miss response is waiting for ``rsp_`` and does not start in that cycle.
 
@@ -481,22 +485,28 @@ Response port
 -------------
 
 ``rsp_valid`` is high in each cycle that ``rsp_flit`` carries a FLIT, at most one a cycle, with no
-backpressure. The FLITs of one response are on consecutive cycles. A read-buffer hit's last FLIT is on
-``rsp_`` at most 6 edges after the edge at which its request was taken. A write's response follows the
+backpressure. The FLITs of one response are on consecutive cycles. A read that hits at its first look-up has
+its last FLIT on ``rsp_`` at most 6 edges after the edge at which it was taken. A write's response follows the
 write's second data beat on the DFI.
 
 Control port
 ------------
 
-``ctl_empty`` falls at the latest at the edge after a request is taken, and rises when the last response
-FLIT of each request held has been sent and no pool read or DRAM burst is outstanding.
+``ctl_empty`` falls at the latest at the edge after a request is taken, and rises at the edge after the last
+response FLIT of each request held has been sent and no pool read or DRAM burst is outstanding.
 
 When ``ctl_sleep_request`` rises, the vault finishes the requests it holds, waits for all banks to be
-precharged and ready, and issues SRE at least tRFC after its last REF. It raises ``ctl_asleep`` in the
-cycle after SRE, or later once the ECC counts last changed have reached its ring node. It issues no REF in
-self-refresh. When ``ctl_sleep_request`` falls, the vault issues SRX (if it had issued SRE), waits tXS,
-drops ``ctl_asleep`` as it issues PREA, and issues REF tRP later. The clock may stop only while
-``ctl_asleep`` is high.
+precharged and ready, and issues SRE at least tRFC after its last REF. It issues no REF in self-refresh.
+``ctl_asleep`` rises at the earliest at the edge after SRE, or later once the ECC counts last changed have
+reached its ring node. It is high only in self-refresh and only when ``ctl_sleep_request`` was high at the
+edge before.
+
+Let f be the first edge at which ``ctl_sleep_request`` is low after it was high. ``ctl_asleep`` is low from
+edge f + 1, and f + 1 is the last edge at which SRE can go out. If the vault has issued SRE, it issues SRX at
+edge f + 2, waits tXS, issues PREA, and issues REF tRP later, with ``ctl_asleep`` low throughout. When a new
+timing set is taken just before SRX, PREA or REF falls due, that command comes one cycle later. A sleep
+request that returns during the wake does not stop the clock. The vault finishes the wake and then enters
+self-refresh again as above. The clock may stop only while ``ctl_asleep`` is high.
 
 ``ctl_clock_request`` is a CLK_R register that is high while a copy of the timing registers or a clear of
 the ECC counts is on its way to the CLK_V side. The vault's CLK_V must run while it is high.
@@ -559,8 +569,8 @@ RDA at edge t
 WRA at edge t
   The controller drives ``dfi_wrdata_en`` high with the block's two beats at edges t+tWL and t+tWL+1.
 
-While ``rst_v_n`` is low, the command is NOP and both enables are low. Read beats that arrive for a read
-cut by a reset are ignored.
+From the edge after the first one at which ``rst_v_n`` is low, the command is NOP and both enables are low.
+Read beats that arrive for a read cut by a reset are ignored.
 
 
 SEC-DED code
@@ -662,9 +672,10 @@ The refresh interval is measured from SRX to the first REF after it. An interval
 reset is not checked, and the REF of the restart sequence starts a new one. A write burst cut by a CLK_V
 reset leaves that block's contents undefined.
 
-Software programs values no larger than the reset values, which are the slowest legal timing, and tRL and
-tWL of at least 1. The testbenches program short values by the ring, for example tRCD 6, tRP 6, tRAS 14,
-tRC 20, tRRD 2, tFAW 10, tRL 6, tWL 4, tWR 6, tRTP 3, tWTR 3, tRFC 40, tREFI 400 and tXS 48.
+Software programs values no larger than the reset values, which are the slowest legal timing, with tRL and tWL
+of at least 1, tREFI of at least 150 and at least 4 x tRFC, and tXS + tRP of at most 2 x tREFI - 4. The other
+values may be 0. The testbenches program short values by the ring, for example tRCD 6, tRP 6, tRAS 14, tRC 20,
+tRRD 2, tFAW 10, tRL 6, tWL 4, tWR 6, tRTP 3, tWTR 3, tRFC 40, tREFI 400 and tXS 48.
 
 A new set of values is taken only outside the restart sequence, with no row open, no read or write data
 pending and no activate choice held. While a set is pending the vault issues no ACT, so such a gap comes
@@ -672,7 +683,7 @@ soon, and it issues no command in the cycle after the set is taken.
 
 After a CLK_V reset the vault runs the restart sequence on the reset values. SRX comes two edges after the
 first edge at which ``rst_v_n`` is high, PREA once tXS has passed, and REF tRP after PREA. ``req_ready``
-rises once tRFC has passed after that REF.
+is first high tRFC + 1 edges after that REF.
 
 
 Register ring
@@ -801,9 +812,10 @@ Vault registers
      - read, write clears
      - 0
 
-A write to any timing register starts a handshake that copies the whole set to the CLK_V side. After a
-CLK_V reset the node copies the set again by itself, so the vault returns to the programmed values without
-software. A CLK_R reset alone starts no copy.
+A write to any timing register starts a handshake that copies the whole set to the CLK_V side. A written set
+is in use from 20 CLK_R cycles after its write acknowledge leaves ``ring_out_``, or from the end of the
+restart sequence if that is later. After a CLK_V reset the node copies the set again by itself, so the vault
+returns to the programmed values without software. A CLK_R reset alone starts no copy.
 
 The ECC counts saturate at ``0xFFFF``. They are kept in CLK_V, cleared by a CLK_V reset and not by a CLK_R
 reset, and copied to the node by a free-running snapshot. While the vault's clock runs, a change is seen by
@@ -849,7 +861,7 @@ Quadrant registers
      - 0
      - bit 0: admission is open
 
-``VAULT_AWAKE``, ``ERROR_RESPONSES`` and ``LINK_STATUS`` follow the logic within a few CLK_R cycles.
+``VAULT_AWAKE``, ``ERROR_RESPONSES`` and ``LINK_STATUS`` follow the logic within 16 CLK_R cycles.
 
 
 Where requests meet
@@ -885,10 +897,11 @@ same block always go to the same vault.
      - the block is not installed if the write was pending when the read was issued or was accepted
        before the install, whatever their relative age (the R3 and S1 cases of the design review).
    * - a read of the other half while a read of the pair is outstanding
-     - the read waits for that fill, with no second activation, so a sequential stream gives one ACT per
-       pair. If it is linked at the RDA (it is the next request to the pair and two miss FIFO entries are
-       free), the fill answers it with a miss response right after the first read's. Otherwise it looks
-       up the read buffer again and is answered from it.
+     - the read waits for that fill. If it is linked at the RDA (it is the next request to the pair and two
+       miss FIFO entries are free), the fill answers it with a miss response right after the first read's.
+       Otherwise it looks up the read buffer again and is answered from it. A sequential stream gives one ACT
+       per pair at six read-buffer entries. With fewer, a fill can replace the block before the look-up again,
+       which then reads the DRAM.
    * - a linked read whose block has an uncorrectable word
      - the linked read's response carries the block as read and tail bit 1, as a read of its own would.
    * - a waiting read whose fill did not install
@@ -919,7 +932,9 @@ same block always go to the same vault.
        ``VAULT_ENABLE`` has left ``ring_out_`` is answered with the error.
    * - a request to a vault that is enabled but going to sleep or waking
      - answered with an error response (tail bit 2), as for a disabled vault, until the vault accepts
-       requests again.
+       requests again. A request admitted 120 CLK_Q cycles or more after the wake's PREA on ``dfiN_`` (or
+       after the write acknowledge of ``VAULT_ENABLE``, if the vault had not entered self-refresh) is
+       served.
    * - a ring read of a gated vault's registers
      - returns the timing registers and the ECC counts as last counted, without waking the vault.
    * - a ring write to a gated vault's timing or count registers
@@ -935,7 +950,8 @@ edge at which its reset is low is lost with the rest. At the quadrant a reset ta
 its clock after the pin falls and ends two cycles after the pin rises, so the ports accept transfers only
 from the third cycle after the rise, and ring frames in the first two CLK_R cycles after it are lost. A
 CLK_Q reset ends all transactions on the link. Both sides of the link drop their outstanding tags at the
-falling edge of ``rst_q_n`` and restart their credits, and FLITs in the two cycles after it are ignored.
+falling edge of ``rst_q_n`` and restart their credits. Response FLITs at the first three CLK_Q edges at
+which ``rst_q_n`` is low are ignored, and no FLIT follows until new requests are admitted.
 
 .. list-table::
    :header-rows: 1

@@ -204,7 +204,7 @@ Vault ordering
 Ordering is kept per 64 B pair, the two 32 B blocks that differ only in ``column[0]``. The guarantee seen at
 the ports is simple. A read returns the contents of its block as left by every write to that block
 accepted before it, and by no write accepted after it. The rules below are what the queue, the read buffer
-and the fills do to keep that guarantee while a sequential stream activates each row only once. "Accepted"
+and the fills do to keep that guarantee while a sequential stream activates each pair only once. "Accepted"
 means taken at ``req_``, which in the quadrant is the order of admission at the link for requests to one
 vault.
 
@@ -244,7 +244,7 @@ Waiting reads
   from the buffer. A read whose block was not installed (uncorrectable, dropped, replaced or invalidated)
   is issued as an ordinary DRAM read, still behind older writes to its pair and still ahead of younger
   ones. Waiting reads look up again one at a time, lowest queue index first, and share with new reads
-  the pace of one read every three cycles. A sequential stream of reads therefore activates each row once.
+  the pace of one read every three cycles. A sequential stream of reads therefore activates each pair once.
 
 Linked reads
   A waiting read can instead be answered from the fill that it waits for. When a read's RDA is chosen,
@@ -328,18 +328,18 @@ therefore keep up one RDA every four cycles, the rate of the data bus, while tRL
 together are at most 16 cycles. At slower timing a miss stream runs at six reads per tRL + latency + 8
 cycles, which is one read every 4.7 cycles at the reset value of tRL and a latency of 4.
 
-A stream of reads to new pairs (a miss stream) therefore reaches one read every four cycles, or 0.6 FLIT
-per CLK_Q cycle before refresh. A sequential stream reads both halves of each pair in turn. The second
-read of a pair is normally accepted before the first one's RDA and is linked to it, so each pair takes
-two slots of the request port's pace, one RDA and one activation. The miss FIFO then limits the stream.
-A linked pair holds two entries, the first for tRL + latency + 8 cycles from its RDA and the second for
-three cycles more, so six entries keep three pairs in flight. At a tRL of 6 the RDA of a pair waits for
-the pair three places ahead to release its second entry, 19 to 21 cycles after that pair's RDA, which
-allows a pair every 6.3 to 7 cycles, or at most 0.69 to 0.76 FLIT per CLK_Q cycle before refresh. Holds
-of the request port while a response waits and refresh take the stream below that bound (the quadrant
-bench's one-vault run reads 0.595). With five entries only two linked pairs fit, which held the stream
-near 0.53. Without the link, each pair would take a third slot for the look-up again, which is two reads
-every nine cycles, or 0.53 FLIT per CLK_Q cycle before refresh.
+A stream of reads to new pairs (a miss stream) therefore reaches one read every four cycles, or 0.6 FLIT per
+CLK_Q cycle before refresh. A sequential stream reads both halves of each pair in turn, with consecutive pairs
+in different banks. The second read of a pair is normally accepted before the first one's RDA and is linked to
+it, so each pair takes two slots of the request port's pace, one RDA and one activation. The miss FIFO then
+limits the stream. A linked pair holds two entries, the first for tRL + latency + 8 cycles from its RDA and
+the second for three cycles more, so six entries keep three pairs in flight. At a tRL of 6 the RDA of a pair
+waits for the pair three places ahead to release its second entry, 19 to 21 cycles after that pair's RDA,
+which allows a pair every 6.3 to 7 cycles, or at most 0.69 to 0.76 FLIT per CLK_Q cycle before refresh. Holds
+of the request port while a response waits and refresh take the stream below that bound (the quadrant bench's
+one-vault run reads 0.595). With five entries only two linked pairs fit, which held the stream near 0.53.
+Without the link, each pair would take a third slot for the look-up again, which is two reads every nine
+cycles, or 0.53 FLIT per CLK_Q cycle before refresh.
 
 
 Packer
@@ -596,20 +596,27 @@ path. The quadrant's budgets are locked limits.
      - CLK_V
      - 650 / 60 ps
      - 600 / 60 ps
-   * - ``ring_in_``, ``ring_out_``, ``scan_in``, ``scan_out``
+   * - ``ring_in_``, ``ring_out_``
      - CLK_R
      - 4 ns / 0
      - 4 ns / 0
+   * - ``scan_in``
+     - CLK_Q
+     - 450 / 40 ps
+     -
+   * - ``scan_out``
+     - CLK_V, falling edge
+     -
+     - 300 / 0 ps
    * - ``rst_v_n``, ``rst_q_n``, ``rst_r_n``
      - asynchronous
      - 1,250, 1,000 and 1,250 ps max
      -
 
-The DFI limits are long because the PHYs sit across the TSV field. The scan ports carry nothing in
-``func`` and take the ring's budget. Each reset input is bounded by ``set_max_delay -ignore_clock_latency``
-to one period of the faster of its clock and CLK_V, so that the first synchronizer stage keeps its settling
-time, and it keeps its hold check. The vault's budgets are derived from the quadrant's and from the SRAMs
-of its column.
+The DFI limits are long because the PHYs sit across the TSV field. Each reset input is bounded by
+``set_max_delay -ignore_clock_latency`` to one period of the faster of its clock and CLK_V, so that the first
+synchronizer stage keeps its settling time, and it keeps its hold check. The vault's budgets are derived from
+the quadrant's and from the SRAMs of its column.
 
 .. list-table::
    :header-rows: 1
@@ -647,11 +654,26 @@ of its column.
      - at most 300 ps of wire, at most 100 ps of column logic, the SRAM's 50 ps setup derated to 55 ps,
        and its clock up to 50 ps ahead of the mean. The minimum is the derated 55 ps SRAM hold less the
        smallest 30 ps clock lead, which also covers a column register's hold.
-   * - ``ring_``, ``rst_r_n``, ``ctl_clock_request``, ``scan_in``, ``scan_out``
+   * - ``ring_``, ``rst_r_n``, ``ctl_clock_request``
      - CLK_R
      - 4 ns
      - 0
      - as the quadrant's ring ports. A ring hop between vaults is a 10 um wire across a channel.
+   * - ``scan_in[0]``
+     - CLK_R
+     - 4 ns
+     - 0
+     - chain 0 enters at the ring node, as the ring ports
+   * - ``scan_in[3:1]``
+     - CLK_V
+     - 540 ps
+     - 15 ps
+     - chains 1 to 3 enter on CLK_V, as the column inputs
+   * - ``scan_out``
+     - CLK_V
+     - 300 ps
+     - 0
+     - every chain leaves from a lockup latch that opens at the falling edge (see "Scan")
 
 Each vault output is driven by a register, and each input except ``ctl_sleep_request`` and the resets is
 captured by a register in the south band, so the vault's part of each path is a register, a buffer and the
@@ -925,14 +947,24 @@ A vault is gated by clearing its bit of ``VAULT_ENABLE``. The steps are:
 #. It waits until the response of every request that it sent to that vault is complete in the vault's
    candidate buffer, so the vault's header FIFO is empty, and raises that vault's ``ctl_sleep_request``.
 #. The vault, once it holds no request (``ctl_empty``), waits for its banks to be precharged and ready,
-   issues SRE (at least tRFC after its last REF) and raises ``ctl_asleep``.
-#. The column's gate control, on the ungated trunk, closes the gate while ``ctl_sleep_request`` is still
-   asserted.
+   issues SRE (at least tRFC after its last REF) and raises ``ctl_asleep`` at the next edge or later.
+#. The column's gate control, on the ungated trunk, closes the gate when it samples ``ctl_sleep_request``
+   and ``ctl_asleep`` both high at one edge.
 
-Setting the bit again opens the gate and drops ``ctl_sleep_request``. The vault issues SRX, waits tXS and
-drops ``ctl_asleep``. Until then the distributor answers requests for that vault with disabled errors,
-as it does from the moment the bit falls. Setting the bit before the vault is asleep cancels the sleep,
-with SRX if SRE was already issued.
+Setting the bit again drops ``ctl_sleep_request``, which opens the gate. Let f be the first edge at which the
+vault samples the request low. ``ctl_asleep`` is low from edge f + 1, and SRX goes out at edge f + 2. Edge
+f + 1 is the last at which SRE can still go out, so an SRE that was already decided is followed at once by
+SRX. The vault then waits tXS, issues PREA and issues REF tRP later. ``ctl_asleep`` is high only in
+self-refresh and only while the request was high at the edge before. The gate control therefore never closes
+the gate on a vault that has begun to leave self-refresh, and a sleep request that returns during the wake
+leaves the clock running. The vault finishes the wake and then enters self-refresh again by the steps above.
+
+The distributor serves a vault while its bit is set, its own sleep request is low and ``ctl_asleep``, seen
+through a synchronizer, is low. It admits requests for a waking vault again a few CLK_Q cycles after
+``ctl_asleep`` falls, at about the time of SRX, and these requests wait in the header FIFO, because the vault
+takes no request before the edge after PREA. Before it admits again, the distributor answers requests for that
+vault with disabled errors, as it does from the moment the bit falls. Setting the bit before the vault is asleep cancels
+the sleep, with SRX if SRE was already issued.
 
 The gate is forced open while CLK_V is in reset, and while any flush, configuration copy or count clear
 with that vault is pending (``ctl_clock_request`` or a column flush). It closes again when the handshake is

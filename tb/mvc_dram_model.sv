@@ -70,6 +70,7 @@ module mvc_dram_model
   longint last_write_beat;
   return_t returns[$];
   int return_latency;
+  int fixed_latency;
 
   // restart after a controller reset: SRX, PREA, REF before anything else
   bit reset_seen;
@@ -216,6 +217,7 @@ module mvc_dram_model
     last_read_beat = -FOREVER;
     last_write_beat = -FOREVER;
     return_latency = READ_LATENCY_MIN;
+    fixed_latency = 0;
     reset_seen = 0;
     started = 0;
     restart_step = 0;
@@ -422,7 +424,10 @@ module mvc_dram_model
     if (cycle - last_write_beat < 2) violation("no idle cycle between write beats and read beats");
     last_read_beat = cycle + READ_BEATS - 1;
 
-    if (returns.size() == 0) return_latency = $urandom_range(READ_LATENCY_MAX, READ_LATENCY_MIN);
+    if (returns.size() == 0) begin
+      if (fixed_latency != 0) return_latency = fixed_latency;
+      else return_latency = $urandom_range(READ_LATENCY_MAX, READ_LATENCY_MIN);
+    end
     first = cycle + return_latency - 1;
     if (returns.size() != 0 && first <= returns[$].at) first = returns[$].at + 1;
     requested = peek(read_window_address);

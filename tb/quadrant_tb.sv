@@ -288,6 +288,19 @@ module quadrant_tb;
     endcase
   endfunction
 
+  function automatic void dram_fixed_latency(int vault, int latency);
+    case (vault)
+      0: g_vault[0].u_dram.fixed_latency = latency;
+      1: g_vault[1].u_dram.fixed_latency = latency;
+      2: g_vault[2].u_dram.fixed_latency = latency;
+      3: g_vault[3].u_dram.fixed_latency = latency;
+      4: g_vault[4].u_dram.fixed_latency = latency;
+      5: g_vault[5].u_dram.fixed_latency = latency;
+      6: g_vault[6].u_dram.fixed_latency = latency;
+      default: g_vault[7].u_dram.fixed_latency = latency;
+    endcase
+  endfunction
+
   function automatic void dram_commit(int vault);
     case (vault)
       0: g_vault[0].u_dram.commit_timing();
@@ -527,8 +540,8 @@ module quadrant_tb;
     ring_write(vault + 1, 8'(index), 16'(value));
   endtask
 
-  // write frames with one idle cycle between them; each comes back as an acknowledge in order
-  task automatic ring_bulk(int hops[$], int registers[$], int values[$]);
+  // write frames with gap idle cycles between them; each comes back as an acknowledge in order
+  task automatic ring_bulk(int hops[$], int registers[$], int values[$], int gap = 1);
     int waited;
     while (u_ring.busy) @(posedge clk_r);
     u_ring.busy = 1;
@@ -542,7 +555,7 @@ module quadrant_tb;
       bulk_data <= 16'(values[i]);
       @(posedge clk_r);
       bulk_valid <= 0;
-      @(posedge clk_r);
+      repeat (gap) @(posedge clk_r);
     end
     waited = 0;
     while (u_ring.received.size() < hops.size() && waited < 4 * RING_NODES) begin
@@ -1125,6 +1138,39 @@ module quadrant_tb;
     u_link.credits_random(80);
     cycles_q(600);
     traffic_on = 0;
+
+    // hits that meet an install into their own entry, at PHY latencies 2 and 4
+    u_link.credits_prompt();
+    wait_answered();
+    for (int latency = 2; latency <= 4; latency += 2) begin
+      for (int padding = 0; padding < 14; padding++) hit_meets_install(latency, padding);
+    end
+    dram_fixed_latency(3, 0);
+  endtask
+
+  // A block of vault 3 with a single error is read, then enough other pairs that the next install targets its
+  // entry again. A miss of another pair follows with padding hits of the partner and six hits of the block, all
+  // queued at once so that the vault takes them as fast as its port allows. At some paddings a hit looks the
+  // block up in the cycle in which the miss's fill picks the block's entry.
+  task automatic hit_meets_install(int latency, int padding);
+    logic [ADDRESS_WIDTH-1:0] block;
+    int row;
+    dram_fixed_latency(3, latency);
+    fresh_row++;
+    row = 1000 + fresh_row;
+    block = block_address(row, 1, 4);
+    dram_inject(3, block, padding % 4, 5 + padding, -1);
+    reference.inject_error(3, block, padding % 4, 5 + padding);
+    u_link.push_read(3, block);
+    wait_answered();
+    for (int pair = 1; pair < READ_BUFFER_ENTRIES / 2; pair++) begin
+      u_link.push_read(3, block_address(row, 2 + pair, 2 * pair));
+      wait_answered();
+    end
+    u_link.push_read(3, block_address(row, 2, 8));
+    for (int k = 0; k < padding; k++) u_link.push_read(3, block ^ 1);
+    for (int k = 0; k < 6; k++) u_link.push_read(3, block);
+    wait_answered();
   endtask
 
   task automatic test_tag_span();
@@ -1452,6 +1498,8 @@ module quadrant_tb;
     traffic_on = 0;
   endtask
 
+  int exit_timing[TIMINGS];
+
   task automatic test_gating();
     logic [ADDRESS_WIDTH-1:0] address;
     int exits;
@@ -1565,6 +1613,47 @@ module quadrant_tb;
     end
     u_link.gap_percent = 0;
     u_link.keep_answers = 0;
+
+    // a vault disabled again while its wake waits out a long tXS
+    exit_timing = FAST_TIMING;
+    exit_timing[REG_TXS] = 300;
+    program_timing('1, exit_timing);
+    for (int v = 0; v < VAULTS; v++) u_link.push_read(v, fresh_block());
+    wait_quiet();
+    for (int gap = 1; gap <= 4; gap++) disable_in_wake(gap % 2 ? 6 : 1, gap);
+  endtask
+
+  // VAULT_ENABLE is set and cleared again by two frames gap + 2 CLK_R cycles apart, so that the vault sees its
+  // sleep request return about 30 to 60 ns after its SRX, well inside tXS. With the request and ctl_asleep both
+  // high the gate closes, so the vault must not report asleep before it has finished the wake and entered
+  // self-refresh again. 2 x tREFI later it must be in self-refresh with one REF since the SRX.
+  task automatic disable_in_wake(int vault, int gap);
+    logic [15:0] disabled;
+    int exits;
+    int refreshes;
+    int violations;
+    disabled = 16'h00FF & ~(16'd1 << vault);
+    ring_write(0, REG_VAULT_ENABLE, disabled);
+    vault_enable = 8'(disabled);
+    wait_awake(vault, 0, $sformatf("disable vault %0d", vault));
+    if (!dram_asleep[vault]) fail($sformatf("vault %0d reported asleep with its DRAM out of self-refresh", vault));
+    exits = dram_exits[vault];
+    refreshes = dram_refreshes[vault];
+    violations = dram_violations[vault];
+    ring_bulk('{0, 0}, '{REG_VAULT_ENABLE, REG_VAULT_ENABLE}, '{16'h00FF, disabled}, gap);
+    repeat (2 * exit_timing[REG_TREFI] + exit_timing[REG_TXS] + 100) @(posedge clk_v);
+    if (dram_exits[vault] != exits + 1 || dram_refreshes[vault] != refreshes + 1)
+      fail($sformatf("vault %0d disabled again in its wake: %0d SRX and %0d REF", vault, dram_exits[vault] - exits,
+                     dram_refreshes[vault] - refreshes));
+    if (!dram_asleep[vault] || dram_violations[vault] != violations)
+      fail($sformatf("vault %0d disabled again in its wake: DRAM %s self-refresh with %0d violations", vault,
+                     dram_asleep[vault] ? "in" : "out of", dram_violations[vault] - violations));
+    wait_awake(vault, 0, $sformatf("vault %0d disabled again in its wake", vault));
+    ring_write(0, REG_VAULT_ENABLE, 16'h00FF);
+    vault_enable = '1;
+    wait_awake(vault, 1, $sformatf("enable vault %0d", vault));
+    u_link.push_read(vault, fresh_block());
+    wait_quiet();
   endtask
 
   task automatic test_reset_q();
@@ -1903,7 +1992,7 @@ module quadrant_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     case (test)
       "workload": watchdog_ns = 20000;
-      "tag_span", "reset_v": watchdog_ns = 40000;
+      "tag_span", "reset_v", "gating": watchdog_ns = 40000;
       default: watchdog_ns = 30000;
     endcase
     start();

@@ -21,6 +21,7 @@ module vault_tb;
     bit write;
     logic [ADDRESS_WIDTH-1:0] address;
     block_t data;
+    int hold;
   } request_t;
 
   // clocks and resets
@@ -219,6 +220,7 @@ module vault_tb;
   int written_blocks[int];
   logic [ADDRESS_WIDTH-1:0] write_responses[$];
   bit sleep_previous;
+  bit sleep_two_back;
   bit pool_waiting;
   int pool_waiting_index;
   int block_reads[int];
@@ -230,6 +232,16 @@ module vault_tb;
   int read_enable_cycles;
   int read_valid_beats;
   bit asleep_previous;
+  bit dram_sleeping;
+  bit waking;
+  bit wake_refresh_due;
+  bit requests_barred;
+  bit restart_pending;
+  int self_refresh_entry_edge;
+  int self_refresh_exit_edge;
+  int wake_precharge_edge;
+  int sleep_fall_edge;
+  int clock_request_edge;
   int clock_request_rises;
   logic clock_request_previous;
   bit ring_reset_previous;
@@ -264,6 +276,7 @@ module vault_tb;
     request.write = write;
     request.address = address;
     request.data = data;
+    request.hold = 0;
     send_queue.push_back(request);
     next_id++;
     return request.id;
@@ -294,6 +307,10 @@ module vault_tb;
     request_t request;
     int index;
     if (presenting || traffic_hold || send_queue.size() == 0) return;
+    if (send_queue[0].hold > 0) begin
+      send_queue[0].hold--;
+      return;
+    end
     if (!in_reset && request_gap_percent > 0 && $urandom_range(99) < request_gap_percent) return;
     if (reference.is_outstanding(next_tag) || reference.is_outstanding(next_tag ^ 9'h100)) return;
     request = send_queue[0];
@@ -501,24 +518,93 @@ module vault_tb;
     if ($isunknown({req_ready, rsp_valid, pool_req_valid, ctl_asleep, ctl_empty}))
       fail("unknown value on req_ready, rsp_valid, pool_req_valid, ctl_asleep or ctl_empty");
     if (ctl_empty === 1'b1 && accepted_last_edge) fail("ctl_empty high in the cycle after an accepted request");
-    if (req_ready === 1'b1 && (sleep_previous && ctl_sleep_request === 1'b1 || asleep_previous && ctl_asleep === 1'b1))
-      fail("req_ready high with ctl_sleep_request or ctl_asleep high");
     if (req_ready === 1'b1 && (u_dram.restart_step != 0 || u_dram.cycle < u_dram.restart_ready - 2))
       fail("req_ready high during the restart sequence");
     if (pool_waiting && (pool_req_valid !== 1'b1 || pool_req_index !== POOL_INDEX_WIDTH'(pool_waiting_index)))
       fail($sformatf("pool request of index %0d withdrawn before its transfer", pool_waiting_index));
     if (ctl_empty === 1'b1 && requests_held() != 0)
       fail($sformatf("ctl_empty high with %0d requests held", requests_held()));
-    if (asleep_previous && ctl_asleep === 1'b0 &&
-        (u_dram.self_refresh || u_dram.cycle - u_dram.self_refresh_exit < u_dram.timing_low[REG_TXS] - 2))
-      fail($sformatf("ctl_asleep fell %0d cycles after SRX (tXS %0d)", u_dram.cycle - u_dram.self_refresh_exit,
-                     u_dram.timing_low[REG_TXS]));
     if (asleep_previous) begin
       if (requests_held() != 0) fail("ctl_asleep high with a request held");
-      if (!u_dram.self_refresh && u_dram.cycle - u_dram.self_refresh_exit > u_dram.timing_high[REG_TXS] + 16)
-        fail("ctl_asleep high with the DRAM out of self-refresh");
       if (!u_dram.banks_precharged()) fail("ctl_asleep high with a bank open");
     end
+  endfunction
+
+  // Self-refresh as the vault's own commands show it. ctl_asleep needs the DRAM in self-refresh and the sleep
+  // request high at the edge before. SRE needs the request high two edges before, SRX follows exactly two
+  // edges after the request is first seen low (three when a timing set is taken then), and the wake is PREA
+  // tXS later and REF tRP after it. No request is taken from the SRE edge through the wake's PREA.
+  function automatic void check_sleep();
+    logic [3:0] command;
+    int exit_edge;
+    command = dfi_command;
+    if (ctl_clock_request !== 1'b0) clock_request_edge = edge_count;
+    if (sleep_previous && ctl_sleep_request !== 1'b1) sleep_fall_edge = edge_count;
+    exit_edge = sleep_fall_edge + 2;
+
+    if (reset_done) begin
+      if (ctl_asleep === 1'b1 && !sleep_previous) fail("ctl_asleep high with ctl_sleep_request low at the edge before");
+      if (ctl_asleep === 1'b1 && (!dram_sleeping || command === DFI_SRX))
+        fail("ctl_asleep high with the DRAM out of self-refresh");
+      if (req_ready === 1'b1 && (sleep_previous || asleep_previous))
+        fail("req_ready high with ctl_sleep_request or ctl_asleep high at the edge before");
+      if (req_ready === 1'b1 && command === DFI_SRE) fail("req_ready high at the SRE edge");
+      if (req_ready === 1'b1 && requests_barred)
+        fail($sformatf("req_ready high %0d edges after SRE, before the wake's PREA",
+                       edge_count - self_refresh_entry_edge));
+      if (dram_sleeping && sleep_fall_edge >= self_refresh_entry_edge - 1 && command !== DFI_SRX &&
+          edge_count > exit_edge + (edge_count - clock_request_edge <= 8))
+        fail($sformatf("no SRX %0d edges after ctl_sleep_request fell", edge_count - sleep_fall_edge));
+      if (waking && edge_count - self_refresh_exit_edge > u_dram.timing_high[REG_TXS] && command !== DFI_PREA)
+        fail($sformatf("no PREA %0d edges after the SRX of a wake", edge_count - self_refresh_exit_edge));
+      if (wake_refresh_due && edge_count - wake_precharge_edge > u_dram.timing_high[REG_TRP] && command !== DFI_REF)
+        fail($sformatf("no REF %0d edges after the PREA of a wake", edge_count - wake_precharge_edge));
+    end
+
+    case (command)
+      DFI_SRE: begin
+        if (reset_done && !sleep_two_back) fail("SRE with ctl_sleep_request low two edges before");
+        dram_sleeping = 1;
+        requests_barred = 1;
+        self_refresh_entry_edge = edge_count;
+      end
+      DFI_SRX: begin
+        if (!restart_pending && reset_done) begin
+          if (!dram_sleeping) fail("SRX outside self-refresh and outside the restart sequence");
+          else if (edge_count != exit_edge && !(edge_count == exit_edge + 1 && edge_count - clock_request_edge <= 8))
+            fail($sformatf("SRX %0d edges after ctl_sleep_request fell", edge_count - sleep_fall_edge));
+        end
+        waking = !restart_pending;
+        dram_sleeping = 0;
+        self_refresh_exit_edge = edge_count;
+      end
+      DFI_PREA: begin
+        if (waking && reset_done && edge_count - self_refresh_exit_edge < u_dram.timing_low[REG_TXS])
+          fail($sformatf("PREA of a wake %0d edges after its SRX", edge_count - self_refresh_exit_edge));
+        wake_refresh_due = waking;
+        waking = 0;
+        requests_barred = 0;
+        wake_precharge_edge = edge_count;
+      end
+      DFI_REF: begin
+        if (wake_refresh_due && reset_done && edge_count - wake_precharge_edge < u_dram.timing_low[REG_TRP])
+          fail($sformatf("REF of a wake %0d edges after its PREA", edge_count - wake_precharge_edge));
+        wake_refresh_due = 0;
+        restart_pending = 0;
+      end
+      DFI_NOP: ;
+      default: begin
+        if (reset_done && (waking || wake_refresh_due || dram_sleeping))
+          fail($sformatf("command %0d between SRE and the REF of the wake", command));
+      end
+    endcase
+  endfunction
+
+  function automatic void reset_sleep_tracking();
+    restart_pending = 1;
+    waking = 0;
+    wake_refresh_due = 0;
+    requests_barred = 0;
   endfunction
 
   function automatic void reset_bookkeeping();
@@ -568,17 +654,20 @@ module vault_tb;
     if (!in_reset) begin
       monitor_response();
       check_ports();
+      check_sleep();
       accepted_last_edge = 0;
       accept_request();
       pool_transfer();
     end else begin
       check_ports();
+      reset_sleep_tracking();
       accepted_last_edge = 0;
       if (!was_in_reset) reset_bookkeeping();
     end
     if (!in_reset && was_in_reset) restart_bookkeeping();
     was_in_reset = in_reset;
     asleep_previous = !in_reset && reset_done && ctl_asleep === 1'b1;
+    sleep_two_back = sleep_previous;
     sleep_previous = ctl_sleep_request === 1'b1;
     pool_waiting = !in_reset && reset_done && pool_req_valid === 1'b1 && pool_req_ready !== 1'b1;
     pool_waiting_index = int'(pool_req_index);
@@ -625,6 +714,17 @@ module vault_tb;
     if (rst_r_n === 1'b0 && ring_reset_previous && reset_done && ring_out_valid !== 1'b0)
       fail("ring_out_valid high while rst_r_n is low");
     ring_reset_previous <= rst_r_n === 1'b0;
+  end
+
+  // the gate may stop the clock only with the DRAM in self-refresh, and a command or data enable held by a
+  // stopped clock would reach the PHY in every cycle
+  always @(posedge clk_v_free) begin
+    if (reset_done && !gate_open && !dram_sleeping)
+      fail($sformatf("CLK_V stopped with the DRAM out of self-refresh, %0d edges after SRX",
+                     edge_count - self_refresh_exit_edge));
+    if (reset_done && !gate_open && (dfi_command !== DFI_NOP || dfi_rddata_en !== 1'b0 || dfi_wrdata_en !== 1'b0))
+      fail($sformatf("CLK_V stopped with command %0d, rddata_en %b, wrdata_en %b on the DFI", dfi_command,
+                     dfi_rddata_en, dfi_wrdata_en));
   end
 
   // a reset of CLK_V in the cycle after a chosen command
@@ -1553,6 +1653,19 @@ module vault_tb;
     wait_idle();
     read_buffer_replacement();
 
+    // hits that meet an install into their own entry, at PHY latencies 2 and 4
+    request_gap_percent = 0;
+    for (int latency = 2; latency <= 4; latency += 2) begin
+      foreach (install_holds[h]) begin
+        for (int padding = 0; padding < 14; padding++) begin
+          hit_meets_install(latency, install_holds[h], padding, 0);
+          hit_meets_install(latency, install_holds[h], padding, 1);
+        end
+      end
+    end
+    u_dram.fixed_latency = 0;
+    request_gap_percent = 10;
+
     // a linked read takes its own block's flags from the fill
     for (int variant = 0; variant < 5; variant++) begin
       logic [ADDRESS_WIDTH-1:0] second;
@@ -1621,6 +1734,41 @@ module vault_tb;
       end
       expect_hits(held, "after replacement");
     end
+  endtask
+
+  // The block is read, then enough other pairs that the next install targets the block's entry again. A miss
+  // follows, then padding hits of the partner and six hits of the block, each as soon as the port takes it, so
+  // that at some paddings a hit looks the block up in the cycle in which the miss's fill picks the block's
+  // entry. Reads are taken three cycles apart, so the first hit is held back by 0, 3 or 4 edges to bring each
+  // phase of that spacing against the fill. One single error sits in the block or in the fill, and every hit
+  // must carry its own block's corrected flag.
+  int install_holds[3] = '{0, 3, 4};
+
+  task automatic hit_meets_install(int latency, int hold, int padding, bit error_in_fill);
+    int row;
+    logic [ADDRESS_WIDTH-1:0] block;
+    logic [ADDRESS_WIDTH-1:0] fill;
+    logic [ADDRESS_WIDTH-1:0] damaged;
+    wait_idle();
+    u_dram.fixed_latency = latency;
+    row = new_row();
+    block = address_of(row, 1, 4);
+    fill = address_of(row, 2, 8);
+    damaged = error_in_fill ? fill : block;
+    u_dram.inject(damaged, padding % 4, 5 + padding);
+    reference.inject_error(0, damaged, padding % 4, 5 + padding);
+    void'(send_read(block));
+    wait_idle();
+    for (int pair = 1; pair < READ_BUFFER_ENTRIES / 2; pair++) begin
+      void'(send_read(address_of(row, 2 + pair, 2 * pair)));
+      wait_idle();
+    end
+    void'(send_read(fill));
+    for (int k = 0; k < padding + 6; k++) begin
+      void'(send_read(k < padding ? block ^ 1 : block));
+      if (k == 0) send_queue[$].hold = hold;
+    end
+    wait_idle();
   endtask
 
   task automatic expect_hits(logic [ADDRESS_WIDTH-1:0] blocks[$], string when);
@@ -1869,6 +2017,7 @@ module vault_tb;
     wait_cycles(4);
     drive_sleep_request(1'b0);
     wait_asleep(0);
+    wait_cycles(4);
     if (u_dram.self_refresh_exit_count != exits + 1)
       fail($sformatf("%0d SRX for one wake", u_dram.self_refresh_exit_count - exits));
     traffic_hold = 0;
@@ -1879,7 +2028,78 @@ module vault_tb;
     wait_idle();
   endtask
 
+  // The request falls for low_edges edges, so that SRX goes out, and returns while the wake waits out tXS or
+  // just after its PREA. The gate may close whenever ctl_asleep and the request are both high, so the vault
+  // must finish the wake and enter self-refresh again before it reports asleep.
+  task automatic sleep_again_in_wake(int low_edges);
+    int entries;
+    int exits;
+    int refreshes;
+    int stopped_edge;
+    int row;
+    wait_idle();
+    traffic_hold = 1;
+    entries = u_dram.self_refresh_entry_count;
+    exits = u_dram.self_refresh_exit_count;
+    drive_sleep_request(1'b1);
+    wait_asleep(1);
+    gate_may_close = 1;
+    wait_cycles(40);
+    refreshes = u_dram.refresh_count;
+    drive_sleep_request(1'b0);
+    wait_cycles(low_edges - 1);
+    drive_sleep_request(1'b1);
+
+    // 2 x tREFI with the request high, long enough for a vault stopped outside self-refresh to miss a REF
+    wait_cycles(2 * u_dram.timing(int'(REG_TREFI)) + u_dram.timing(int'(REG_TXS)) + 100);
+    stopped_edge = edge_count;
+    wait_cycles(8);
+    if (edge_count != stopped_edge)
+      fail($sformatf("sleep again %0d edges into a wake: the clock still runs", low_edges));
+    if (!u_dram.self_refresh) fail($sformatf("sleep again %0d edges into a wake: DRAM out of self-refresh", low_edges));
+    if (u_dram.self_refresh_exit_count != exits + 1 || u_dram.self_refresh_entry_count != entries + 2)
+      fail($sformatf("sleep again %0d edges into a wake: %0d SRE and %0d SRX", low_edges,
+                     u_dram.self_refresh_entry_count - entries, u_dram.self_refresh_exit_count - exits));
+    if (u_dram.refresh_count != refreshes + 1)
+      fail($sformatf("sleep again %0d edges into a wake: %0d REF between the two SRE", low_edges,
+                     u_dram.refresh_count - refreshes));
+
+    gate_may_close = 0;
+    wait_cycles(4);
+    drive_sleep_request(1'b0);
+    wait_cycles(u_dram.timing(int'(REG_TXS)) + 8);
+    traffic_hold = 0;
+    row = new_row();
+    void'(send_read(address_of(row, 4, 9)));
+    void'(send_write(address_of(row, 4, 9)));
+    void'(send_read(address_of(row, 4, 8)));
+    wait_idle();
+  endtask
+
+  // The request is high at one edge only, with the vault idle and a read presented from the next edge. When SRE
+  // goes out it is decided on that edge, and the read must wait for the end of the wake.
+  int single_edge_entries;
+
+  task automatic sleep_for_one_edge(int delay);
+    int entries;
+    int id;
+    wait_idle();
+    wait_cycles(delay);
+    entries = u_dram.self_refresh_entry_count;
+    @(posedge clk_v_free);
+    #(clk_v_period / 4.0);
+    ctl_sleep_request = 1'b1;
+    id = send_read(address_of(new_row(), delay % BANKS, 2 * (delay % 16)));
+    @(posedge clk_v_free);
+    #(clk_v_period / 4.0);
+    ctl_sleep_request = 1'b0;
+    wait_completed(id);
+    wait_idle();
+    if (u_dram.self_refresh_entry_count != entries) single_edge_entries++;
+  endtask
+
   int corrected_expected;
+  int rewake_low_edges[] = '{1, 2, 3, 4, 6, 10, 17, 29, 40, 46, 47, 48, 49, 60};
 
   task automatic test_gating();
     program_timing(short_timing);
@@ -1902,6 +2122,18 @@ module vault_tb;
     wait_cycles(500);
     if (ctl_asleep !== 1'b0) fail("ctl_asleep high after a withdrawn sleep request");
     if (u_dram.self_refresh) fail("DRAM left in self-refresh after a withdrawn sleep request");
+
+    // a request that returns during the wake
+    foreach (rewake_low_edges[i]) sleep_again_in_wake(rewake_low_edges[i]);
+
+    // a request at one edge, with a read behind it
+    request_gap_percent = 0;
+    single_edge_entries = 0;
+    for (int delay = 0; delay < 24; delay++) sleep_for_one_edge(delay);
+    $display("gating: %0d of 24 single-edge sleep requests gave SRE", single_edge_entries);
+    if (single_edge_entries < 12)
+      fail($sformatf("only %0d of 24 single-edge sleep requests gave SRE", single_edge_entries));
+    request_gap_percent = 10;
   endtask
 
   // register ring
@@ -2161,6 +2393,14 @@ module vault_tb;
     read_valid_beats = 0;
     asleep_previous = 0;
     sleep_previous = 0;
+    sleep_two_back = 0;
+    dram_sleeping = 0;
+    reset_sleep_tracking();
+    self_refresh_entry_edge = -1000;
+    self_refresh_exit_edge = -1000;
+    wake_precharge_edge = -1000;
+    sleep_fall_edge = -1000;
+    clock_request_edge = -1000;
     pool_waiting = 0;
     clock_request_rises = 0;
     fresh_row = 100;

@@ -150,6 +150,7 @@ module mvc_vault
   logic                           count_change;
   logic                           snapshot_current;
   logic                           restarting;
+  logic                           dozing;
   logic [15:0]                    corrected_count;
   logic [15:0]                    uncorrectable_count;
 
@@ -164,7 +165,7 @@ module mvc_vault
     .req_header          (req_header[HEADER_WIDTH-1:6]),
     .req_ready           (req_ready),
     .sleep_request       (ctl_sleep_request),
-    .hold                (restarting | ctl_asleep | response_waiting),
+    .hold                (restarting | dozing | response_waiting),
     .stage_read          (stage_read),
     .stage_write         (stage_write),
     .stage_address       (stage_address),
@@ -287,6 +288,7 @@ module mvc_vault
     .snapshot_current   (snapshot_current),
     .asleep             (ctl_asleep),
     .restarting         (restarting),
+    .dozing             (dozing),
     .dfi_command        (dfi_command),
     .dfi_bank           (dfi_bank),
     .dfi_address        (dfi_address),

@@ -124,7 +124,10 @@ module mvc_vault_read_buffer
           valid_q[i] <= 1'b0;
         end else if (install_commit && target_q[i]) begin
           valid_q[i] <= install_ok & ~damaged_q & ~suppressed;
-          corrected_q[i] <= install_corrected;
+          // a hit that still reads a locked entry keeps its block's flag, as it keeps the block's data
+          if (!lock[i]) begin
+            corrected_q[i] <= install_corrected;
+          end
         end
       end
     end

@@ -59,6 +59,7 @@ module mvc_vault_scheduler
   input  logic                         snapshot_current,
   output logic                         asleep,
   output logic                         restarting,
+  output logic                         dozing,
 
   output logic [3:0]                   dfi_command,
   output logic [BANK_WIDTH-1:0]        dfi_bank,
@@ -276,8 +277,11 @@ module mvc_vault_scheduler
         end
         default: state_q <= STATE_EXIT;
       endcase
-      // asleep rises once the counts have reached the ring node, and falls when tXS has passed
-      asleep <= (state_q == STATE_SLEEP & snapshot_current) | (state_q == STATE_PRECHARGE & waking_q & ~issue_precharge & asleep);
+      // asleep rises once the counts have reached the ring node, and is high only in self-refresh and only while
+      // the sleep request was high at the last edge: it falls at the edge at which the request is first seen low,
+      // one edge before SRX, so that a gate decided on the request and asleep of one edge never stops the clock of
+      // a vault that is leaving self-refresh
+      asleep <= (state_q == STATE_SLEEP) & snapshot_current & sleep_request & ~issue_exit;
     end
   end
 
@@ -434,6 +438,9 @@ module mvc_vault_scheduler
   assign miss_reserve_index = open_index_q[0];
   assign response_reserve = issue_write;
   assign restarting = restart_q;
+  // the queue takes no request at the edge at which SRE goes out, in self-refresh, or during the wake up to PREA:
+  // SRE is decided on the sleep request of the edge before the one that the queue's ready register reads
+  assign dozing = issue_enter | (state_q == STATE_SLEEP) | waking_q;
 
   // read data enable tRL after each RDA, for four cycles
   always_comb begin
