@@ -128,34 +128,14 @@ $$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
 
 # The fourth round's flavour swaps move clock edges that its own hold repair judges on the wires of the round
 # before, and left CLK_Q hold at -1.5 ps at SS once extracted (quadrant-route-8), so a fifth round repairs hold alone.
-# The sixth takes late subtrees through their clock gates and aims the vault pins at both corners, and the seventh
-# repairs hold alone after it. The eighth takes buffers above the top's latest CLK_V sinks to the fastest flavour,
-# and changes nothing else. The ninth joins SRAM hang buffers to other taps beside them and routes those nets alone,
-# the tenth trims their flavour on the extracted wires and repairs hold, and the eleventh and twelfth repair hold
-# alone. The thirteenth to sixteenth do the same again from the twelfth's report, with nearer taps and other sizes.
-# The seventeenth trims vault hang buffers by flavour alone, and the eighteenth and nineteenth repair hold with more
-# margin at the staging SRAMs' write inputs. Each routed round takes up again the nets that the routing of the round
-# before left with violations.
+# Rounds 6 to 19 of flow/quadrant/eco.tcl aim clock pins from tables measured on the databases of quadrant-route-8
+# to -16, and run at dff1d10 only; a new layout takes rounds 1 to 5.
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=1 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_2.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=3 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_3.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=4 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_4.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=5 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_5.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=6 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_6.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=7 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_7.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=8 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_8.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=9 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_9.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=10 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_10.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=11 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_11.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=12 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_12.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=13 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_13.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=14 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_14.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=15 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_15.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=16 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_16.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=17 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_17.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=18 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_18.log)
-	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=19 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_19.log)
 
 $$($(1)_DIR)/.final.stamp: $$($(1)_FINAL_START) FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_FINAL_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
