@@ -254,6 +254,27 @@ the same draw:
 The ten vault runs take 3.9 s of simulation together (``rtl_simulation_s``), of which the queue run takes
 about 0.6 s. Survivors 13, 95, 99 and 111 remain.
 
+The repaired sleep and read buffer
+=================================
+
+vault-signoff-10 drew on the RTL of 0dd1f13, in which the queue's hold reads the scheduler's ``waking_q`` through
+the wake and the read buffer keeps a locked entry's corrected flag:
+
+.. code-block:: text
+
+   all      pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   13,all,survived      u_queue.req_header[45] stuck at 1 in 'req_header[45:44] != REQUEST_WRITE'
+   95,control,survived  u_queue.stage_insert stuck at 1 in 'stage_insert && insert_entry_q[i]'
+   99,control,survived  u_ring_node.u_clear.acknowledge_synced stuck at 0 in 'request | acknowledge_synced'
+   103,control,survived u_scheduler.waking_q inverted in 'if (issue_exit) begin'
+   109,control,equivalent 'read_delay_q[k] != 6'd0' stuck at 1
+
+Survivors 13, 95 and 99 are the mutants argued above. Mutant 103 is new and equivalent. It inverts the value
+that ``waking_q`` keeps while the scheduler stays in self-refresh, so the register toggles there, and SRX
+still sets it. Its only reader is the queue's hold, which is already high in self-refresh by the state alone,
+so the altered value is never seen. The draw no longer holds mutant 111.
+
 Not run
 =======
 

@@ -19,16 +19,16 @@ quadrant,timed_endpoints,60329
 quadrant,wire_length_um,1.29604e+06
 vault,bench_burst_bytes_per_cycle,16
 vault,bench_hit_latency_cycles,6
-vault,cell_area_um2,4983.62
+vault,cell_area_um2,4990.98
 vault,core_area_um2,7172.66
 vault,die_area_um2,7565.5
 vault,excepted_endpoints,6427
 vault,exceptions,7
-vault,hold_slack_ns,0.005205
+vault,hold_slack_ns,0.00342
 vault,max_delays_ns,1.25
 vault,period_ns,1.25
-vault,power_mw,6.63043
-vault,setup_slack_ns,0.031049
-vault,synth_cells,24448
+vault,power_mw,6.64771
+vault,setup_slack_ns,0.008228
+vault,synth_cells,24467
 vault,timed_endpoints,28162
-vault,wire_length_um,183793
+vault,wire_length_um,184505

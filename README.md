@@ -20,8 +20,11 @@ The routed quadrant (run quadrant-route-17): the eight vaults in a row at the no
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
-**Status: RTL freeze at 6426790. `signoff` passes at both levels; the design is not yet signed off, because
-the project's own port-spread and SRAM clock lead reports still fail on the quadrant.**
+**Status: RTL freeze at 6426790; the vault's RTL changed after it at 0dd1f13 to mend three faults that
+simulation found (sleep and wake, the SRE edge, a read-buffer hit's corrected flag). vault-signoff-10 reads
+SIGNOFF PASS on the repaired vault (vault-route-7, runs/vault-repair.rst). The quadrant on the repaired vault
+(quadrant-route-18) is being laid out and is not signed off yet; the quadrant rows below and the paragraph that
+follows still describe quadrant-route-17 on the vault before the repair.**
 vault-signoff-8 and -9 read SIGNOFF PASS on vault-route-6. quadrant-signoff-17 reads SIGNOFF PASS with 29 checks
 on quadrant-route-17, which is quadrant-route-15 with seven more routed rounds (runs/sram-retap-2.rst): the
 thirteenth joins 9 SRAM hang buffers to other taps within 8 um and gives 2 another size, the fourteenth trims
@@ -58,36 +61,36 @@ freeze.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on the frozen RTL with the port registers balanced (vault-signoff-7 on vault-route-5 passed 27 before) | vault-signoff-8 on vault-route-6, e4024c9; vault-signoff-9 the same with the record written | met |
-| vault bench, 10 runs | BENCH PASS | 14 of 14 items, with the linked-read checks and the queue run | vault-signoff-7, cc172c4 | met |
-| vault coverage, lines and branches | 90% | 99.3%, 98.8% | vault-signoff-7, cc172c4 | met |
-| vault mutants | 85% and 70% | 29 of 30 (96.7%) and 17 of 20 (85%), 2 equivalent, on the frozen RTL with the queue run; survivors 13 and 99 change no outcome that the specification defines, and 95 and 111 are equivalent (runs/mutants.rst) | vault-signoff-7, cc172c4 | met, survivors argued |
-| vault gate-level bench | every run from every start state | 20 of 20 items pass | vault-signoff-7 | met |
-| vault against its RTL | pass | 6 of 6 items; 19 of 20,809 points rest on 20,000 random cycles | vault-signoff-6 | met |
-| read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-6 | met |
-| burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-6 | met |
+| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, on the repaired RTL (vault-signoff-8 and -9 on vault-route-6 passed before the repair) | vault-signoff-10 on vault-route-7, 0dd1f13 | met |
+| vault bench, 10 runs | BENCH PASS | 14 of 14 items, with the sleep rules of the repaired interface and the hit-meets-install sweep | vault-signoff-10, 0dd1f13 | met |
+| vault coverage, lines and branches | 90% | 99.3% (898 of 904), 98.8% (403 of 408) | vault-signoff-10, 0dd1f13 | met |
+| vault mutants | 85% and 70% | 29 of 30 (96.7%) and 17 of 20 (85%), 1 proved equivalent; survivors 13 and 99 change no outcome that the specification defines, 95 and 103 are equivalent (runs/mutants.rst) | vault-signoff-10, 0dd1f13 | met, survivors argued |
+| vault gate-level bench | every run from every start state | 20 of 20 items pass | vault-signoff-10 | met |
+| vault against its RTL | pass | 6 of 6 items; 325 of 325 outputs and 6,810 of 6,828 registers proved, the other 18 with no difference in 64 random runs of 20,000 cycles | vault-signoff-10 | met |
+| read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-10 | met |
+| burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-10 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
 | quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-17, ab8aa11 | met |
 | quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-17 | met |
 | quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
-| vault cells | about 26,000 planned, ceiling 52,000 | 24,448 synthesized, 22,565 at sign-off (buffers and ties aside), 31,910 placed and routed | vault-signoff-6 | within ceiling |
+| vault cells | about 26,000 planned, ceiling 52,000 | 24,467 synthesized, 22,641 at sign-off (buffers and ties aside), 32,057 placed and routed | vault-signoff-10, vault-route-7 | within ceiling |
 | quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,828 placed, 61,204 after the tree, 67,631 routed, 67,900 after the ninth to twelfth rounds, 68,013 after the thirteenth to nineteenth; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-10, quadrant-signoff-12; quadrant-route-17 | over the plan, within sign-off's ceiling |
-| vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-signoff-6 | met |
+| vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-route-7 | met |
 | quadrant outline | about 2.5:1, channels at most 12 um | die 580.176 x 228.150 um (2.54:1, 132,370 um2), 10.008 um channels | quadrant-route-6 | met |
-| vault setup, func, SS/TT/FF | 0 ps | +28.8 / +178.8 / +212.3 ps | vault-signoff-8 | met |
-| vault hold, func, SS/TT/FF | 0 ps | +15.3 / +9.1 / +2.9 ps, worst from the `req_header[9]` input (+19.6 / +11.7 / +6.1 on vault-route-5) | vault-signoff-8 | met, under the 4 to 6 ps that a block can lose at the top |
-| vault setup, shift, SS | 0 ps | +4,806.6 ps (scan lockup to a scan input) | vault-signoff-8 | met |
-| vault hold, shift, SS/TT/FF | 0 ps | +10.0 / +7.7 / +1.6 ps | vault-signoff-8 | met |
-| vault hold buffers | at most 8% of cell area | 6.98% | vault-route-6, `make report-physical` | met |
-| vault SLVT share | at most 35% | 0.6% | vault-route-6, `make report-physical` | met |
-| vault CLK_V insertion, SS | about 300 ps, at most 350 | 280.8 ps latest register, 262.4 ps mean; port registers 262.7 to 277.5 ps (own script and the SS view) | vault-route-6, `make report-clock-vault` | met |
-| vault CLK_V skew | at most 80 ps | 60.9 ps between register arrivals (own script); vault-signoff-4 read 150 ps in sign-off's `clock_skew_ns`, which later runs were not compared with | vault-route-6 | met by the own script |
-| vault clock slew | 60 ps (sign-off) | 34.9 ps | vault-signoff-6 | met |
-| vault static IR drop | 0.5% | VSS 0.22%, VDD 0.24% (1.67 mV) at 6.69 mW | vault-signoff-8 | met |
-| vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-6 | met |
-| vault equivalence, crossings, structure, port buffers | pass | pass | vault-signoff-6 | met |
-| vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-8's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
+| vault setup, func, SS/TT/FF | 0 ps | +8.2 / +154.8 / +216.0 ps (vault-signoff-8: +28.8 / +178.8 / +212.3) | vault-signoff-10 | met |
+| vault hold, func, SS/TT/FF | 0 ps | +13.6 / +11.4 / +3.4 ps, worst at SS from the `req_header[10]` input and at FF into a read-buffer scan input | vault-signoff-10 | met, under the 4 to 6 ps that a block can lose at the top |
+| vault setup, shift, SS | 0 ps | +4,829.4 ps (scan lockup to a scan input) | vault-signoff-10 | met |
+| vault hold, shift, SS/TT/FF | 0 ps | +10.6 / +10.4 / +3.4 ps | vault-signoff-10 | met |
+| vault hold buffers | at most 8% of cell area | 7.02% | vault-route-7, `make report-physical` | met |
+| vault SLVT share | at most 35% | 0.4% | vault-route-7, `make report-physical` | met |
+| vault CLK_V insertion, SS | about 300 ps, at most 350 | 282.5 ps latest register, 261.0 ps mean (own script on sign-off's parasitics) | vault-route-7, `make report-clock-vault` | met |
+| vault CLK_V skew | at most 80 ps | 59.3 ps between register arrivals (own script); sign-off's `clock_skew_ns` reads 113.7 ps and is not a limit there | vault-route-7 | met by the own script |
+| vault clock slew | 60 ps (sign-off) | 40.8 ps | vault-signoff-10 | met |
+| vault static IR drop | 0.5% | VSS 0.24%, VDD 0.24% (1.69 mV) at 6.65 mW | vault-signoff-10 | met |
+| vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-10 | met |
+| vault equivalence, crossings, structure, port buffers | pass | pass; port registers within 33.5 ps of the mean at SS (sign-off's port skew, limit 62.5) | vault-signoff-10 | met |
+| vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-10's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
 | quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-16 on quadrant-route-16, -15 on quadrant-route-15, -14 on quadrant-route-14, -12 on quadrant-route-10 and -11 on quadrant-route-8 passed too) | quadrant-signoff-17 on quadrant-route-17, ab8aa11 | met |
 | quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.2 ps (SS), hold +6.8 / +5.1 / +5.0 ps (SS/TT/FF); shift setup +98.2 ps (SS), hold +6.8 / +5.1 / +5.1 ps; the flow's final report: setup CLK_V +58.0, CLK_Q +6.2 ps, hold CLK_V +5.0, CLK_Q +5.1, CLK_R +10.5 ps | quadrant-signoff-17, quadrant-route-17 | met |
 | quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and at the end of the routed repair rounds: the sixth, ninth and eleventh stopped with 164, 134 and 136 markers, which the round after each routed again clean; the thirteenth to nineteenth all ended clean; the eighth and seventeenth route nothing; sign-off's routing check passes | quadrant-route-17, quadrant-signoff-17 | met |
