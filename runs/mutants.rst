@@ -255,7 +255,7 @@ The ten vault runs take 3.9 s of simulation together (``rtl_simulation_s``), of 
 about 0.6 s. Survivors 13, 95, 99 and 111 remain.
 
 The repaired sleep and read buffer
-=================================
+==================================
 
 vault-signoff-10 drew on the RTL of 0dd1f13, in which the queue's hold reads the scheduler's ``waking_q`` through
 the wake and the read buffer keeps a locked entry's corrected flag:

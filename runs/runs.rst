@@ -700,6 +700,58 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 9,653
+   * - vault-route-7
+     - 0dd1f13
+     - vault
+     - GDS and views, repaired RTL
+     - +4.5 (final, extracted)
+     - \-
+     - +4,885.4
+     - \-
+     - +3.4
+     - 0
+     - 0
+     - 32,057
+     - 4,991
+   * - vault-signoff-10
+     - 0dd1f13
+     - vault
+     - sign-off, PASS, recorded
+     - +8.2
+     - \-
+     - \-
+     - 0
+     - +3.4 (FF)
+     - \-
+     - clean
+     - \-
+     - 4,991
+   * - quadrant-route-18
+     - 3876b17
+     - quadrant
+     - on vault-route-7, routed rounds 1 to 5, GDS and views
+     - +67.2 (final, extracted)
+     - +6.0
+     - +3,417.6
+     - \-
+     - +5.0 (final, extracted)
+     - 0
+     - 0
+     - 66,502
+     - 9,574
+   * - quadrant-signoff-18
+     - 3876b17
+     - quadrant
+     - sign-off of quadrant-route-18, PASS, recorded
+     - \-
+     - +6.0
+     - \-
+     - \-
+     - +5.0 (FF)
+     - \-
+     - clean
+     - \-
+     - 9,574
 
 Records:
 
@@ -726,3 +778,4 @@ Records:
 - `SRAM clock pins joined to taps beside their hang buffers: quadrant-route-15 and quadrant-signoff-15 <sram-retap.rst>`_
 - `vault clock lines from the root, a trial on quadrant-route-15, not kept: quadrant-lines-1 <vault-lines.rst>`_
 - `SRAM clock pins retapped again and vault pins by flavour: quadrant-route-16 and -17, quadrant-signoff-16 and -17 <sram-retap-2.rst>`_
+- `both levels on the repaired vault: vault-route-7, vault-signoff-10, quadrant-route-18 and quadrant-signoff-18 <vault-repair.rst>`_

@@ -10,54 +10,41 @@ the project's own Tcl on Yosys and OpenROAD.
 
 <img src="runs/vault_route.png" width="150" alt="routed vault, cells coloured by unit">
 
-The routed vault (run vault-route-5): the write path at the south-west beside the pool pins, the read path at
+The routed vault (run vault-route-7): the write path at the south-west beside the pool pins, the read path at
 the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
 in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-17): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-18): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-17): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-18): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
 **Status: RTL freeze at 6426790; the vault's RTL changed after it at 0dd1f13 to mend three faults that
-simulation found (sleep and wake, the SRE edge, a read-buffer hit's corrected flag). vault-signoff-10 reads
-SIGNOFF PASS on the repaired vault (vault-route-7, runs/vault-repair.rst). The quadrant on the repaired vault
-(quadrant-route-18) is being laid out and is not signed off yet; the quadrant rows below and the paragraph that
-follows still describe quadrant-route-17 on the vault before the repair.**
-vault-signoff-8 and -9 read SIGNOFF PASS on vault-route-6. quadrant-signoff-17 reads SIGNOFF PASS with 29 checks
-on quadrant-route-17, which is quadrant-route-15 with seven more routed rounds (runs/sram-retap-2.rst): the
-thirteenth joins 9 SRAM hang buffers to other taps within 8 um and gives 2 another size, the fourteenth trims
-flavours and repairs hold, the fifteenth and sixteenth repair hold, the seventeenth gives the hang buffers of
-vaults 6 and 7 another flavour, and the eighteenth and nineteenth repair hold with 6 ps more at the staging SRAMs'
-write data. The SRAM pins outside 30 to 50 ps fell from 17 to 12, the review case R10 misses from 6 to 5, and flat
-hold at FF rose from +1.7 to +4.4 ps; CLK_V's skew over the quadrant (97.8 ps against 100), CLK_V insertion and
-CLK_Q insertion and skew stay as they were. Every vault's port registers lie within 15 ps of the top's mean at SS,
-7 of 8 at TT and 4 of 8 at FF. Open are R10 at TT (vault 7, 17.7 ps) and FF (vaults 0, 3, 6 and 7, up to 25.0 ps)
-and the SRAM clock lead (12 of 56 pins outside 30 to 50 ps). quadrant-route-16, the first four of those rounds,
-passed sign-off too (quadrant-signoff-16), with vault 1 0.1 ps over at FF. A trial that fed four vault pins from
-lines of clock buffers from the root showed that such a line carries as much wire as the tree, and was not kept
-(runs/vault-lines.rst). quadrant-route-15, signed off by quadrant-signoff-15, was the release before
-(runs/sram-retap.rst); trials on quadrant-route-10 that moved the latest lockup latches one buffer up their trees,
-or put delay cells behind the vaults' outputs for flat hold, left 132 to 446 routing violations and were not kept.
-quadrant-route-11 and quadrant-route-13 were not kept either (runs/clock-closing.rst, runs/sram-taps.rst). The
-mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
+simulation found. `signoff` passes at both levels on the repaired vault; the design is not yet signed off,
+because the project's own clock, flat-timing, port-spread and SRAM clock lead reports fail on the quadrant.**
+The faults were a vault stopped in mid-wake with its DRAM out of self-refresh, a request taken at the SRE edge,
+and a read-buffer hit that reported the installing block's corrected flag; each has a test in the benches that
+fails before the repair. Both levels were laid out again from synthesis (runs/vault-repair.rst).
+vault-signoff-10 reads SIGNOFF PASS with 27 checks on vault-route-7, and quadrant-signoff-18 SIGNOFF PASS with
+29 checks on quadrant-route-18, the quadrant on vault-route-7's views through routed rounds 1 to 5. Rounds 6 to
+19, which took the layouts before the repair from quadrant-route-8 to quadrant-route-17 (runs/clock-closing.rst
+to runs/sram-retap-2.rst), aim clock pins from tables measured on those databases. They stay in
+`flow/quadrant/eco.tcl` and run from `flow/flow.mk` at dff1d10, and the new layout does not take them. Without
+them the own reports on quadrant-route-18 read CLK_V skew 115.2 ps (limit 100), CLK_Q insertion 361.8 ps (limit
+350), flat CLK_R hold -6.2 to -9.0 ps at the CLK_R reset synchronizer's first stage, review case R10 met by 1 of
+8 vaults at SS, and 16 of 56 SRAM clock pins outside 30 to 50 ps; quadrant-route-17 had met the first three and
+R10 at SS, with 12 SRAM pins outside. quadrant-signoff-17 on quadrant-route-17 was the release before, on the
+vault before the repair. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
 
-Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-5 ran on
-the frozen RTL with the flow of c0d16a9, and vault-route-6 with that of e4024c9. quadrant-route-8 ran on
-vault-route-6's views with the flow of e4024c9 to febed86 through four routed rounds and the fifth round of
-bce61fe (runs/clock-balance.rst). quadrant-route-10 is quadrant-route-8's database with the sixth and seventh
-rounds of 8e591da, and its GDS and views (runs/clock-closing.rst). quadrant-route-14 is quadrant-route-10's
-database with the eighth round of 7027876, and its GDS and views (runs/latest-sinks.rst). quadrant-route-15 is
-quadrant-route-14's database with the ninth to twelfth rounds of 6247929, and its GDS and views
-(runs/sram-retap.rst). quadrant-route-16 is quadrant-route-15's database with the thirteenth to sixteenth rounds,
-and quadrant-route-17 quadrant-route-16's with the seventeenth to nineteenth, of ab8aa11, the flow that is committed
-now, each with its GDS and views (runs/sram-retap-2.rst); the quadrant flow runs with 11 threads
-(`FLOW_THREADS=11`). quadrant-route-7
-(runs/port-round.rst) was built on vault-route-5. Rows that name quadrant-route-4 come from the layout before
-freeze.
+Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-7 ran on
+the RTL of 0dd1f13 with the vault flow as it stands, and quadrant-route-18 on vault-route-7's views with the
+flow of 3876b17 (routed rounds 1 to 5), both with 11 threads (`FLOW_THREADS=11`); their sign-off runs and own
+reports were made at 0dd1f13 and 3876b17. Figures in brackets that name an earlier run come from the layouts
+before the repair: quadrant-route-8 to -17 on vault-route-6 and the rounds of their records. Rows that name
+quadrant-route-4 come from the layout before freeze.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -70,12 +57,12 @@ freeze.
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-10 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-10 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor (0.449 before linked reads) | quadrant-signoff-17, ab8aa11 | met |
-| quadrant coverage, lines and branches | 90% | 3 of 3 items pass (99.3% and 98.9% in quadrant-func-1) | quadrant-signoff-17 | met |
-| quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports | runs/mutants.rst, bench of e04cc86 | met, survivors listed |
+| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor, with the re-sleep in the wake and the hit-meets-install sweep | quadrant-signoff-18, 0dd1f13 | met |
+| quadrant coverage, lines and branches | 90% | 99.3% (1,468 of 1,478) and 98.9% (631 of 638) | quadrant-signoff-18 | met |
+| quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports (runs/mutants.rst) | quadrant-signoff-18, 0dd1f13 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,467 synthesized, 22,641 at sign-off (buffers and ties aside), 32,057 placed and routed | vault-signoff-10, vault-route-7 | within ceiling |
-| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,828 placed, 61,204 after the tree, 67,631 routed, 67,900 after the ninth to twelfth rounds, 68,013 after the thirteenth to nineteenth; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-10, quadrant-signoff-12; quadrant-route-17 | over the plan, within sign-off's ceiling |
+| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,713 placed, 60,224 after the tree, 63,444 routed, 66,502 after the five routed rounds; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-18, quadrant-signoff-18 | over the plan, within sign-off's ceiling |
 | vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-route-7 | met |
 | quadrant outline | about 2.5:1, channels at most 12 um | die 580.176 x 228.150 um (2.54:1, 132,370 um2), 10.008 um channels | quadrant-route-6 | met |
 | vault setup, func, SS/TT/FF | 0 ps | +8.2 / +154.8 / +216.0 ps (vault-signoff-8: +28.8 / +178.8 / +212.3) | vault-signoff-10 | met |
@@ -91,22 +78,22 @@ freeze.
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-10 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass; port registers within 33.5 ps of the mean at SS (sign-off's port skew, limit 62.5) | vault-signoff-10 | met |
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-10's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-16 on quadrant-route-16, -15 on quadrant-route-15, -14 on quadrant-route-14, -12 on quadrant-route-10 and -11 on quadrant-route-8 passed too) | quadrant-signoff-17 on quadrant-route-17, ab8aa11 | met |
-| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.2 ps (SS), hold +6.8 / +5.1 / +5.0 ps (SS/TT/FF); shift setup +98.2 ps (SS), hold +6.8 / +5.1 / +5.1 ps; the flow's final report: setup CLK_V +58.0, CLK_Q +6.2 ps, hold CLK_V +5.0, CLK_Q +5.1, CLK_R +10.5 ps | quadrant-signoff-17, quadrant-route-17 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing and at the end of the routed repair rounds: the sixth, ninth and eleventh stopped with 164, 134 and 136 markers, which the round after each routed again clean; the thirteenth to nineteenth all ended clean; the eighth and seventeenth route nothing; sign-off's routing check passes | quadrant-route-17, quadrant-signoff-17 | met |
-| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.17% (15.2 mV) and VDD 1.85% (13.0 mV) at 254.0 mW with the bumps as sources, both worst at column 7's header SRAM (549.95, 82.1 and 82.8 um). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-17 | met |
-| quadrant hold-buffer share | 10% of cell area | 8.22% (793.2 of 9,653.4 um2; 8.15% on quadrant-route-15) | quadrant-route-17, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 5.1% (3,483 of 68,013, most of them clock buffers and gates of the routed rounds) | quadrant-route-17, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 457.8 to 555.6 ps over 53,250 registers, skew 97.8 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest (quadrant-route-15 the same; quadrant-route-14: 456.7 to 553.5 ps, skew 96.9; quadrant-route-10: skew 102.2; quadrant-route-8: skew 107.9) | quadrant-route-17, `make report-clock-quadrant` | met |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 265.7 to 337.6 ps over 10,761 registers, skew 72.0 ps (quadrant-route-15: 265.6 to 337.6 ps; quadrant-route-14: 267.2 to 328.7 ps, skew 61.5; quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-17, `make report-clock-quadrant` | met |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | 8.3 to 68.8 ps ahead of the mean of each pin's launching registers, 12 of 56 pins outside 30 to 50: 6 short, 5 of them on CLK_Q, and 6 long (quadrant-route-15: 7.1 to 61.4 ps, 17 outside; quadrant-route-14: -11.1 to 92.8 ps, 32 outside; quadrant-route-8: 29 outside; its tree stage had read 6.4 to 41.6 ps) | quadrant-route-17, `make report-clock-quadrant` | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: all 8 vaults within 15 ps (largest 12.6 ps, vault 4); TT: 7 of 8 (vault 7 at 17.7 ps); FF: 4 of 8 (vaults 0, 3, 6 and 7 at 20.6, 16.6, 17.6 and 25.0 ps; vault 1 at 15.0). quadrant-route-15 read 13.6 ps at SS, vaults 6 and 7 over at TT (16.5 and 18.1) and the same four at FF (up to 24.6); quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-17 with sign-off's parasitics, `make report-flat` | met at SS, open at TT and FF |
-| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.2, CLK_V +21.3 ps (SS); hold CLK_Q +6.8 / +5.1 / +5.1, CLK_R +28.5 / +18.0 / +9.4, CLK_V +7.2 / +5.7 / +4.4 ps; at FF the worst CLK_V hold is a scan input in vault 0 (quadrant-route-15: CLK_V FF +1.7 ps at u_column6.u_staging_sram1's wdata_in[58], written by vault 6; quadrant-route-14: -2.3 ps) | own flat report on quadrant-route-17 with sign-off's parasitics | met |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +118.9 ps (SS), hold +14.7 / +5.7 / +5.1 ps | own flat report on quadrant-route-17 with sign-off's parasitics | met |
-| packer select slack, SS (R12) | 0 ps | +6.2 ps, the worst CLK_Q path, 0 of 368 select endpoints failing (+6.3 ps on quadrant-route-15, +6.1 on quadrant-route-8) | quadrant-route-17, `make report-packer` | met |
-| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15, equiv 6 of 6, rtl 7 of 7 (13 of 44,352 compare points rest on 20,000 random cycles) | quadrant-signoff-17 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-17's final netlist with vault-signoff-8's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-17 | met |
+| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-17 on quadrant-route-17 and earlier runs on the vault before the repair passed too) | quadrant-signoff-18 on quadrant-route-18, 3876b17 | met |
+| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.0 ps (SS), hold +5.4 / +6.2 / +5.0 ps (SS/TT/FF); shift output setup +104.3 ps (SS), hold +5.4 / +6.2 / +5.0 ps; the flow's final report: setup CLK_V +67.2, CLK_Q +6.0 ps, hold CLK_V +5.3, CLK_Q +5.0, CLK_R +5.9 ps | quadrant-signoff-18, quadrant-route-18 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing; the first routed round stopped with 901 markers and the second with 228 on the nets before, and the third to fifth ended clean; sign-off's routing check passes | quadrant-route-18, quadrant-signoff-18 | met |
+| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.16% (15.1 mV) and VDD 1.85% (13.0 mV) at 253.3 mW with the bumps as sources, both worst at column 7's header SRAM (549.95, 82.1 and 82.8 um). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-18 | met |
+| quadrant hold-buffer share | 10% of cell area | 7.47% (715.4 of 9,573.8 um2; 8.22% on quadrant-route-17) | quadrant-route-18, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 2.1% (1,390 of 66,502) | quadrant-route-18, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 463.3 to 578.5 ps over 53,231 registers, skew 115.2 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest (quadrant-route-17: 457.8 to 555.6 ps, skew 97.8; quadrant-route-8: skew 107.9) | quadrant-route-18, `make report-clock-quadrant` | insertion met, skew open |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 283.8 to 361.8 ps over 10,761 registers, skew 77.9 ps (quadrant-route-17: 265.7 to 337.6 ps, skew 72.0; quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-18, `make report-clock-quadrant` | skew met, insertion open |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -6.7 to 96.7 ps ahead of the mean of each pin's launching registers, 16 of 56 pins outside 30 to 50: 5 short (column 3's staging write clocks, column 7's header write clock and its staging read clocks) and 11 long (five staging read clocks, three of the pool's write clocks and one of its read clocks, column 1's first staging write clock and column 2's header write clock) (quadrant-route-17: 8.3 to 68.8 ps, 12 outside; quadrant-route-8: 29 outside) | quadrant-route-18, `make report-clock-quadrant` | open |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: 1 of 8 vaults within 15 ps (vault 5 at 14.4 ps; the others 15.3 to 18.5 ps, vault 0 early and the rest late); TT: 4 of 8 (vault 7 at 23.0 ps); FF: 2 of 8 (vault 7 at 28.8 ps). quadrant-route-17 read all 8 within 15 ps at SS, 7 at TT and 4 at FF; quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-18 with sign-off's parasitics, `make report-flat` | open |
+| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.0, CLK_V +8.2 ps (SS); hold CLK_Q +5.4 / +6.2 / +5.0, CLK_V +10.9 / +11.4 / +2.1 ps; CLK_R hold -6.2 / -9.0 / -7.4 ps at the CLK_R reset synchronizer's first stage from `rst_r_n` (quadrant-route-17: CLK_R +28.5 / +18.0 / +9.4, CLK_V FF +4.4) | own flat report on quadrant-route-18 with sign-off's parasitics | CLK_R hold open |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +109.3 ps (SS), hold +10.5 / +7.1 / +5.1 ps | own flat report on quadrant-route-18 with sign-off's parasitics | met |
+| packer select slack, SS (R12) | 0 ps | +10.1 ps, 0 of 368 select endpoints failing; the worst CLK_Q path (+6.0 ps) lies in the distributor (+6.2 ps on quadrant-route-17) | quadrant-route-18, `make report-packer` | met |
+| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15 (333 crossings), equiv 6 of 6, rtl 7 of 7 (12 of 11,736 registers' next states rest on 64 random runs of 20,000 cycles) | quadrant-signoff-18 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-18's final netlist with vault-signoff-10's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-18 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -148,19 +135,24 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`, from the project's own reports on quadrant-route-17 with sign-off's parasitics:
-the port-register spread of review case R10 at TT and FF (vault 7 at 17.7 ps at TT; vaults 0, 3, 6 and 7 at FF,
-up to 25.0 ps; every vault is within 15 ps at SS) and the SRAM clock lead (12 of 56 pins outside 30 to 50 ps).
-The top's part of the clock path to vaults 0, 6 and 7 holds 38 to 44 ps of wire, against 21 to 27 ps for vaults 2
-to 5, and wire does not speed up at FF as cells do, so those vaults' port registers come later at FF than at SS by
-more than a hang buffer can trim without breaking SS or CLK_V's skew. A line of clock buffers from the root to the
-pin carried as much wire as the tree (48.2 against 41.3 ps to vault 7), so no top-level path gets round it; what
-remains is a vault tree with a smaller share of its delay in wire, which moves all eight vaults at FF and takes
-hold from the vaults' writes into the staging SRAMs, to be repaired at the top. Of the SRAM pins, 6 come too late
-and 6 too early. Retaps beside the hang buffers missed their predictions by 24.8 ps one way to 19.6 ps the other,
-as each new input loads its tap; the short pins' launching registers lie on 10 to 15 clock leaves each, shared
-with other registers, so a later edge for them moves others too; and the early staging write clocks of column 3
-cannot come later without taking hold from the write data that the vaults launch. Routed rounds that add cells to a
-clean database stopped with 132 to 446 router markers that their later iterations never reduced on
-quadrant-route-10 to -15, and the round after each, which took up the nets that the markers named, routed clean;
-all seven rounds of quadrant-route-16 and -17 routed clean. With the quadrant's function checks on 8 cores, CI from a clean clone with an empty HOME passed all 7 steps in 18.5 minutes (1,111 s, at ab8aa11, while quadrant-signoff-17 and the own reports ran beside it), against an aim of 20; the quadrant's bench and mutants are still the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
+Listed in `signoff/pending`, from the project's own reports on quadrant-route-18 with sign-off's parasitics:
+CLK_V skew over the quadrant (115.2 ps against 100), CLK_Q insertion (361.8 ps against 350), flat CLK_R hold into
+the CLK_R reset synchronizer's first stage (-6.2 to -9.0 ps), review case R10 (1 of 8 vaults within 15 ps at SS,
+4 at TT, 2 at FF) and the SRAM clock lead (16 of 56 pins outside 30 to 50 ps). The new layout takes the five
+routed rounds that judge the database they run on by themselves. The rounds that closed CLK_V skew and CLK_Q
+insertion on the layouts before the repair took the top's late subtrees through their clock gates (the sixth)
+and its latest sinks to the fastest flavour (the eighth); the sixth also aimed the vault pins and SRAM pins from
+offsets measured on quadrant-route-8, and the SRAM and vault-pin rounds after it from later reports, so each needs
+its offsets measured again on quadrant-route-18 before it can run there. Flat timing counts the CLK_R inputs from
+the mean CLK_R arrival over every register, the vaults' too, while the flow's hold repair gives that offset only to
+the ring inputs, not to `rst_r_n`. Even on quadrant-route-17, R10 stayed open at TT and FF: the top's part of the
+clock path to vaults 0, 6 and 7 holds 38 to 44 ps of wire, against 21 to 27 ps for vaults 2 to 5, and wire does
+not speed up at FF as cells do, and a line of clock buffers from the root carried as much wire as the tree
+(runs/vault-lines.rst); what remains there is a vault tree with a smaller share of its delay in wire. Its SRAM
+retaps missed their predictions by up to 24.8 ps as each new input loads its tap (runs/sram-retap-2.rst).
+Routed rounds that add many cells to a clean database stop with router markers that their later iterations do not
+reduce (901 and 228 on quadrant-route-18, 132 to 446 on quadrant-route-10 to -15), and the round after each,
+which takes up the nets that the markers name, routes clean. With the quadrant's function checks on 8 cores, CI
+from a clean clone with an empty HOME passed all 7 steps in 21 minutes (about 1,260 s, at 3876b17, while the
+quadrant's routed rounds ran beside it on 11 threads), against an aim of 20; the quadrant's bench and mutants are
+the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
