@@ -120,8 +120,11 @@ $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/.drt.stamp
 # a repair of the routed design, where the level asks for one
 $(1)_FINAL_START = $$($(1)_DIR)/$$(if $$(wildcard flow/$(1)/eco.tcl),5_3_eco,5_2_route).odb
 
-$$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $$@ $$($(1)_DIR)/5_2_route.odb $(LEVEL_SDC_$(1)) $$($(1)_SETUP) $$(wildcard flow/$(1)/eco.tcl) \
+# the blocks' clock registers, from which the repair finds the mean arrival that flat timing counts port budgets from
+$(1)_CLOCK_FIGURES := $$(foreach block,$(LEVEL_BLOCKS_$(1)),$$(foreach corner,SS FF,$(FLOW_BUILD)/$$(block)/$$(block)_$$(corner)_clocks.tcl))
+
+$$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb $$(if $(FREEZE_BLOCKS),,$$($(1)_CLOCK_FIGURES)) FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/5_2_route.odb $$($(1)_CLOCK_FIGURES) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) $$(wildcard flow/$(1)/eco.tcl) \
 	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/repair.tcl flow/lib/report.tcl \
 	    flow/lib/end_hold.tcl flow/lib/extract.tcl flow/lib/flavour.tcl flow/lib/eco_shift.tcl flow/lib/port_skew.tcl \
 	    constraints/$(1)_shift.sdc
@@ -176,6 +179,14 @@ $$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/.timing_view.stamp
 # a vault's port-register arrival, written with its timing view
 $$($(1)_DIR)/$(1)_%_ports.tcl: $$($(1)_DIR)/$(1)_%.lib ;
 
+# each clock's registers and their mean latency, for a top's port budgets as flat timing counts them
+$$($(1)_DIR)/.clock_registers.stamp: $$($(1)_DIR)/6_final.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \
+	    flow/lib/platform.tcl flow/lib/load.tcl flow/lib/clock_registers.tcl
+
+$$($(1)_DIR)/$(1)_%_clocks.tcl: $$($(1)_DIR)/.clock_registers.stamp
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_CORNER=$$* $(OPENROAD) flow/lib/clock_registers.tcl,$$($(1)_DIR)/7_clock_registers_$$*.log)
+
 # picture of the placed level, cells coloured by unit
 $(FLOW_BUILD)/$(1)_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl flow/lib/image.py
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) $(OPENROAD) flow/lib/image.tcl,$$($(1)_DIR)/3_image.log)
@@ -199,7 +210,7 @@ $(1)-lef: $$($(1)_DIR)/$(1).lef
 $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb ;
 
 $(1)-views: $$($(1)_DIR)/$(1).lef $$(foreach corner,SS TT FF,$$($(1)_DIR)/$(1)_$$(corner).lib) $$($(1)_DIR)/6_final.gds \
-    $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef
+    $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef $$(foreach corner,SS FF,$$($(1)_DIR)/$(1)_$$(corner)_clocks.tcl)
 $(1)-image: $(FLOW_BUILD)/$(1)_place.png
 $(1)-route-image: $(FLOW_BUILD)/$(1)_route.png
 

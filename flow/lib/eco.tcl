@@ -42,23 +42,93 @@ report_stage eco_routed
 # a level's own readings of the routed database before anything changes
 if {[info procs eco_before_repair] ne ""} { eco_before_repair }
 
-# input port budgets at the fast corner
-# A port's budget counts from one register's clock pin, the one nearest the mean arrival over the corners that
-# the session holds. Sign-off holds one corner at a time and so picks another. On quadrant-route-5 this session's
-# pin for CLK_V lay 13.1 ps after the fast corner's mean, and hold from rst_v_n read +6.4 ps here and -6.1 ps at
-# sign-off (quadrant-signoff-7). Endpoints behind the input ports take the margin plus the latest pin's lead on
-# the fast corner's mean.
+# the mean arrival of a clock over every register that flat timing holds, at one corner: the level's own, and each
+# hardened block's at its clock pin's arrival plus the mean latency of the block's registers on that clock, which
+# flow/lib/clock_registers.tcl writes beside the block's views
+proc flat_mean_clock_arrival {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set count [dict size $pins]
+    set sum [expr {$count * [sta::time_sta_ui [dict get $means $corner]]}]
+    set block [ord::get_db_block]
+    foreach level $::blocks {
+        set file [file join $::env(FLOW_BUILD) $level ${level}_${corner}_clocks.tcl]
+        if {![file exists $file]} { error "eco: $file missing; make $level-views writes it" }
+        source $file
+        if {![dict exists $block_clock_registers $clock]} continue
+        set entry [dict get $block_clock_registers $clock]
+        set instances 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $block_master} continue
+            set pin [get_pins [$inst getName]/[dict get $entry port]]
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $arrivals $clock $corner]} { error "eco: no $clock arrival at [get_full_name $pin]" }
+            set time [expr {[sta::time_sta_ui [dict get $arrivals $clock $corner]] + [dict get $entry latency]}]
+            set sum [expr {$sum + [dict get $entry registers] * $time}]
+            incr count [dict get $entry registers]
+            incr instances
+        }
+        if {!$instances} { error "eco: no instance of $block_master for the $level registers" }
+    }
+    return [expr {$sum / double($count)}]
+}
+
+# input port budgets as each timing counts them
+# A port's input delay counts from the register clock pin nearest its clock's mean arrival. This session picked its
+# pin before the parasitics were read, and holds the blocks as views, so its mean is over the level's own registers,
+# as sign-off's is, one corner at a time; flat timing's mean is over every register, the blocks' too. On
+# quadrant-route-5 this session's CLK_V pin lay 13.1 ps after the fast corner's mean, and hold from rst_v_n read
+# +6.4 ps here and -6.1 ps at sign-off (quadrant-signoff-7). Flat timing counted the CLK_R inputs from a mean 105 ps
+# ahead of the top's own at SS, and hold from rst_r_n into the CLK_R reset synchronizer read -6.2 to -9.0 ps there
+# (quadrant-route-18). The endpoints of each port take the margin plus the largest lead of this session's pin for
+# the port's clock on either mean, at either corner.
 sta::worst_slack_cmd max
-set port_offset 0.0
+set port_offsets {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     regexp {^([^,]+),(.*)$} $key -> clock label
     set arrivals [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
-    if {![dict exists $arrivals $clock FF]} continue
-    set offset [expr {[sta::time_sta_ui [dict get $arrivals $clock FF]] - [mean_clock_arrival $clock FF]}]
-    puts "eco: $clock budgets count from $label, [format %+.1f $offset] ps from the fast corner's mean"
-    set port_offset [expr {max($port_offset, $offset)}]
+    set offset [expr {[dict exists $port_offsets $clock] ? [dict get $port_offsets $clock] : 0.0}]
+    foreach corner {SS FF} {
+        if {![dict exists $arrivals $clock $corner]} continue
+        set pin_ps [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+        set own [mean_clock_arrival $clock $corner]
+        set flat [flat_mean_clock_arrival $clock $corner]
+        puts [format "eco: %s budgets count from %s at %s: %+.1f ps from the mean over the level's registers, %+.1f ps from\
+            the mean over every register" $clock $label $corner [expr {$pin_ps - $own}] [expr {$pin_ps - $flat}]]
+        set offset [expr {max($offset, $pin_ps - min($own, $flat))}]
+    }
+    dict set port_offsets $clock $offset
 }
-set port_hold_margin [expr {$eco_hold_margin + $port_offset}]
+
+# the input ports by the clock of the paths that they launch, read from the tag of a path's start; a port that launches
+# no timed path is left out, and one whose clock cannot be read stops the round
+proc input_ports_by_clock {} {
+    set found {}
+    set clocks [lmap clock [all_clocks] { get_name $clock }]
+    foreach port [all_inputs -no_clocks] {
+        set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+        if {![llength $paths]} continue
+        set start [[[lindex $paths 0] path] start_path]
+        if {![regexp {^\S+ \S+ \S+ (\S+) [v^]} [$start tag] -> clock] || $clock ni $clocks} {
+            error "eco: no clock in the tag '[$start tag]' of the path from [get_full_name $port]"
+        }
+        dict lappend found $clock [get_full_name $port]
+    }
+    return $found
+}
+
+# The hold repair takes one margin for every input port and extras by port pattern: the least clock's offset, and for
+# each clock its ports, a bus as one pattern, with the rest of its offset.
+set port_hold_margin [expr {$eco_hold_margin + [tcl::mathfunc::min {*}[dict values $port_offsets]]}]
+set port_extra {}
+dict for {clock ports} [input_ports_by_clock] {
+    if {![dict exists $port_offsets $clock]} { error "eco: no budget pin for $clock, whose ports launch timed paths" }
+    set extra [expr {$eco_hold_margin + [dict get $port_offsets $clock] - $port_hold_margin}]
+    set patterns {}
+    foreach name $ports { dict set patterns [regsub {\[\d+\]$} $name {[*]}] 1 }
+    puts [format "eco: %d input ports on %s held to %.1f ps" [llength $ports] $clock [expr {$port_hold_margin + $extra}]]
+    if {$extra <= 0.0} continue
+    foreach pattern [dict keys $patterns] { lappend port_extra $pattern $extra }
+}
 
 # a level may take setup paths to the fastest flavour first
 if {[info exists eco_setup_swap_margin]} {
@@ -191,10 +261,6 @@ if {$swap_only} {
 } elseif {$route_only} {
     puts "eco: round $eco_round repairs nothing: its changed nets are routed, and the next round repairs hold on their extraction"
 } elseif {[info exists eco_endpoint_hold]} {
-    set port_extra {}
-    if {[info exists eco_port_hold_extra] && $eco_round in $eco_port_skew_rounds} {
-        set port_extra $eco_port_hold_extra
-    }
     # some endpoints may ask for more than the margin in the rounds that a level names
     set pin_extra {}
     if {[info exists eco_pin_hold_extra] && $eco_round in $eco_pin_hold_extra_rounds} {

@@ -28,11 +28,9 @@ set eco_data_slew_ps 300.0
 
 # ports, in the fourth round
 # Port registers later than eco_port_skew_ps on their clock's mean take a faster leaf, 5 ps inside sign-off's 50.
-# Flat timing counts the ring's input budgets from the mean CLK_R arrival over the vaults' registers too, 105.2 ps
-# ahead of the top's own at SS, and read ring_in_valid to the ring node -5.5 ps short of hold there (flat report
-# on quadrant-route-6). The ring inputs' endpoints take that offset on top of their margin.
+# Every round holds the input ports' endpoints to the margin plus the lead of their budgets' pin on the mean arrival
+# that flat timing counts from (flow/lib/eco.tcl), which for CLK_R lies about 105 ps ahead of the top's own at SS.
 set eco_port_skew_ps 45.0
-set eco_port_hold_extra {{ring_in_*} 105.2}
 set eco_port_skew_rounds {4}
 # The own clock report bounds CLK_Q's insertion at 350 ps and CLK_V's at 600 ps at SS on sign-off's parasitics.
 # This session's extraction reads the latest registers of quadrant-route-7 later, CLK_Q 415.8 ps against the
