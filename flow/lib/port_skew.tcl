@@ -161,7 +161,8 @@ proc compare_x {a b} {
     return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
 }
 
-# A group whose swap takes setup below the floor is halved, and groups of up to eight buffers are given up.
+# A group whose swap takes setup below the floor is halved, and groups of up to eight buffers are given up, or of
+# fewer where a level names a smaller size.
 proc swap_group {group floor} {
     set db [ord::get_db]
     set changed {}
@@ -176,7 +177,8 @@ proc swap_group {group floor} {
         lassign $entry inst master
         $inst swapMaster $master
     }
-    if {[llength $group] <= 8} { return 0 }
+    set smallest [expr {[info exists ::eco_swap_group_given_up] ? $::eco_swap_group_given_up : 8}]
+    if {[llength $group] <= $smallest} { return 0 }
     set half [expr {[llength $group] / 2}]
     return [expr {[swap_group [lrange $group 0 [expr {$half - 1}]] $floor] + [swap_group [lrange $group $half end] $floor]}]
 }

@@ -52,8 +52,23 @@ set eco_late_subtrees {
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4 6 8 9 10 13 14 17}
+set eco_clock_trim_rounds {4 6 8 9 10 13 14 17 20 21}
 proc eco_clock_trim {} {
+    if {$::eco_round == 20} {
+        eco_latest_leaves CLK_V $::eco_latest_window_ps
+        eco_slow_early_subtrees CLK_V $::eco_early_subtree_lead_ps
+        eco_clock_trim_weighed
+        set ::eco_sram_window $::eco_sram_window_15
+        set ::eco_sram_tap_um $::eco_sram_tap_um_15
+        set ::eco_sram_sizes 1
+        set ::eco_sram_tap_bias_ps $::eco_sram_tap_bias_15
+        eco_sram_retap
+        return
+    }
+    if {$::eco_round == 21} {
+        eco_sram_flavours
+        return
+    }
     if {$::eco_round == 13} {
         set ::eco_flat_sram_leads $::eco_flat_sram_leads_15
         set ::eco_sram_window $::eco_sram_window_15
@@ -180,7 +195,17 @@ proc top_latest_from_mean {} {
 }
 
 proc eco_before_repair {} {
-    if {$::eco_round != 6} return
+    if {$::eco_round == 20} {
+        set ::eco_flat_port_offsets $::eco_flat_port_offsets_18
+        set ::eco_vault_early_lead $::eco_vault_early_lead_18
+        set ::eco_flat_top_latest $::eco_flat_top_latest_18
+        eco_bounds_from_report
+        eco_sram_offsets_before
+        set ::eco_swap_group_given_up 1
+        set ::eco_vault_series_cell BUFx4_ASAP7_75t_R
+    } elseif {$::eco_round != 6} {
+        return
+    }
     set views [vault_views]
     set means {}
     foreach corner $::eco_trim_corners { dict set means $corner [mean_clock_arrival CLK_V $corner] }
@@ -257,14 +282,32 @@ proc eco_clock_trim_weighed {} {
         set original [$inst getMaster]
         lassign [weighed_error $index $views $means] before before_text before_earliest
         set best [list $original [choice_key $before $before_earliest $top_latest] $before $before_text $before_earliest]
-        foreach size {BUFx24 BUFx16f BUFx12f BUFx8 BUFx6f BUFx5 BUFx4 BUFx3} {
-            foreach flavour {L R SL} {
-                $inst swapMaster [$db findMaster ${size}_ASAP7_75t_$flavour]
-                if {[pin_slew_ps $index] > $::eco_clock_slew_ps} continue
-                lassign [weighed_error $index $views $means] error text earliest
-                set key [choice_key $error $earliest $top_latest]
-                if {$key < [lindex $best 1]} { set best [list [$inst getMaster] $key $error $text $earliest] }
+        set series 0
+        while 1 {
+            foreach size {BUFx24 BUFx16f BUFx12f BUFx8 BUFx6f BUFx5 BUFx4 BUFx3} {
+                foreach flavour {L R SL} {
+                    $inst swapMaster [$db findMaster ${size}_ASAP7_75t_$flavour]
+                    if {[pin_slew_ps $index] > $::eco_clock_slew_ps} continue
+                    lassign [weighed_error $index $views $means] error text earliest
+                    set key [choice_key $error $earliest $top_latest]
+                    if {$key < [lindex $best 1]} { set best [list [$inst getMaster] $key $error $text $earliest] }
+                }
             }
+            # Where a round names a series cell and every choice leaves the vault's earliest register too early for
+            # the skew bound, the hang buffer takes that cell ahead of it, beside it, and is chosen again.
+            if {$series || ![info exists ::eco_vault_series_cell] || [lindex $best 1] < 1000.0} break
+            $inst swapMaster [lindex $best 0]
+            lassign [$inst getLocation] x y
+            set microns [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $::eco_vault_series_cell -load_pins [get_pins clkvault_hang$index/A] \
+                -buffer_name clkvault_series$index -net_name clkvault_series${index}_net \
+                -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+            [[$inst findITerm A] getNet] setSigType CLOCK
+            set series 1
+            lassign [weighed_error $index $views $means] error text earliest
+            set best [list [$inst getMaster] [choice_key $error $earliest $top_latest] $error $text $earliest]
+            puts [format "eco: u_vault%d too early for the skew bound with every choice; %s ahead of its hang buffer: %s, skew %.1f ps" \
+                $index $::eco_vault_series_cell $text [expr {$top_latest - $earliest}]]
         }
         $inst swapMaster [lindex $best 0]
         $inst setPlacementStatus PLACED
@@ -625,7 +668,7 @@ set eco_sram_tap_um 20.0
 set eco_sram_flat_hold_gap_ps 8.0
 # a tap whose edge at the nearest pin is slower than this at SS is passed over: the clock slew limit is 60 ps at TT
 set eco_sram_tap_slew_ps 40.0
-set eco_route_only_rounds {9 13}
+set eco_route_only_rounds {9 13 20}
 
 proc sram_aim {name} {
     if {[regexp {staging_sram\d\.u_macro/wclk$} $name]} { return $::eco_sram_write_aim_ps }
@@ -858,8 +901,14 @@ proc eco_sram_retap {} {
         if {$sram_pin eq ""} continue
         set pin [sta_pin $sram_pin]
         set name [get_full_name $pin]
-        if {![dict exists $::eco_flat_sram_leads $name]} { error "eco: no lead from the report for $name" }
-        set lead [dict get $::eco_flat_sram_leads $name]
+        if {[info exists ::eco_sram_offsets_before]} {
+            # the report's lead before the round, moved as this session sees the pin move since
+            if {![dict exists $::eco_sram_offsets_before $name]} { error "eco: no lead from the report for $name" }
+            set lead [expr {[session_sram_lead $sram_pin] + [dict get $::eco_sram_offsets_before $name]}]
+        } else {
+            if {![dict exists $::eco_flat_sram_leads $name]} { error "eco: no lead from the report for $name" }
+            set lead [dict get $::eco_flat_sram_leads $name]
+        }
         dict set offsets $name [expr {$lead - [session_sram_lead $sram_pin]}]
         if {$lead >= $low && $lead <= $high} {
             lappend predicted $lead
@@ -983,7 +1032,7 @@ set eco_flat_port_windows_16 {
 set eco_vault_trim_bound_ps 14.5
 set eco_vault_early_ps -11.0
 set eco_pin_hold_extra {u_column*.u_staging_sram*.u_macro/wdata_in* 6.0 u_column*.u_staging_sram*.u_macro/wmask_in* 6.0}
-set eco_pin_hold_extra_rounds {18 19}
+set eco_pin_hold_extra_rounds {18 19 21 22}
 
 proc window_worst {windows} {
     set worst 0.0
@@ -1042,4 +1091,220 @@ proc eco_vault_flavour_trim {} {
             [[lindex $best 1] getName] [format_window_list $before] [$original getName]]
     }
     sta::worst_slack_cmd max
+}
+
+# the repaired vault's layout, in rounds 20 to 22
+# quadrant-route-18 (rounds 1 to 5 on vault-route-7's views) read CLK_V skew 115.2 ps over the quadrant against 100,
+# CLK_Q insertion 361.8 ps against 350, R10 met by 1, 4 and 2 vaults of 8 at SS, TT and FF, and 16 of 56 SRAM clock
+# pins outside 30 to 50 ps ahead of their launching registers (own clock and flat reports, sign-off's parasitics).
+# Rounds 6 to 19 closed these on the layouts before the vault's repair from tables measured there; rounds 20 to 22
+# take the same steps with tables measured on quadrant-route-18, which rounds 1 to 5 rebuild with their input port
+# endpoints held as flat timing counts them.
+# The twentieth round reads, before it changes anything, the difference between each table and this session: the
+# vaults' port registers and the SRAM leads as the rounds of the sixth and thirteenth do, and the latest register of
+# each clock. It then takes the late subtrees of CLK_Q and CLK_V through their clock gates to the fastest flavour,
+# with bounds given in the report's terms, the top's latest CLK_V sinks as the eighth round does, each vault pin's
+# hang buffer to the size and flavour that brings its port registers nearest the top's mean at SS and FF within the
+# skew bound, as the sixth does, and the SRAM pins outside 30 to 50 ps to other taps, sizes and flavours, as the
+# thirteenth does. It routes what changed and repairs nothing. The twenty-first reads that extracted, trims the SRAM
+# pins still outside 33 to 47 ps by flavour and repairs hold, and the twenty-second repairs hold alone; both hold a
+# staging SRAM's write data 6 ps above the margin, as rounds 18 and 19 did.
+# Port registers of each vault from the top's mean CLK_V arrival, earliest and latest (port_spread in the own flat
+# report on quadrant-route-18):
+set eco_flat_port_offsets_18 {
+    SS {0 {-15.3 -0.6} 1 {3.8 18.5} 2 {2.9 17.6} 3 {2.0 16.7} 4 {1.1 15.8} 5 {-0.3 14.4} 6 {1.5 16.2} 7 {2.9 17.6}}
+    FF {0 {-1.9 8.5} 1 {6.1 16.5} 2 {6.4 16.8} 3 {5.6 15.9} 4 {3.4 13.7} 5 {6.6 16.9} 6 {13.5 23.8} 7 {18.5 28.8}}
+}
+# In the own clock report on quadrant-route-18 each vault's earliest register lies 41.0 ps ahead of its earliest port
+# register, and the top's latest CLK_V register 58.9 ps after the top's mean (578.5 against 519.6 ps).
+set eco_vault_early_lead_18 41.0
+set eco_flat_top_latest_18 58.9
+# each clock's latest register in that report, and the late and early bounds of its subtrees in the same terms:
+# CLK_Q's insertion is bounded at 350 ps, and CLK_V's skew runs to the top's latest register. CLK_V's subtrees qualify
+# only where all their registers lie beyond the late bound: a trial on quadrant-route-18 with an early bound of 525 ps
+# swapped 72 buffers, took the top's latest register 21 ps earlier and its mean 13 ps earlier, and three vault pins
+# could then not come early enough for R10 within the skew bound. The swaps keep setup above its floor one buffer at a
+# time, where the fourth round gives up groups of eight: there the trial swapped 12 of CLK_Q's 94 candidates.
+set eco_flat_latest_18 {CLK_Q 361.8 CLK_V 578.5}
+set eco_subtree_bounds_18 {CLK_Q {340.0 300.0} CLK_V {565.0 565.0}}
+# each SRAM clock pin's lead ahead of the mean of its launching registers (sram_lead/SS in the own clock report on
+# quadrant-route-18, taken by script from its log)
+set eco_flat_sram_leads_18 {
+    u_column0.u_header_sram.u_macro/wclk 38.0
+    u_column0.u_header_sram.u_macro/rclk 39.0
+    u_column0.u_staging_sram0.u_macro/wclk 37.6
+    u_column0.u_staging_sram0.u_macro/rclk 42.8
+    u_column0.u_staging_sram1.u_macro/wclk 34.6
+    u_column0.u_staging_sram1.u_macro/rclk 57.4
+    u_column1.u_header_sram.u_macro/wclk 41.8
+    u_column1.u_header_sram.u_macro/rclk 38.9
+    u_column1.u_staging_sram0.u_macro/wclk 51.7
+    u_column1.u_staging_sram0.u_macro/rclk 96.7
+    u_column1.u_staging_sram1.u_macro/wclk 49.1
+    u_column1.u_staging_sram1.u_macro/rclk 31.9
+    u_column2.u_header_sram.u_macro/wclk 50.4
+    u_column2.u_header_sram.u_macro/rclk 35.2
+    u_column2.u_staging_sram0.u_macro/wclk 43.2
+    u_column2.u_staging_sram0.u_macro/rclk 92.7
+    u_column2.u_staging_sram1.u_macro/wclk 46.3
+    u_column2.u_staging_sram1.u_macro/rclk 37.7
+    u_column3.u_header_sram.u_macro/wclk 43.1
+    u_column3.u_header_sram.u_macro/rclk 34.4
+    u_column3.u_staging_sram0.u_macro/wclk 27.1
+    u_column3.u_staging_sram0.u_macro/rclk 44.2
+    u_column3.u_staging_sram1.u_macro/wclk 27.8
+    u_column3.u_staging_sram1.u_macro/rclk 32.8
+    u_column4.u_header_sram.u_macro/wclk 41.9
+    u_column4.u_header_sram.u_macro/rclk 45.2
+    u_column4.u_staging_sram0.u_macro/wclk 40.5
+    u_column4.u_staging_sram0.u_macro/rclk 54.8
+    u_column4.u_staging_sram1.u_macro/wclk 34.3
+    u_column4.u_staging_sram1.u_macro/rclk 53.2
+    u_column5.u_header_sram.u_macro/wclk 39.4
+    u_column5.u_header_sram.u_macro/rclk 39.2
+    u_column5.u_staging_sram0.u_macro/wclk 44.8
+    u_column5.u_staging_sram0.u_macro/rclk 33.9
+    u_column5.u_staging_sram1.u_macro/wclk 45.0
+    u_column5.u_staging_sram1.u_macro/rclk 42.9
+    u_column6.u_header_sram.u_macro/wclk 46.9
+    u_column6.u_header_sram.u_macro/rclk 33.6
+    u_column6.u_staging_sram0.u_macro/wclk 34.9
+    u_column6.u_staging_sram0.u_macro/rclk 38.1
+    u_column6.u_staging_sram1.u_macro/wclk 38.4
+    u_column6.u_staging_sram1.u_macro/rclk 36.1
+    u_column7.u_header_sram.u_macro/wclk 23.8
+    u_column7.u_header_sram.u_macro/rclk 43.7
+    u_column7.u_staging_sram0.u_macro/wclk 47.7
+    u_column7.u_staging_sram0.u_macro/rclk 6.9
+    u_column7.u_staging_sram1.u_macro/wclk 46.5
+    u_column7.u_staging_sram1.u_macro/rclk -6.7
+    u_pool.u_sram0.u_macro/wclk 66.1
+    u_pool.u_sram0.u_macro/rclk 54.2
+    u_pool.u_sram1.u_macro/wclk 56.4
+    u_pool.u_sram1.u_macro/rclk 33.7
+    u_pool.u_sram2.u_macro/wclk 57.1
+    u_pool.u_sram2.u_macro/rclk 39.0
+    u_pool.u_sram3.u_macro/wclk 38.5
+    u_pool.u_sram3.u_macro/rclk 35.7
+}
+
+# the top's early CLK_V subtrees, in the twentieth round
+# CLK_V's skew over the quadrant runs from the vaults' earliest registers, 48 ps ahead of the middle of their port
+# registers, to the top's latest, 51 ps after the top's mean in the trial on quadrant-route-18 once its latest sinks had
+# the fastest flavour; R10 holds each vault's port registers within 15 ps of that mean. With the vaults' port
+# registers at the mean, the skew is then 99 ps, and a vault whose pin comes later at FF than at SS, as the far ones
+# do, has no room at FF. Every clock buffer of the top whose registers all lie more than eco_early_subtree_lead_ps
+# ahead of the top's mean at SS, and whose subtree reaches no clock gate, vault or hang buffer, takes the slowest
+# flavour; the mean then comes later while the latest register stays. A swap stands while setup keeps its floor and
+# no swapped register comes later than the mean; the lead counts from this session's mean, whatever its terms.
+set eco_early_subtree_lead_ps 12.0
+
+proc eco_slow_early_subtrees {clock lead_ps} {
+    set db [ord::get_db]
+    sta::worst_slack_cmd max
+    set floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::eco_setup_floor)}]
+    set mean_before [mean_clock_arrival $clock SS]
+    set mean_ff [mean_clock_arrival $clock FF]
+    set bound [expr {$mean_before - $lead_ps}]
+    set early {}
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+    set latest 0.0
+    dict for {pin corners} $latencies {
+        set time [sta::time_sta_ui [dict get $corners SS]]
+        set latest [expr {max($latest, $time)}]
+        if {$time < $bound} { dict set early [sta::sta_to_db_pin $pin] 1 }
+    }
+    set checked {}
+    set candidates {}
+    foreach iterm [dict keys $early] {
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![passes_through $inst] || [drives_gate_or_vault $inst]} break
+            if {[regexp {^(clksram_hang|clkvault_|clocksink_)} [$inst getName]]} break
+            if {[dict exists $checked [$inst getName]]} break
+            dict set checked [$inst getName] 1
+            set below [clock_registers_below $inst]
+            set all_early [expr {[llength $below] > 0}]
+            foreach register $below {
+                if {![dict exists $early $register]} { set all_early 0; break }
+            }
+            if {!$all_early} break
+            if {[regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} { lappend candidates $inst }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    set swapped 0
+    foreach inst [lsort -command compare_names $candidates] {
+        set master [$inst getMaster]
+        regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> stem flavour
+        set slower [$db findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+        if {$slower eq "NULL"} continue
+        $inst swapMaster $slower
+        sta::worst_slack_cmd max
+        set kept [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $floor}]
+        if {$kept} {
+            foreach register [clock_registers_below $inst] {
+                set pin [get_pins [[$register getInst] getName]/CLK]
+                set time [ss_arrival $pin $clock]
+                if {$time ne "" && $time > $mean_before} { set kept 0; break }
+            }
+        }
+        if {$kept} { incr swapped } else { $inst swapMaster $master }
+    }
+    sta::worst_slack_cmd max
+    set latest_after 0.0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set latest_after [expr {max($latest_after, [sta::time_sta_ui [dict get $corners SS]])}]
+    }
+    puts [format "eco: %s early subtrees: %d registers more than %.1f ps ahead of the mean, %d of %d buffers to the slowest\
+        flavour; the top's mean %.1f ps at SS and %.1f ps at FF, %.1f and %.1f ps before; latest %.1f ps, %.1f before; setup %.1f ps" \
+        $clock [dict size $early] $lead_ps $swapped [llength $candidates] [mean_clock_arrival $clock SS] \
+        [mean_clock_arrival $clock FF] $mean_before $mean_ff $latest_after $latest [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# the subtree bounds of the twentieth round in this session's terms: each clock's latest register here less its
+# latest in the report moves the report's bounds
+proc eco_bounds_from_report {} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set bounds {}
+    set early {}
+    dict for {clock pair} $::eco_subtree_bounds_18 {
+        set latest 0.0
+        dict for {pin corners} [dict get $latencies $clock] {
+            set latest [expr {max($latest, [sta::time_sta_ui [dict get $corners SS]])}]
+        }
+        set shift [expr {$latest - [dict get $::eco_flat_latest_18 $clock]}]
+        lassign $pair late low
+        dict set bounds $clock [expr {$late + $shift}]
+        dict set early $clock [expr {$low + $shift}]
+        puts [format "eco: %s latest register %.1f ps here, %.1f ps in the report; subtree bounds %.1f and %.1f ps here" \
+            $clock $latest [dict get $::eco_flat_latest_18 $clock] [dict get $bounds $clock] [dict get $early $clock]]
+    }
+    dict set ::eco_late_subtrees 20 [list bounds $bounds early $early gates 1]
+}
+
+# each SRAM clock pin's report lead less this session's, before the round changes anything
+proc eco_sram_offsets_before {} {
+    uplevel #0 [list source [file join $::env(FLOW_BUILD) vault vault_SS_ports.tcl]]
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set offsets {}
+    foreach inst [lsort -command compare_names [$block getInsts]] {
+        if {![string match clksram_hang* [$inst getName]]} continue
+        set sram_pin [hang_sram_pin $inst]
+        if {$sram_pin eq ""} continue
+        set name [get_full_name [sta_pin $sram_pin]]
+        if {![dict exists $::eco_flat_sram_leads_18 $name]} { error "eco: no lead from the report for $name" }
+        dict set offsets $name [expr {[dict get $::eco_flat_sram_leads_18 $name] - [session_sram_lead $sram_pin]}]
+    }
+    if {[dict size $offsets] != [dict size $::eco_flat_sram_leads_18]} {
+        error "eco: [dict size $offsets] SRAM hang buffers against [dict size $::eco_flat_sram_leads_18] pins in the report"
+    }
+    set values [dict values $offsets]
+    puts [format "eco: SRAM leads in the report %.1f to %+.1f ps from this session's" [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values]]
+    set ::eco_sram_offsets_before $offsets
 }
