@@ -56,7 +56,6 @@ set eco_clock_trim_rounds {4 6 8 9 10 13 14 17 20 21}
 proc eco_clock_trim {} {
     if {$::eco_round == 20} {
         eco_latest_leaves CLK_V $::eco_latest_window_ps
-        eco_slow_early_subtrees CLK_V $::eco_early_subtree_lead_ps
         eco_clock_trim_weighed
         set ::eco_sram_window $::eco_sram_window_15
         set ::eco_sram_tap_um $::eco_sram_tap_um_15
@@ -1106,7 +1105,10 @@ proc eco_vault_flavour_trim {} {
 # with bounds given in the report's terms, the top's latest CLK_V sinks as the eighth round does, each vault pin's
 # hang buffer to the size and flavour that brings its port registers nearest the top's mean at SS and FF within the
 # skew bound, as the sixth does, and the SRAM pins outside 30 to 50 ps to other taps, sizes and flavours, as the
-# thirteenth does. It routes what changed and repairs nothing. The twenty-first reads that extracted, trims the SRAM
+# thirteenth does. It routes what changed and repairs nothing. A trial on quadrant-route-18's database that also took
+# the top's early CLK_V subtrees to the slowest flavour moved the top's mean 1.4 ps later, but slowed the delay line
+# of the CLK_V reset synchronizer's second stage by about 26 ps, and flat timing then read setup from it into vault 6
+# at -18.4 ps at SS, where this session, holding the vault as its view, read +28.2 ps; that step is not taken. The twenty-first reads that extracted, trims the SRAM
 # pins still outside 33 to 47 ps by flavour and repairs hold, and the twenty-second repairs hold alone; both hold a
 # staging SRAM's write data 6 ps above the margin, as rounds 18 and 19 did.
 # Port registers of each vault from the top's mean CLK_V arrival, earliest and latest (port_spread in the own flat
@@ -1186,83 +1188,6 @@ set eco_flat_sram_leads_18 {
     u_pool.u_sram2.u_macro/rclk 39.0
     u_pool.u_sram3.u_macro/wclk 38.5
     u_pool.u_sram3.u_macro/rclk 35.7
-}
-
-# the top's early CLK_V subtrees, in the twentieth round
-# CLK_V's skew over the quadrant runs from the vaults' earliest registers, 48 ps ahead of the middle of their port
-# registers, to the top's latest, 51 ps after the top's mean in the trial on quadrant-route-18 once its latest sinks had
-# the fastest flavour; R10 holds each vault's port registers within 15 ps of that mean. With the vaults' port
-# registers at the mean, the skew is then 99 ps, and a vault whose pin comes later at FF than at SS, as the far ones
-# do, has no room at FF. Every clock buffer of the top whose registers all lie more than eco_early_subtree_lead_ps
-# ahead of the top's mean at SS, and whose subtree reaches no clock gate, vault or hang buffer, takes the slowest
-# flavour; the mean then comes later while the latest register stays. A swap stands while setup keeps its floor and
-# no swapped register comes later than the mean; the lead counts from this session's mean, whatever its terms.
-set eco_early_subtree_lead_ps 12.0
-
-proc eco_slow_early_subtrees {clock lead_ps} {
-    set db [ord::get_db]
-    sta::worst_slack_cmd max
-    set floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::eco_setup_floor)}]
-    set mean_before [mean_clock_arrival $clock SS]
-    set mean_ff [mean_clock_arrival $clock FF]
-    set bound [expr {$mean_before - $lead_ps}]
-    set early {}
-    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
-    set latest 0.0
-    dict for {pin corners} $latencies {
-        set time [sta::time_sta_ui [dict get $corners SS]]
-        set latest [expr {max($latest, $time)}]
-        if {$time < $bound} { dict set early [sta::sta_to_db_pin $pin] 1 }
-    }
-    set checked {}
-    set candidates {}
-    foreach iterm [dict keys $early] {
-        set net [$iterm getNet]
-        while {$net ne "NULL"} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            if {![passes_through $inst] || [drives_gate_or_vault $inst]} break
-            if {[regexp {^(clksram_hang|clkvault_|clocksink_)} [$inst getName]]} break
-            if {[dict exists $checked [$inst getName]]} break
-            dict set checked [$inst getName] 1
-            set below [clock_registers_below $inst]
-            set all_early [expr {[llength $below] > 0}]
-            foreach register $below {
-                if {![dict exists $early $register]} { set all_early 0; break }
-            }
-            if {!$all_early} break
-            if {[regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} { lappend candidates $inst }
-            set net [[$inst findITerm A] getNet]
-        }
-    }
-    set swapped 0
-    foreach inst [lsort -command compare_names $candidates] {
-        set master [$inst getMaster]
-        regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> stem flavour
-        set slower [$db findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
-        if {$slower eq "NULL"} continue
-        $inst swapMaster $slower
-        sta::worst_slack_cmd max
-        set kept [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $floor}]
-        if {$kept} {
-            foreach register [clock_registers_below $inst] {
-                set pin [get_pins [[$register getInst] getName]/CLK]
-                set time [ss_arrival $pin $clock]
-                if {$time ne "" && $time > $mean_before} { set kept 0; break }
-            }
-        }
-        if {$kept} { incr swapped } else { $inst swapMaster $master }
-    }
-    sta::worst_slack_cmd max
-    set latest_after 0.0
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-        set latest_after [expr {max($latest_after, [sta::time_sta_ui [dict get $corners SS]])}]
-    }
-    puts [format "eco: %s early subtrees: %d registers more than %.1f ps ahead of the mean, %d of %d buffers to the slowest\
-        flavour; the top's mean %.1f ps at SS and %.1f ps at FF, %.1f and %.1f ps before; latest %.1f ps, %.1f before; setup %.1f ps" \
-        $clock [dict size $early] $lead_ps $swapped [llength $candidates] [mean_clock_arrival $clock SS] \
-        [mean_clock_arrival $clock FF] $mean_before $mean_ff $latest_after $latest [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
 # the subtree bounds of the twentieth round in this session's terms: each clock's latest register here less its
