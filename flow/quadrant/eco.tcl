@@ -52,7 +52,7 @@ set eco_late_subtrees {
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4 6 8 9 10 13 14 17 20 21}
+set eco_clock_trim_rounds {4 6 8 9 10 13 14 17 20 21 23}
 proc eco_clock_trim {} {
     if {$::eco_round == 20} {
         eco_latest_leaves CLK_V $::eco_latest_window_ps
@@ -66,6 +66,16 @@ proc eco_clock_trim {} {
     }
     if {$::eco_round == 21} {
         eco_sram_flavours
+        return
+    }
+    if {$::eco_round == 23} {
+        eco_latest_gates CLK_V $::eco_latest_window_ps
+        eco_latest_leaves CLK_V $::eco_latest_window_ps
+        set latest [expr {[top_latest_from_mean] + $::eco_top_latest_correction}]
+        set ::eco_vault_early_ps [expr {$latest + $::eco_vault_early_lead_19 - $::eco_skew_aim_23}]
+        puts [format "eco: the top's latest CLK_V register %.1f ps after its mean in flat terms; vault port registers no\
+            earlier than %.1f ps at SS" $latest $::eco_vault_early_ps]
+        eco_vault_flavour_trim
         return
     }
     if {$::eco_round == 13} {
@@ -202,6 +212,20 @@ proc eco_before_repair {} {
         eco_sram_offsets_before
         set ::eco_swap_group_given_up 1
         set ::eco_vault_series_cell BUFx4_ASAP7_75t_R
+    } elseif {$::eco_round == 23} {
+        set views [vault_views]
+        set means {}
+        foreach corner $::eco_trim_corners { dict set means $corner [mean_clock_arrival CLK_V $corner] }
+        set ::eco_vault_offsets_before {}
+        foreach index {0 1 2 3 4 5 6 7} {
+            dict set ::eco_vault_offsets_before $index [vault_flat_offsets $index $views $means $::eco_flat_port_windows_19]
+        }
+        set seen [top_latest_from_mean]
+        set ::eco_top_latest_correction [expr {$::eco_flat_top_latest_19 - $seen}]
+        set ::eco_latest_mean_ps $::eco_latest_mean_23
+        puts [format "eco: the top's latest CLK_V register %.1f ps after its mean here, %.1f ps in flat timing" $seen \
+            $::eco_flat_top_latest_19]
+        return
     } elseif {$::eco_round != 6} {
         return
     }
@@ -424,7 +448,7 @@ proc eco_sram_trim {} {
 set eco_latest_window_ps 6.0
 set eco_latest_passes 4
 set eco_latest_mean_ps {SS 0.8 FF 0.3}
-set eco_swap_only_rounds {8 17}
+set eco_swap_only_rounds {8 17 23}
 
 proc latest_sinks {clock count} {
     set rows {}
@@ -1054,18 +1078,32 @@ proc predicted_windows {index views means offsets} {
     return $found
 }
 
+# each corner's difference between a table of flat port windows and this session's prediction, for one vault
+proc vault_flat_offsets {index views means table} {
+    set offsets {}
+    dict for {corner range} [predicted_ports $index $views $means] {
+        lassign $range early late
+        lassign [dict get $table $corner $index] flat_early flat_late
+        dict set offsets $corner [expr {($flat_early + $flat_late - $early - $late) / 2.0}]
+    }
+    return $offsets
+}
+
 proc eco_vault_flavour_trim {} {
     set views [vault_views]
     set means {}
     foreach corner $::eco_trim_corners { dict set means $corner [mean_clock_arrival CLK_V $corner] }
     set db [ord::get_db]
     set block [ord::get_db_block]
+    set hold_floor ""
+    if {[info exists ::eco_vault_offsets_before]} {
+        set hold_floor [expr {min([worst_hold_ps], $::eco_hold_margin)}]
+    }
     foreach index {0 1 2 3 4 5 6 7} {
-        set offsets {}
-        dict for {corner range} [predicted_ports $index $views $means] {
-            lassign $range early late
-            lassign [dict get $::eco_flat_port_windows_16 $corner $index] flat_early flat_late
-            dict set offsets $corner [expr {($flat_early + $flat_late - $early - $late) / 2.0}]
+        if {[info exists ::eco_vault_offsets_before]} {
+            set offsets [dict get $::eco_vault_offsets_before $index]
+        } else {
+            set offsets [vault_flat_offsets $index $views $means $::eco_flat_port_windows_16]
         }
         set inst [$block findInst clkvault_hang$index]
         set original [$inst getMaster]
@@ -1081,6 +1119,7 @@ proc eco_vault_flavour_trim {} {
                 if {[pin_slew_ps $index] > $::eco_clock_slew_ps} continue
                 set windows [predicted_windows $index $views $means $offsets]
                 if {[lindex [dict get $windows SS] 0] < $::eco_vault_early_ps} continue
+                if {$hold_floor ne "" && [worst_hold_ps] < $hold_floor} continue
                 set worst [window_worst $windows]
                 if {$worst < [lindex $best 0] - 0.5} { set best [list $worst $master $windows] }
             }
@@ -1232,4 +1271,63 @@ proc eco_sram_offsets_before {} {
     puts [format "eco: SRAM leads in the report %.1f to %+.1f ps from this session's" [tcl::mathfunc::min {*}$values] \
         [tcl::mathfunc::max {*}$values]]
     set ::eco_sram_offsets_before $offsets
+}
+
+# the twenty-third round, on quadrant-route-19
+# The own reports on quadrant-route-19 (rounds 1 to 22) read CLK_V skew 102.1 ps, from vault 1's earliest register
+# (473.0 ps) to the top's latest, the chain-end lockup latch of scan chain 2 at 575.1 ps, and R10 met by 8, 7 and 3
+# vaults at SS, TT and FF, vault 0 at 15.0 ps at FF. The latest five sinks hang on column 3's gated tree, whose
+# buffers have the fastest flavour already, behind column 3's clock gate: round 20 had joined column 3's two staging
+# SRAM hang buffers, resized to BUFx24, to the delay line ahead of that gate, and its later edge came some
+# picoseconds later than round 20's own reading before the retap. The twenty-third round changes masters alone: the
+# clock gate of each sink within the window of the latest takes the fastest flavour, with the vault behind it, then
+# the latest sinks' buffers as in round 20, each kept while setup, hold and the top's mean stay within their bounds;
+# then each vault pin whose port registers lie more than 14.5 ps from the mean at SS or FF, as predicted from this
+# session and the own flat report on quadrant-route-19, takes the flavour of its hang buffer's size that brings that
+# nearest, while its earliest port register at SS leaves CLK_V's skew within eco_skew_aim_23 and hold keeps its floor.
+# The tables hold for quadrant-route-19's database only, which rounds 1 to 22 rebuild.
+set eco_flat_port_windows_19 {
+    SS {0 {-5.1 9.5} 1 {-5.5 9.2} 2 {-0.9 13.7} 3 {-0.3 14.3} 4 {-4.3 10.3} 5 {-3.7 11.0} 6 {-5.4 9.3} 7 {-4.9 9.8}}
+    FF {0 {4.7 15.0} 1 {2.4 12.7} 2 {5.4 15.7} 3 {4.1 14.4} 4 {-0.2 10.1} 5 {5.3 15.6} 6 {8.9 19.2} 7 {15.5 25.8}}
+}
+# own clock report on quadrant-route-19: the top's latest CLK_V register 55.6 ps after its mean (575.1 against
+# 519.5 ps), each vault's earliest register 41.0 ps ahead of its earliest port register
+set eco_flat_top_latest_19 55.6
+set eco_vault_early_lead_19 41.0
+set eco_skew_aim_23 99.0
+set eco_latest_mean_23 {SS 0.4 FF 0.3}
+
+# the clock gate above a clock pin, through buffers, or ""
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        if {![passes_through $inst]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc eco_latest_gates {clock window_ps} {
+    sta::worst_slack_cmd max
+    set ::latest_floor(setup) [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::eco_setup_floor)}]
+    set ::latest_floor(hold) [expr {min([worst_hold_ps], $::eco_hold_margin)}]
+    foreach corner {SS FF} { set ::latest_mean($corner) [mean_clock_arrival $clock $corner] }
+    set first [lindex [latest_sinks $clock 1] 0 0]
+    set gates {}
+    foreach row [latest_sinks $clock 300] {
+        lassign $row time pin
+        if {$time < $first - $window_ps} break
+        set gate [gate_above [sta::sta_to_db_pin $pin]]
+        if {$gate eq "" || ![regexp {_ASAP7_75t_(R|L)$} [[$gate getMaster] getName]]} continue
+        dict set gates [$gate getName] $gate
+    }
+    set changed [swap_checked [lsort -command compare_names [dict values $gates]] $clock]
+    puts [format "eco: %s clock gates of the sinks within %.1f ps of the latest: %d of %d to the fastest flavour (%s);\
+        latest %.1f ps, %.1f before; the top's mean %.1f ps at SS and %.1f ps at FF, %.1f and %.1f before" $clock \
+        $window_ps $changed [dict size $gates] [join [dict keys $gates] " "] [lindex [latest_sinks $clock 1] 0 0] $first \
+        [mean_clock_arrival $clock SS] [mean_clock_arrival $clock FF] $::latest_mean(SS) $::latest_mean(FF)]
 }
