@@ -752,6 +752,84 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 9,574
+   * - vault-signoff-11
+     - f0a9b32
+     - vault
+     - sign-off of vault-route-7 again, PASS, recorded
+     - +8.2
+     - \-
+     - \-
+     - 0
+     - +3.4 (FF)
+     - \-
+     - clean
+     - \-
+     - 4,991
+   * - quadrant-clock-1
+     - f0a9b32
+     - quadrant
+     - trial of round 20 on quadrant-route-18, stopped before routing, not kept
+     - \-
+     - +6.0
+     - \-
+     - \-
+     - -11.8 (session, before repair)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - quadrant-clock-2
+     - f0a9b32
+     - quadrant
+     - trial of round 20 on quadrant-route-18, stopped before routing, not kept
+     - \-
+     - +6.1
+     - \-
+     - \-
+     - -13.7 (session, before repair)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - quadrant-clock-3
+     - f0a9b32
+     - quadrant
+     - trial of rounds 20 and 21 on quadrant-route-18, final and own reports, not kept
+     - +28.2 (final, extracted)
+     - +5.5
+     - +3,417.1
+     - \-
+     - +2.4 (final, extracted)
+     - 0
+     - 0
+     - \-
+     - \-
+   * - quadrant-route-19
+     - f9dece2, 9ade8f2
+     - quadrant
+     - on vault-route-7, routed rounds 1 to 5 and 20 to 22, GDS and views
+     - +60.9 (final, extracted)
+     - +10.5
+     - +3,418.9
+     - \-
+     - +5.0 (final, extracted)
+     - 0
+     - 0
+     - 66,938
+     - 9,600
+   * - quadrant-route-20
+     - 2866561
+     - quadrant
+     - quadrant-route-19 and routed round 23, GDS and views
+     - +60.9 (final, extracted)
+     - +10.5
+     - +3,418.9
+     - \-
+     - +5.0 (final, extracted)
+     - 0
+     - 0
+     - 66,938
+     - 9,600
 
 Records:
 
@@ -779,3 +857,4 @@ Records:
 - `vault clock lines from the root, a trial on quadrant-route-15, not kept: quadrant-lines-1 <vault-lines.rst>`_
 - `SRAM clock pins retapped again and vault pins by flavour: quadrant-route-16 and -17, quadrant-signoff-16 and -17 <sram-retap-2.rst>`_
 - `both levels on the repaired vault: vault-route-7, vault-signoff-10, quadrant-route-18 and quadrant-signoff-18 <vault-repair.rst>`_
+- `port budgets as flat timing counts them and clock pins on the repaired vault's layout: vault-signoff-11, quadrant-clock-1 to -3, quadrant-route-19 and -20 and quadrant-signoff-20 <clock-repair.rst>`_

@@ -1276,10 +1276,10 @@ proc eco_sram_offsets_before {} {
 # the twenty-third round, on quadrant-route-19
 # The own reports on quadrant-route-19 (rounds 1 to 22) read CLK_V skew 102.1 ps, from vault 1's earliest register
 # (473.0 ps) to the top's latest, the chain-end lockup latch of scan chain 2 at 575.1 ps, and R10 met by 8, 7 and 3
-# vaults at SS, TT and FF, vault 0 at 15.0 ps at FF. The latest five sinks hang on column 3's gated tree, whose
-# buffers have the fastest flavour already, behind column 3's clock gate: round 20 had joined column 3's two staging
-# SRAM hang buffers, resized to BUFx24, to the delay line ahead of that gate, and its later edge came some
-# picoseconds later than round 20's own reading before the retap. The twenty-third round changes masters alone: the
+# vaults at SS, TT and FF, vault 0 at 15.0 ps at FF. The latest five sinks hang behind the delay line
+# clkdelay_CLK_V_10, whose leaf buffers have the fastest flavour already; round 20 had joined column 3's two staging
+# SRAM hang buffers, resized to BUFx24, to that line after its own reading of the latest sinks, and their edge came
+# later than that reading by some picoseconds. The twenty-third round changes masters alone: the
 # clock gate of each sink within the window of the latest takes the fastest flavour, with the vault behind it, then
 # the latest sinks' buffers as in round 20, each kept while setup, hold and the top's mean stay within their bounds;
 # then each vault pin whose port registers lie more than 14.5 ps from the mean at SS or FF, as predicted from this

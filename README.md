@@ -14,41 +14,43 @@ The routed vault (run vault-route-7): the write path at the south-west beside th
 the south beside the DFI read pins, the formatter and read buffer over the south and east, the request queue
 in the middle and the scheduler and ring node at the north.
 
-<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-18): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
+<img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-20): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
-The routed quadrant (run quadrant-route-18): the eight vaults in a row at the north edge, each column's header
+The routed quadrant (run quadrant-route-20): the eight vaults in a row at the north edge, each column's header
 and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
 below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
 
 **Status: RTL freeze at 6426790; the vault's RTL changed after it at 0dd1f13 to mend three faults that
-simulation found. `signoff` passes at both levels on the repaired vault; the design is not yet signed off,
-because the project's own clock, flat-timing, port-spread and SRAM clock lead reports fail on the quadrant.**
-The faults were a vault stopped in mid-wake with its DRAM out of self-refresh, a request taken at the SRE edge,
-and a read-buffer hit that reported the installing block's corrected flag; each has a test in the benches that
-fails before the repair. Both levels were laid out again from synthesis (runs/vault-repair.rst).
-vault-signoff-10 reads SIGNOFF PASS with 27 checks on vault-route-7, and quadrant-signoff-18 SIGNOFF PASS with
-29 checks on quadrant-route-18, the quadrant on vault-route-7's views through routed rounds 1 to 5. Rounds 6 to
-19, which took the layouts before the repair from quadrant-route-8 to quadrant-route-17 (runs/clock-closing.rst
-to runs/sram-retap-2.rst), aim clock pins from tables measured on those databases. They stay in
-`flow/quadrant/eco.tcl` and run from `flow/flow.mk` at dff1d10, and the new layout does not take them. Without
-them the own reports on quadrant-route-18 read CLK_V skew 115.2 ps (limit 100), CLK_Q insertion 361.8 ps (limit
-350), flat CLK_R hold -6.2 to -9.0 ps at the CLK_R reset synchronizer's first stage, review case R10 met by 1 of
-8 vaults at SS, and 16 of 56 SRAM clock pins outside 30 to 50 ps; quadrant-route-17 had met the first three and
-R10 at SS, with 12 SRAM pins outside. quadrant-signoff-17 on quadrant-route-17 was the release before, on the
-vault before the repair. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
+simulation found. The vault is signed off (vault-signoff-11). The quadrant's layout on the repaired vault,
+quadrant-route-20, meets CLK_V skew, CLK_Q insertion and flat hold again in the project's own reports; its sign-off run,
+quadrant-signoff-20, had not finished at this commit, and the sign-off rows below still name quadrant-signoff-18 on
+quadrant-route-18.
+Review case R10 at FF (3 of 8 vaults, against 4 on the layout before the repair) and the SRAM clock lead (11 of 56
+pins outside 30 to 50 ps) stay open, so the design is not yet signed off.**
+The vault's faults were a vault stopped in mid-wake with its DRAM out of self-refresh, a request taken at the SRE
+edge, and a read-buffer hit that reported the installing block's corrected flag; each has a test in the benches
+that fails before the repair (runs/vault-repair.rst). The first quadrant layout on the repaired vault,
+quadrant-route-18, lacked the routed rounds that aim clock pins, and its hold repair held `rst_r_n` to the top's
+own CLK_R mean where flat timing counts from the mean over every register, about 74 ps earlier at SS. The routed hold
+repair now holds every input port to the mean that flat timing counts from (f9dece2), and routed rounds 20 to 23
+aim the clock pins from tables measured on quadrant-route-18 and -19 (runs/clock-repair.rst). Rounds 6 to 19,
+measured on the layouts before the repair, stay in `flow/quadrant/eco.tcl` and run from `flow/flow.mk` at dff1d10
+only. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
 ## Targets against measured results
 
 Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-7 ran on
-the RTL of 0dd1f13 with the vault flow as it stands, and quadrant-route-18 on vault-route-7's views with the
-flow of 3876b17 (routed rounds 1 to 5), both with 11 threads (`FLOW_THREADS=11`); their sign-off runs and own
-reports were made at 0dd1f13 and 3876b17. Figures in brackets that name an earlier run come from the layouts
-before the repair: quadrant-route-8 to -17 on vault-route-6 and the rounds of their records. Rows that name
-quadrant-route-4 come from the layout before freeze.
+the RTL of 0dd1f13 with the vault flow as it stands. quadrant-route-20 is quadrant-route-19 (vault-route-7's
+views, routed rounds 1 to 5 at f9dece2 and 20 to 22 at 9ade8f2) with routed round 23 at 2866561, all with 11
+threads (`FLOW_THREADS=11`) but round 23 with 4. The own clock and flat reports on quadrant-route-19 and -20 read
+the flow's final netlist and extraction, which gave every figure of quadrant-signoff-18's parasitics to the tenth of
+a picosecond on quadrant-route-18. Figures in brackets that name an earlier run come from earlier layouts:
+quadrant-route-17 and before on the vault before the repair, quadrant-route-18 on the repaired vault without
+rounds 20 to 23. Rows that name quadrant-route-4 come from the layout before freeze.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, on the repaired RTL (vault-signoff-8 and -9 on vault-route-6 passed before the repair) | vault-signoff-10 on vault-route-7, 0dd1f13 | met |
+| vault sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, on the repaired RTL, and again with the same figures in vault-signoff-11 at f0a9b32 (vault-signoff-8 and -9 on vault-route-6 passed before the repair) | vault-signoff-10 on vault-route-7, 0dd1f13 | met |
 | vault bench, 10 runs | BENCH PASS | 14 of 14 items, with the sleep rules of the repaired interface and the hit-meets-install sweep | vault-signoff-10, 0dd1f13 | met |
 | vault coverage, lines and branches | 90% | 99.3% (898 of 904), 98.8% (403 of 408) | vault-signoff-10, 0dd1f13 | met |
 | vault mutants | 85% and 70% | 29 of 30 (96.7%) and 17 of 20 (85%), 1 proved equivalent; survivors 13 and 99 change no outcome that the specification defines, 95 and 103 are equivalent (runs/mutants.rst) | vault-signoff-10, 0dd1f13 | met, survivors argued |
@@ -82,18 +84,18 @@ quadrant-route-4 come from the layout before freeze.
 | quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.0 ps (SS), hold +5.4 / +6.2 / +5.0 ps (SS/TT/FF); shift output setup +104.3 ps (SS), hold +5.4 / +6.2 / +5.0 ps; the flow's final report: setup CLK_V +67.2, CLK_Q +6.0 ps, hold CLK_V +5.3, CLK_Q +5.0, CLK_R +5.9 ps | quadrant-signoff-18, quadrant-route-18 | met |
 | quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing; the first routed round stopped with 901 markers and the second with 228 on the nets before, and the third to fifth ended clean; sign-off's routing check passes | quadrant-route-18, quadrant-signoff-18 | met |
 | quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.16% (15.1 mV) and VDD 1.85% (13.0 mV) at 253.3 mW with the bumps as sources, both worst at column 7's header SRAM (549.95, 82.1 and 82.8 um). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-18 | met |
-| quadrant hold-buffer share | 10% of cell area | 7.47% (715.4 of 9,573.8 um2; 8.22% on quadrant-route-17) | quadrant-route-18, `make report-physical` | met |
-| quadrant SLVT share | 35% of cells | 2.1% (1,390 of 66,502) | quadrant-route-18, `make report-physical` | met |
-| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 463.3 to 578.5 ps over 53,231 registers, skew 115.2 ps (own report, SS, flat, sign-off's parasitics), from vault 0's earliest register to the top's latest (quadrant-route-17: 457.8 to 555.6 ps, skew 97.8; quadrant-route-8: skew 107.9) | quadrant-route-18, `make report-clock-quadrant` | insertion met, skew open |
-| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 283.8 to 361.8 ps over 10,761 registers, skew 77.9 ps (quadrant-route-17: 265.7 to 337.6 ps, skew 72.0; quadrant-route-8: 277.6 to 365.7 ps, skew 88.1) | quadrant-route-18, `make report-clock-quadrant` | skew met, insertion open |
-| SRAM clock lead | 30 to 50 ps ahead of the launching flops | -6.7 to 96.7 ps ahead of the mean of each pin's launching registers, 16 of 56 pins outside 30 to 50: 5 short (column 3's staging write clocks, column 7's header write clock and its staging read clocks) and 11 long (five staging read clocks, three of the pool's write clocks and one of its read clocks, column 1's first staging write clock and column 2's header write clock) (quadrant-route-17: 8.3 to 68.8 ps, 12 outside; quadrant-route-8: 29 outside) | quadrant-route-18, `make report-clock-quadrant` | open |
-| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: 1 of 8 vaults within 15 ps (vault 5 at 14.4 ps; the others 15.3 to 18.5 ps, vault 0 early and the rest late); TT: 4 of 8 (vault 7 at 23.0 ps); FF: 2 of 8 (vault 7 at 28.8 ps). quadrant-route-17 read all 8 within 15 ps at SS, 7 at TT and 4 at FF; quadrant-route-8 had 7 of 8 over at SS | own flat report on quadrant-route-18 with sign-off's parasitics, `make report-flat` | open |
-| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +6.0, CLK_V +8.2 ps (SS); hold CLK_Q +5.4 / +6.2 / +5.0, CLK_V +10.9 / +11.4 / +2.1 ps; CLK_R hold -6.2 / -9.0 / -7.4 ps at the CLK_R reset synchronizer's first stage from `rst_r_n` (quadrant-route-17: CLK_R +28.5 / +18.0 / +9.4, CLK_V FF +4.4) | own flat report on quadrant-route-18 with sign-off's parasitics | CLK_R hold open |
-| flat timing, shift, SS/TT/FF | 0 ps | setup +109.3 ps (SS), hold +10.5 / +7.1 / +5.1 ps | own flat report on quadrant-route-18 with sign-off's parasitics | met |
-| packer select slack, SS (R12) | 0 ps | +10.1 ps, 0 of 368 select endpoints failing; the worst CLK_Q path (+6.0 ps) lies in the distributor (+6.2 ps on quadrant-route-17) | quadrant-route-18, `make report-packer` | met |
+| quadrant hold-buffer share | 10% of cell area | 7.72% (740.8 of 9,599.7 um2; 7.47% on quadrant-route-18, 8.22% on quadrant-route-17) | quadrant-route-20, `make report-physical` | met |
+| quadrant SLVT share | 35% of cells | 2.1% (1,426 of 66,938) | quadrant-route-20, `make report-physical` | met |
+| quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 473.0 to 569.4 ps over 53,231 registers, skew 96.4 ps (own report, SS, flat), from vault 1's earliest register to the top's latest, the chain-end lockup latch of scan chain 2 (quadrant-route-19: 102.1; quadrant-route-18: 115.2; quadrant-route-17: 97.8) | quadrant-route-20, `make report-clock-quadrant` | met |
+| quadrant CLK_Q tree | 350 ps insertion, 80 ps skew | 284.1 to 341.5 ps over 10,761 registers, skew 57.3 ps (quadrant-route-18: 283.8 to 361.8 ps, skew 77.9; quadrant-route-17: 265.7 to 337.6 ps, skew 72.0) | quadrant-route-20, `make report-clock-quadrant` | met |
+| SRAM clock lead | 30 to 50 ps ahead of the launching flops | 10.8 to 87.7 ps ahead of the mean of each pin's launching registers, 11 of 56 pins outside 30 to 50: 5 short (column 3's header read clock, column 4's second and column 6's first staging write clocks, column 7's staging read clocks) and 6 long (column 1's staging read clocks, column 4's header write clock, the pool's first SRAM's clocks and its second's write clock) (quadrant-route-18: 16 outside; quadrant-route-17: 12) | quadrant-route-20, `make report-clock-quadrant` | open, fewer than before |
+| port-register spread (R10) | 15 ps from the top's mean CLK_V arrival | SS: 8 of 8 vaults within 15 ps (the farthest 14.7 ps, vault 3); TT: 7 of 8 (vault 7 at 18.6 ps); FF: 3 of 8 (vaults 1, 3 and 4; vault 0 at 15.2, vaults 2 and 5 at 15.8 and 15.7, vault 6 at 19.4, vault 7 at 25.9 ps). quadrant-route-17 read 8, 7 and 4, quadrant-route-18 1, 4 and 2 | own flat report on quadrant-route-20, `make report-flat` | open at FF |
+| flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +10.5, CLK_V +8.2 ps (SS); hold CLK_Q +6.2 / +5.0 / +5.0, CLK_V +11.2 / +11.2 / +3.4, CLK_R +11.3 / +8.0 / +7.1 ps, the CLK_R worst at the ring node's error counter (quadrant-route-18: CLK_R -6.2 / -9.0 / -7.4 ps from `rst_r_n`) | own flat report on quadrant-route-20 | met |
+| flat timing, shift, SS/TT/FF | 0 ps | setup +107.2 ps (SS), hold +13.1 / +8.8 / +5.0 ps | own flat report on quadrant-route-20 | met |
+| packer select slack, SS (R12) | 0 ps | +12.2 ps, 0 of 368 select endpoints failing; the worst CLK_Q path (+10.5 ps) lies in the packer's error source | quadrant-route-20, `make report-packer` | met |
 | quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15 (333 crossings), equiv 6 of 6, rtl 7 of 7 (12 of 11,736 registers' next states rest on 64 random runs of 20,000 cycles) | quadrant-signoff-18 | met |
 | quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-18's final netlist with vault-signoff-10's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
-| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF from `make quadrant-views`; SDC in `constraints/` | quadrant-route-18 | met |
+| quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF of the flow's stages; SDC in `constraints/` | quadrant-route-20 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
 ## Layout
@@ -123,7 +125,7 @@ SIGNOFF PASS is signed off.
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make LEVEL-place`, `-cts`, `-grt`, `-route`, `-final`, `-gds` | the flow stage by stage; a database is kept after each stage in `build/LEVEL/` |
-| `make vault-views` | the vault's hand-off views: LEF, Liberty at SS, TT and FF (one corner a session), GDS |
+| `make vault-views` | the vault's hand-off views: LEF, Liberty at SS, TT and FF (one corner a session), GDS, and each clock's register count and mean latency at SS and FF, which the quadrant's routed hold repair reads |
 | `make LEVEL-check`, `make check-targets` | the placement check and the floorplan and scan target check |
 | `make early` | `signoff run --early` on both levels |
 | `make report-physical`, `report-clock`, `report-flat`, `report-packer` | hold-buffer and SLVT share, utilization, clock trees, flat timing, the packer select by path group; `make report-bad` shows each failing on a bad input |
@@ -135,24 +137,19 @@ SIGNOFF PASS is signed off.
 
 ## Open items
 
-Listed in `signoff/pending`, from the project's own reports on quadrant-route-18 with sign-off's parasitics:
-CLK_V skew over the quadrant (115.2 ps against 100), CLK_Q insertion (361.8 ps against 350), flat CLK_R hold into
-the CLK_R reset synchronizer's first stage (-6.2 to -9.0 ps), review case R10 (1 of 8 vaults within 15 ps at SS,
-4 at TT, 2 at FF) and the SRAM clock lead (16 of 56 pins outside 30 to 50 ps). The new layout takes the five
-routed rounds that judge the database they run on by themselves. The rounds that closed CLK_V skew and CLK_Q
-insertion on the layouts before the repair took the top's late subtrees through their clock gates (the sixth)
-and its latest sinks to the fastest flavour (the eighth); the sixth also aimed the vault pins and SRAM pins from
-offsets measured on quadrant-route-8, and the SRAM and vault-pin rounds after it from later reports, so each needs
-its offsets measured again on quadrant-route-18 before it can run there. Flat timing counts the CLK_R inputs from
-the mean CLK_R arrival over every register, the vaults' too, while the flow's hold repair gives that offset only to
-the ring inputs, not to `rst_r_n`. Even on quadrant-route-17, R10 stayed open at TT and FF: the top's part of the
-clock path to vaults 0, 6 and 7 holds 38 to 44 ps of wire, against 21 to 27 ps for vaults 2 to 5, and wire does
-not speed up at FF as cells do, and a line of clock buffers from the root carried as much wire as the tree
-(runs/vault-lines.rst); what remains there is a vault tree with a smaller share of its delay in wire. Its SRAM
-retaps missed their predictions by up to 24.8 ps as each new input loads its tap (runs/sram-retap-2.rst).
-Routed rounds that add many cells to a clean database stop with router markers that their later iterations do not
-reduce (901 and 228 on quadrant-route-18, 132 to 446 on quadrant-route-10 to -15), and the round after each,
-which takes up the nets that the markers name, routes clean. With the quadrant's function checks on 8 cores, CI
-from a clean clone with an empty HOME passed all 7 steps in 21 minutes (about 1,260 s, at 3876b17, while the
-quadrant's routed rounds ran beside it on 11 threads), against an aim of 20; the quadrant's bench and mutants are
-the longest step. After freeze an RTL change needs a reason from a report, a review or a failing test.
+Listed in `signoff/pending`, from the project's own reports on quadrant-route-20: review case R10 at FF (3 of 8
+vaults within 15 ps of the top's mean, one fewer than on quadrant-route-17; 8 of 8 at SS and 7 at TT) and the SRAM
+clock lead (11 of 56 pins outside 30 to 50 ps, one fewer than on quadrant-route-17). Each vault's earliest register
+must stay within CLK_V's 100 ps skew of the top's latest, which leaves the vaults 3.6 to 8.7 ps of room at SS, and
+the far vaults' clock path is mostly wire, which does not speed up at FF as cells do; the vault pins were aimed at
+SS and FF together, and no flavour of their hang buffers brought another vault within 15 ps at FF inside the skew
+bound. The SRAM retap round predicts each pin from the report's lead and its own change, and a new input loads its
+tap: round 20 joined two upsized hang buffers to a delay line that the latest CLK_V sinks share, which round 23 then
+had to take back. The routed hold repair reads the vault's registers through their mean latency at each clock, a
+figure of the vault's views; the session that aims vault pins reads a vault's reset input through the view, which
+read setup from the CLK_V reset synchronizer into vault 6 47 ps better than flat timing in a trial
+(runs/clock-repair.rst), so the flat report is the check there. Routed rounds that add many cells to a clean
+database stop with router markers that their later iterations do not reduce (952 and 501 in rounds 1 and 2 of
+quadrant-route-19), and the round after each routes clean. CI was not run from a clean clone at this commit; the
+flow's routed rounds and view figures that changed are outside its steps. After freeze an RTL change needs a reason
+from a report, a review or a failing test.
