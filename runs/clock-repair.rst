@@ -233,5 +233,25 @@ quadrant-signoff-20 and the own scripts
 =======================================
 
 ``signoff run signoff/quadrant.toml -D flow_build=/var/cache/menton/b20 --record -j 13 --out
-build/signoff/quadrant`` started on quadrant-route-20 at 05:50 and had not finished at the commit that first
-carried this record.
+build/signoff/quadrant`` at 2866561, on quadrant-route-20 in the copy where round 23 ran (about two hours), passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3039 s
+   PASS  ir           2 of 2 items passed, 5109 s
+   figures: synth_cells=38782 cell_area_um2=9599.7 power_mw=253.34 setup_slack_ns=0.010481 hold_slack_ns=0.004963
+   SIGNOFF PASS quadrant: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +10.5 ps at SS (distributor to the packer's error source), hold +6.2 / +5.0 / +5.0 ps at SS / TT / FF, shift
+output setup +107.6 ps, IR 2.16% (VSS) and 1.85% (VDD) at 253.3 mW, mutants 27 of 30 and 19 of 20, coverage 99.3%
+and 98.9%, crossings 15 of 15 (333). The own clock and functional flat reports on its netlist and parasitics
+(``make -k report-clock-quadrant report-flat-func-SS report-flat-func-TT report-flat-func-FF
+REPORT_QUADRANT_OUT=build/signoff/quadrant REPORT_VAULT_OUT=build/signoff/vault11``) read every figure given above
+for quadrant-route-20 from the flow's extraction, to the tenth of a picosecond. On its final netlist with
+vault-signoff-11's, ``make gatesim-scan-quadrant gatesim-reset-quadrant`` passed: 8 chains of 8,249 to 8,318
+cycles shift their pattern with the traced length and polarity, and no control output is unknown in 799 CLK_V
+cycles after reset.
+
+Not run: ``make model`` (the RTL did not change), CI from a clean clone, and a rerun of the quadrant's chain from
+a clean checkout to check that rounds 1 to 23 repeat. The own reports' shift and packer figures for
+quadrant-route-20 come from the flow's extraction.

@@ -830,6 +830,19 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - 0
      - 66,938
      - 9,600
+   * - quadrant-signoff-20
+     - 2866561
+     - quadrant
+     - sign-off of quadrant-route-20, PASS, recorded
+     - \-
+     - +10.5
+     - \-
+     - \-
+     - +5.0 (TT)
+     - \-
+     - clean
+     - \-
+     - 9,600
 
 Records:
 

@@ -22,9 +22,8 @@ below them above the link pins, the distributor (orange) west of it and the link
 
 **Status: RTL freeze at 6426790; the vault's RTL changed after it at 0dd1f13 to mend three faults that
 simulation found. The vault is signed off (vault-signoff-11). The quadrant's layout on the repaired vault,
-quadrant-route-20, meets CLK_V skew, CLK_Q insertion and flat hold again in the project's own reports; its sign-off run,
-quadrant-signoff-20, had not finished at this commit, and the sign-off rows below still name quadrant-signoff-18 on
-quadrant-route-18.
+quadrant-route-20, meets CLK_V skew, CLK_Q insertion and flat hold again in the project's own reports, and quadrant-signoff-20
+reads SIGNOFF PASS with 29 checks on it.
 Review case R10 at FF (3 of 8 vaults, against 4 on the layout before the repair) and the SRAM clock lead (11 of 56
 pins outside 30 to 50 ps) stay open, so the design is not yet signed off.**
 The vault's faults were a vault stopped in mid-wake with its DRAM out of self-refresh, a request taken at the SRE
@@ -42,9 +41,10 @@ only. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95
 Figures name their run (records in `runs/`) and the commit that the run was made from. vault-route-7 ran on
 the RTL of 0dd1f13 with the vault flow as it stands. quadrant-route-20 is quadrant-route-19 (vault-route-7's
 views, routed rounds 1 to 5 at f9dece2 and 20 to 22 at 9ade8f2) with routed round 23 at 2866561, all with 11
-threads (`FLOW_THREADS=11`) but round 23 with 4. The own clock and flat reports on quadrant-route-19 and -20 read
-the flow's final netlist and extraction, which gave every figure of quadrant-signoff-18's parasitics to the tenth of
-a picosecond on quadrant-route-18. Figures in brackets that name an earlier run come from earlier layouts:
+threads (`FLOW_THREADS=11`) but round 23 with 4. The own clock and functional flat reports on quadrant-route-20 read
+quadrant-signoff-20's netlist and parasitics; its shift flat and packer reports, and those on quadrant-route-19,
+read the flow's final netlist and extraction, which gave the same clock and flat figures as sign-off's on
+quadrant-route-18 and -20. Figures in brackets that name an earlier run come from earlier layouts:
 quadrant-route-17 and before on the vault before the repair, quadrant-route-18 on the repaired vault without
 rounds 20 to 23. Rows that name quadrant-route-4 come from the layout before freeze.
 
@@ -59,12 +59,12 @@ rounds 20 to 23. Rows that name quadrant-route-4 come from the layout before fre
 | read-buffer hit latency | at most 6 CLK_V cycles | 6 | vault-signoff-10 | met |
 | burst bandwidth | 16 B per CLK_V cycle | 16 | vault-signoff-10 | met |
 | quadrant response rate | 2.0 FLITs per CLK_Q cycle | 2.0 (hits and misses mixed) | quadrant bench workload, 94f7bdb | met |
-| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor, with the re-sleep in the wake and the hit-meets-install sweep | quadrant-signoff-18, 0dd1f13 | met |
-| quadrant coverage, lines and branches | 90% | 99.3% (1,468 of 1,478) and 98.9% (631 of 638) | quadrant-signoff-18 | met |
-| quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports (runs/mutants.rst) | quadrant-signoff-18, 0dd1f13 | met, survivors listed |
+| quadrant bench | BENCH PASS | 15 of 15 items, one_vault at 0.595 FLITs per CLK_Q cycle against its 0.54 floor, with the re-sleep in the wake and the hit-meets-install sweep | quadrant-signoff-20, 2866561 | met |
+| quadrant coverage, lines and branches | 90% | 99.3% (1,468 of 1,478) and 98.9% (631 of 638) | quadrant-signoff-20 | met |
+| quadrant mutants | 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%); survivors 3, 13, 22 and 107 change no outcome at the ports (runs/mutants.rst) | quadrant-signoff-20, 2866561 | met, survivors listed |
 | protocol models | no error | both pass, 5.8 M and 2.4 M states | make model, e61910b | met |
 | vault cells | about 26,000 planned, ceiling 52,000 | 24,467 synthesized, 22,641 at sign-off (buffers and ties aside), 32,057 placed and routed | vault-signoff-10, vault-route-7 | within ceiling |
-| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 46,713 placed, 60,224 after the tree, 63,444 routed, 66,502 after the five routed rounds; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-18, quadrant-signoff-18 | over the plan, within sign-off's ceiling |
+| quadrant own cells | about 17,000 planned, ceiling 34,000 | 38,782 synthesized, 66,938 after the routed rounds; 36,131 at sign-off, buffers and ties aside (at most 51,000) | quadrant-route-20, quadrant-signoff-20 | over the plan, within sign-off's ceiling |
 | vault outline | 1:2, 58% start | core 59.832 x 119.880 um, die 61.992 x 122.040 um (7,565.5 um2), 57.9% at floorplan | vault-route-7 | met |
 | quadrant outline | about 2.5:1, channels at most 12 um | die 580.176 x 228.150 um (2.54:1, 132,370 um2), 10.008 um channels | quadrant-route-6 | met |
 | vault setup, func, SS/TT/FF | 0 ps | +8.2 / +154.8 / +216.0 ps (vault-signoff-8: +28.8 / +178.8 / +212.3) | vault-signoff-10 | met |
@@ -80,10 +80,10 @@ rounds 20 to 23. Rows that name quadrant-route-4 come from the layout before fre
 | vault DRC, LVS, routing | clean | DRC clean (kit's stock markers aside), LVS and router clean | vault-signoff-10 | met |
 | vault equivalence, crossings, structure, port buffers | pass | pass; port registers within 33.5 ps of the mean at SS (sign-off's port skew, limit 62.5) | vault-signoff-10 | met |
 | vault scan shift and four-state reset | every chain shifts, no unknown control output | 4 chains of 1,703 to 1,705 cycles shift with the traced length and polarity; no unknown control output in 4,000 CLK_V cycles after reset | vault-signoff-10's final netlist, `make gatesim-scan-vault gatesim-reset-vault` | met |
-| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-17 on quadrant-route-17 and earlier runs on the vault before the repair passed too) | quadrant-signoff-18 on quadrant-route-18, 3876b17 | met |
-| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +6.0 ps (SS), hold +5.4 / +6.2 / +5.0 ps (SS/TT/FF); shift output setup +104.3 ps (SS), hold +5.4 / +6.2 / +5.0 ps; the flow's final report: setup CLK_V +67.2, CLK_Q +6.0 ps, hold CLK_V +5.3, CLK_Q +5.0, CLK_R +5.9 ps | quadrant-signoff-18, quadrant-route-18 | met |
-| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing; the first routed round stopped with 901 markers and the second with 228 on the nets before, and the third to fifth ended clean; sign-off's routing check passes | quadrant-route-18, quadrant-signoff-18 | met |
-| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.16% (15.1 mV) and VDD 1.85% (13.0 mV) at 253.3 mW with the bumps as sources, both worst at column 7's header SRAM (549.95, 82.1 and 82.8 um). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-18 | met |
+| quadrant sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (quadrant-signoff-18 on quadrant-route-18 and earlier runs on the vault before the repair passed too) | quadrant-signoff-20 on quadrant-route-20, 2866561 | met |
+| quadrant setup and hold | 0 ps | sign-off, with the vault's views: func setup +10.5 ps (SS), hold +6.2 / +5.0 / +5.0 ps (SS/TT/FF); shift output setup +107.6 ps (SS), hold +8.3 / +5.0 / +5.0 ps; the flow's final report: setup CLK_V +60.9, CLK_Q +10.5 ps, hold CLK_V +5.0, CLK_Q +5.0, CLK_R +7.4 ps | quadrant-signoff-20, quadrant-route-20 | met |
+| quadrant global and detailed routing | no overflow, no violations | 0 overflow; 0 router violations after detailed routing; routed rounds 1 and 2 stopped with 952 and 501 markers on the nets before, and rounds 3 to 5 and 20 to 22 ended clean (round 23 changes masters alone); sign-off's routing check passes | quadrant-route-20, quadrant-signoff-20 | met |
+| quadrant static IR drop (R11) | 2.5% per rail at the top | VSS 2.16% (15.1 mV) and VDD 1.85% (13.0 mV) at 253.3 mW with the bumps as sources, both worst at column 7's header SRAM (549.95, 82.1 and 82.8 um). Sign-off loads each SRAM with its Liberty's clock power, so the figure is an estimate | quadrant-signoff-20 | met |
 | quadrant hold-buffer share | 10% of cell area | 7.72% (740.8 of 9,599.7 um2; 7.47% on quadrant-route-18, 8.22% on quadrant-route-17) | quadrant-route-20, `make report-physical` | met |
 | quadrant SLVT share | 35% of cells | 2.1% (1,426 of 66,938) | quadrant-route-20, `make report-physical` | met |
 | quadrant CLK_V tree | 600 ps insertion, 100 ps skew | 473.0 to 569.4 ps over 53,231 registers, skew 96.4 ps (own report, SS, flat), from vault 1's earliest register to the top's latest, the chain-end lockup latch of scan chain 2 (quadrant-route-19: 102.1; quadrant-route-18: 115.2; quadrant-route-17: 97.8) | quadrant-route-20, `make report-clock-quadrant` | met |
@@ -93,8 +93,8 @@ rounds 20 to 23. Rows that name quadrant-route-4 come from the layout before fre
 | flat timing, func, SS/TT/FF | 0 ps | setup CLK_Q +10.5, CLK_V +8.2 ps (SS); hold CLK_Q +6.2 / +5.0 / +5.0, CLK_V +11.2 / +11.2 / +3.4, CLK_R +11.3 / +8.0 / +7.1 ps, the CLK_R worst at the ring node's error counter (quadrant-route-18: CLK_R -6.2 / -9.0 / -7.4 ps from `rst_r_n`) | own flat report on quadrant-route-20 | met |
 | flat timing, shift, SS/TT/FF | 0 ps | setup +107.2 ps (SS), hold +13.1 / +8.8 / +5.0 ps | own flat report on quadrant-route-20 | met |
 | packer select slack, SS (R12) | 0 ps | +12.2 ps, 0 of 368 select endpoints failing; the worst CLK_Q path (+10.5 ps) lies in the packer's error source | quadrant-route-20, `make report-packer` | met |
-| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15 (333 crossings), equiv 6 of 6, rtl 7 of 7 (12 of 11,736 registers' next states rest on 64 random runs of 20,000 cycles) | quadrant-signoff-18 | met |
-| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-18's final netlist with vault-signoff-10's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
+| quadrant crossings, equivalence, RTL match | pass | crossings 15 of 15 (333 crossings), equiv 6 of 6, rtl 7 of 7 (12 of 11,757 registers' next states rest on 64 random runs of 20,000 cycles) | quadrant-signoff-20 | met |
+| quadrant scan shift and four-state reset | every chain shifts, no unknown control output | 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and polarity; no unknown control output in 799 CLK_V cycles after reset | quadrant-signoff-20's final netlist with vault-signoff-11's, `make gatesim-scan-quadrant gatesim-reset-quadrant` | met |
 | quadrant hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty at SS, TT and FF (one session each), GDS, netlist and SPEF of the flow's stages; SDC in `constraints/` | quadrant-route-20 | met |
 The SRAM timing rests on the typical-only fakeregfile views, so every SRAM path figure is an estimate.
 
