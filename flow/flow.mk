@@ -133,8 +133,9 @@ $$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb $$(if $(FREEZE_BLOCKS),,$$($
 # before, and left CLK_Q hold at -1.5 ps at SS once extracted (quadrant-route-8), so a fifth round repairs hold alone.
 # Rounds 6 to 19 of flow/quadrant/eco.tcl aim clock pins from tables measured on the databases of quadrant-route-8
 # to -16, and run at dff1d10 only. Rounds 20 to 22 take the same steps with tables measured on quadrant-route-18,
-# whose database rounds 1 to 5 rebuild on vault-route-7's views, and round 23 with tables measured on
-# quadrant-route-19, which rounds 1 to 22 rebuild.
+# whose database rounds 1 to 5 rebuild on vault-route-7's views, round 23 with tables measured on
+# quadrant-route-19, which rounds 1 to 22 rebuild, and round 24 with tables measured on quadrant-route-20, which
+# rounds 1 to 23 rebuild.
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=1 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_2.log)
@@ -145,6 +146,7 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=21 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_21.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=22 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_22.log)
 	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=23 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_23.log)
+	$$(call run_stage,env FLOW_LEVEL=$(1) FLOW_SETUP=$$($(1)_SETUP) FLOW_ECO_ROUND=24 $(OPENROAD) flow/lib/eco.tcl,$$($(1)_DIR)/5_3_eco_24.log)
 
 $$($(1)_DIR)/.final.stamp: $$($(1)_FINAL_START) FORCE
 	@$(STAMP) $$@ flow/$(1)/stages.tcl $$($(1)_FINAL_START) $(LEVEL_SDC_$(1)) $$($(1)_SETUP) \

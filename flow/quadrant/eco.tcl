@@ -52,8 +52,12 @@ set eco_late_subtrees {
 # each vault pin with estimated wires, so the routed pins still lie some picoseconds apart. Each vault pin's hang
 # buffer takes the size and flavour that brings the vault's port registers nearest the mean on the extracted wires,
 # within the clock slew bound.
-set eco_clock_trim_rounds {4 6 8 9 10 13 14 17 20 21 23}
+set eco_clock_trim_rounds {4 6 8 9 10 13 14 17 20 21 23 24}
 proc eco_clock_trim {} {
+    if {$::eco_round == 24} {
+        eco_vault_feed_trim
+        return
+    }
     if {$::eco_round == 20} {
         eco_latest_leaves CLK_V $::eco_latest_window_ps
         eco_clock_trim_weighed
@@ -448,7 +452,7 @@ proc eco_sram_trim {} {
 set eco_latest_window_ps 6.0
 set eco_latest_passes 4
 set eco_latest_mean_ps {SS 0.8 FF 0.3}
-set eco_swap_only_rounds {8 17 23}
+set eco_swap_only_rounds {8 17 23 24}
 
 proc latest_sinks {clock count} {
     set rows {}
@@ -1330,4 +1334,258 @@ proc eco_latest_gates {clock window_ps} {
         latest %.1f ps, %.1f before; the top's mean %.1f ps at SS and %.1f ps at FF, %.1f and %.1f before" $clock \
         $window_ps $changed [dict size $gates] [join [dict keys $gates] " "] [lindex [latest_sinks $clock 1] 0 0] $first \
         [mean_clock_arrival $clock SS] [mean_clock_arrival $clock FF] $::latest_mean(SS) $::latest_mean(FF)]
+}
+
+# the twenty-fourth round, on quadrant-route-20
+# The own flat report on quadrant-route-20 (rounds 1 to 23, sign-off's parasitics) met R10 with 8, 7 and 3 vaults at
+# SS, TT and FF, one short of quadrant-route-17's 4 at FF, with vaults 0, 2 and 5 at 15.2, 15.8 and 15.7 ps. Speeding a
+# vault's clock feed by a flavour moves its pin about 3.5 times as far at SS as at FF, and each vault's earliest
+# register must stay within CLK_V's skew of the top's latest, so a pin may come earlier by only a few picoseconds at
+# SS. The hang buffers of vaults 2 and 5 have the fastest flavour already; the cells above them drive the column's
+# SRAM clocks and vault-side registers too, and speeding those moves the top's mean earlier, which takes vault 3's
+# port registers beyond 15 ps at SS (14.7 ps there now). The round changes masters alone: for each vault whose port
+# registers lie beyond eco_vault_feed_bound_ps at SS or FF, predicted from the tables below and this session's
+# changes, each cell of its feed up to and including the column's clock gate, and the first buffer of each branch
+# that leaves that feed, is tried in each other flavour, one at a time; combinations of up to three such swaps are
+# predicted by adding their changes, and the best is applied and kept once timed, where best is the vault's
+# farthest port register at SS, TT and FF (TT estimated as midway), while the vault's earliest register at SS keeps
+# CLK_V's skew within eco_skew_aim_24 of the top's latest, no other vault's port registers go beyond
+# eco_vault_feed_bound_ps or their present figure, the pin's slew stays within the clock bound, setup and hold
+# keep their floors, and the top's mean stays within eco_latest_mean_24 of where the round found it.
+# Port registers of each vault from the top's mean CLK_V arrival, earliest and latest (port_spread in the own flat
+# report on quadrant-route-20):
+set eco_flat_port_windows_20 {
+    SS {0 {-4.8 9.9} 1 {-5.2 9.5} 2 {-0.6 14.1} 3 {0.0 14.7} 4 {-4.0 10.7} 5 {-3.3 11.3} 6 {-5.0 9.7} 7 {-4.5 10.1}}
+    TT {0 {0.6 12.3} 1 {-0.8 10.9} 2 {1.8 13.5} 3 {1.3 13.0} 4 {-2.8 8.9} 5 {1.1 12.9} 6 {2.6 14.3} 7 {6.8 18.6}}
+    FF {0 {4.8 15.2} 1 {2.5 12.8} 2 {5.5 15.8} 3 {4.2 14.6} 4 {-0.1 10.2} 5 {5.4 15.7} 6 {9.0 19.4} 7 {15.6 25.9}}
+}
+# own clock report on quadrant-route-20: the top's latest CLK_V register 50.3 ps after its mean (569.4 against
+# 519.1 ps), each vault's earliest register 40.9 to 41.1 ps ahead of its earliest port register
+set eco_flat_top_latest_20 50.3
+set eco_vault_early_lead_20 41.1
+set eco_skew_aim_24 99.0
+set eco_vault_feed_bound_ps 14.8
+set eco_latest_mean_24 {SS 0.3 FF 0.2}
+set eco_vault_feed_combination 3
+
+# the cells that carry a vault's clock from its column's clock gate to its pin, the hang buffer first, and the first
+# cell of each branch that leaves them
+proc vault_feed {index} {
+    set block [ord::get_db_block]
+    set feed {}
+    set branches {}
+    set below [[$block findInst u_vault$index] findITerm clk_v]
+    set net [$below getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set gate [string match ICG* [[$inst getMaster] getName]]
+        if {!$gate && ![passes_through $inst]} break
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || $iterm eq $below} continue
+            if {[passes_through [$iterm getInst]]} { lappend branches [$iterm getInst] }
+        }
+        lappend feed $inst
+        if {$gate} break
+        set below [$inst findITerm A]
+        set net [$below getNet]
+    }
+    return [list $feed $branches]
+}
+
+# this session's figures that the round predicts from: each vault pin's arrival and the top's mean at SS and FF, the
+# top's latest CLK_V register at SS, and the worst setup and hold
+proc feed_state {} {
+    sta::worst_slack_cmd max
+    set state {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        set arrivals [dict get [::clock_arrival::at_vertex [lindex [[get_pins u_vault$index/clk_v] vertices] 0] rise 1] CLK_V]
+        foreach corner {SS FF} { dict set state pin$index $corner [sta::time_sta_ui [dict get $arrivals $corner]] }
+    }
+    foreach corner {SS FF} { dict set state mean $corner [mean_clock_arrival CLK_V $corner] }
+    set latest ""
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] CLK_V] {
+        if {[regexp {^u_vault\d/} [get_full_name $pin]]} continue
+        set time [sta::time_sta_ui [dict get $corners SS]]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    dict set state latest $latest
+    dict set state setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    dict set state hold [worst_hold_ps]
+    return $state
+}
+
+# the change from one state to another, as {pin0 {SS d FF d} ... mean {SS d FF d} latest d}
+proc feed_change {before after} {
+    set change {}
+    foreach key [concat [lmap index {0 1 2 3 4 5 6 7} { set _ pin$index }] mean] {
+        foreach corner {SS FF} {
+            dict set change $key $corner [expr {[dict get $after $key $corner] - [dict get $before $key $corner]}]
+        }
+    }
+    dict set change latest [expr {[dict get $after latest] - [dict get $before latest]}]
+    return $change
+}
+
+proc add_changes {changes} {
+    set sum {}
+    foreach key [concat [lmap index {0 1 2 3 4 5 6 7} { set _ pin$index }] mean] {
+        foreach corner {SS FF} { dict set sum $key $corner 0.0 }
+    }
+    dict set sum latest 0.0
+    foreach change $changes {
+        dict for {key value} $change {
+            if {$key eq "latest"} {
+                dict set sum latest [expr {[dict get $sum latest] + $value}]
+                continue
+            }
+            foreach corner {SS FF} {
+                dict set sum $key $corner [expr {[dict get $sum $key $corner] + [dict get $value $corner]}]
+            }
+        }
+    }
+    return $sum
+}
+
+# every vault's port registers from the mean at SS, TT and FF after a change, TT taken midway between SS and FF
+proc feed_windows {windows change} {
+    set found {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        foreach corner {SS FF} {
+            set shift($corner) [expr {[dict get $change pin$index $corner] - [dict get $change mean $corner]}]
+        }
+        set shift(TT) [expr {($shift(SS) + $shift(FF)) / 2.0}]
+        foreach corner {SS TT FF} {
+            dict set found $index $corner [lmap value [dict get $windows $corner $index] { expr {$value + $shift($corner)} }]
+        }
+    }
+    return $found
+}
+
+proc feed_worst {windows index} {
+    set worst 0.0
+    foreach corner {SS TT FF} {
+        foreach value [dict get $windows $index $corner] { set worst [expr {max($worst, abs($value))}] }
+    }
+    return $worst
+}
+
+# CLK_V's skew over the quadrant after a change: the top's latest register less the vaults' earliest
+proc feed_skew {windows change} {
+    set earliest ""
+    foreach index {0 1 2 3 4 5 6 7} {
+        set low [expr {[lindex [dict get $windows SS $index] 0] + [dict get $change pin$index SS] - $::eco_vault_early_lead_20}]
+        if {$earliest eq "" || $low < $earliest} { set earliest $low }
+    }
+    return [expr {$::eco_flat_top_latest_20 + [dict get $change latest] - $earliest}]
+}
+
+# whether a change keeps every other vault within the bound or its present figure, and CLK_V's skew within the aim
+proc feed_allowed {windows change index} {
+    if {[feed_skew $windows $change] > $::eco_skew_aim_24} { return 0 }
+    set before [feed_windows $windows [add_changes {}]]
+    set after [feed_windows $windows $change]
+    foreach other {0 1 2 3 4 5 6 7} {
+        if {$other == $index} continue
+        foreach corner {SS TT FF} {
+            set old [tcl::mathfunc::max {*}[lmap value [dict get $before $other $corner] { expr {abs($value)} }]]
+            set new [tcl::mathfunc::max {*}[lmap value [dict get $after $other $corner] { expr {abs($value)} }]]
+            if {$new > max($old, $::eco_vault_feed_bound_ps)} { return 0 }
+        }
+    }
+    dict for {corner bound} $::eco_latest_mean_24 {
+        if {abs([dict get $change mean $corner]) > $bound} { return 0 }
+    }
+    return 1
+}
+
+proc format_feed_windows {windows index} {
+    return [join [lmap corner {SS TT FF} { format "%s %+.1f..%+.1f" $corner {*}[dict get $windows $index $corner] }] ", "]
+}
+
+# combinations of up to count entries of a list of {inst master change}, at most one master for each cell
+proc feed_combinations {singles count} {
+    if {$count == 0 || ![llength $singles]} { return [list {}] }
+    set first [lindex $singles 0]
+    set rest [lrange $singles 1 end]
+    set found [feed_combinations $rest $count]
+    foreach combination [feed_combinations $rest [expr {$count - 1}]] {
+        if {[lsearch -exact -index 0 $combination [lindex $first 0]] >= 0} continue
+        lappend found [linsert $combination 0 $first]
+    }
+    return $found
+}
+
+proc eco_vault_feed_trim {} {
+    set db [ord::get_db]
+    set start [feed_state]
+    set setup_floor [expr {min([dict get $start setup], $::eco_setup_floor)}]
+    set hold_floor [expr {min([dict get $start hold], $::eco_hold_margin)}]
+    set windows $::eco_flat_port_windows_20
+    set current $start
+    puts [format "eco: CLK_V skew %.1f ps over the quadrant predicted from the tables; setup %.1f ps, hold %.1f ps" \
+        [feed_skew $windows [add_changes {}]] [dict get $start setup] [dict get $start hold]]
+    foreach index {0 1 2 3 4 5 6 7} {
+        set now [feed_windows $windows [feed_change $start $current]]
+        set worst_before [feed_worst $now $index]
+        if {$worst_before <= $::eco_vault_feed_bound_ps} continue
+        lassign [vault_feed $index] feed branches
+        # each single swap, timed
+        set singles {}
+        foreach inst [concat $feed $branches] {
+            set original [$inst getMaster]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$original getName] -> stem]} continue
+            foreach flavour {L R SL} {
+                set master [$db findMaster $stem$flavour]
+                if {$master eq "NULL" || $master eq $original} continue
+                $inst swapMaster $master
+                set slew [pin_slew_ps $index]
+                set change [feed_change $current [feed_state]]
+                $inst swapMaster $original
+                if {$slew > $::eco_clock_slew_ps} continue
+                lappend singles [list $inst $master $change]
+            }
+        }
+        sta::worst_slack_cmd max
+        # combinations by prediction, best first
+        set base [feed_change $start $current]
+        set ranked {}
+        foreach combination [feed_combinations $singles $::eco_vault_feed_combination] {
+            if {![llength $combination]} continue
+            set change [add_changes [concat [list $base] [lmap entry $combination { lindex $entry 2 }]]]
+            if {![feed_allowed $windows $change $index]} continue
+            set worst [feed_worst [feed_windows $windows $change] $index]
+            if {$worst > $worst_before - 0.3} continue
+            lappend ranked [list $worst [llength $combination] $combination]
+        }
+        set ranked [lsort -real -index 0 [lsort -integer -index 1 $ranked]]
+        set kept ""
+        foreach entry [lrange $ranked 0 9] {
+            lassign $entry predicted cells combination
+            set originals [lmap item $combination { list [lindex $item 0] [[lindex $item 0] getMaster] }]
+            foreach item $combination { [lindex $item 0] swapMaster [lindex $item 1] }
+            set after [feed_state]
+            set change [feed_change $start $after]
+            set timed [feed_worst [feed_windows $windows $change] $index]
+            if {[pin_slew_ps $index] <= $::eco_clock_slew_ps && [feed_allowed $windows $change $index] \
+                    && $timed <= $worst_before - 0.3 && [dict get $after setup] >= $setup_floor \
+                    && [dict get $after hold] >= $hold_floor} {
+                set kept $combination
+                set current $after
+                break
+            }
+            foreach pair $originals { [lindex $pair 0] swapMaster [lindex $pair 1] }
+        }
+        set after [feed_windows $windows [feed_change $start $current]]
+        set names [lmap item $kept { format "%s to %s" [[lindex $item 0] getName] [[lindex $item 1] getName] }]
+        puts [format "eco: u_vault%d port registers %s, %s before; %d singles, %d combinations within the bounds; %s" \
+            $index [format_feed_windows $after $index] [format_feed_windows $now $index] [llength $singles] \
+            [llength $ranked] [expr {[llength $kept] ? [join $names ", "] : "nothing kept"}]]
+    }
+    sta::worst_slack_cmd max
+    set change [feed_change $start $current]
+    puts [format "eco: CLK_V skew %.1f ps predicted; the top's mean %+.1f ps at SS and %+.1f ps at FF; setup %.1f ps,\
+        hold %.1f ps (floors %.1f and %.1f)" [feed_skew $windows $change] [dict get $change mean SS] \
+        [dict get $change mean FF] [dict get $current setup] [dict get $current hold] $setup_floor $hold_floor]
 }
