@@ -843,6 +843,32 @@ extraction for a sign-off run. Hold is the worst hold slack of the run's own rep
      - clean
      - \-
      - 9,600
+   * - quadrant-route-21
+     - bf9a2d8
+     - quadrant
+     - quadrant-route-20 and routed round 24, GDS and views
+     - +60.9 (final, extracted)
+     - +10.5
+     - +3,418.9
+     - \-
+     - +5.0 (final, extracted)
+     - 0
+     - 0
+     - 66,938
+     - 9,600
+   * - quadrant-signoff-21
+     - bf9a2d8
+     - quadrant
+     - sign-off of quadrant-route-21, PASS, recorded
+     - \-
+     - +10.5
+     - \-
+     - \-
+     - +5.0 (TT)
+     - \-
+     - clean
+     - \-
+     - 9,600
 
 Records:
 
@@ -871,3 +897,4 @@ Records:
 - `SRAM clock pins retapped again and vault pins by flavour: quadrant-route-16 and -17, quadrant-signoff-16 and -17 <sram-retap-2.rst>`_
 - `both levels on the repaired vault: vault-route-7, vault-signoff-10, quadrant-route-18 and quadrant-signoff-18 <vault-repair.rst>`_
 - `port budgets as flat timing counts them and clock pins on the repaired vault's layout: vault-signoff-11, quadrant-clock-1 to -3, quadrant-route-19 and -20 and quadrant-signoff-20 <clock-repair.rst>`_
+- `R10 at FF by the vaults' clock feeds: quadrant-route-21 and quadrant-signoff-21 <vault-feeds.rst>`_

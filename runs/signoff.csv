@@ -12,7 +12,7 @@ quadrant,exceptions,19
 quadrant,hold_slack_ns,0.004963
 quadrant,max_delays_ns,2.25
 quadrant,period_ns,1.25
-quadrant,power_mw,253.339
+quadrant,power_mw,253.343
 quadrant,setup_slack_ns,0.010481
 quadrant,synth_cells,38782
 quadrant,timed_endpoints,60291
