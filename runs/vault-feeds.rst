@@ -121,5 +121,6 @@ registers' next states, where quadrant-signoff-20 counted 11,745 of 11,757; the 
 gatesim-reset-quadrant`` passed: 8 chains of 8,249 to 8,318 cycles shift their pattern with the traced length and
 polarity, and no control output is unknown in 799 CLK_V cycles after reset.
 
-Not run: ``make model`` (the RTL did not change), and a rerun of the quadrant's chain from a clean checkout to check
-that rounds 1 to 24 repeat.
+``.ci/run`` from a clean clone with an empty HOME passed at 99a813d: 7 of 7 steps, the quadrant's function step
+the longest at 1,469 s. Not run: ``make model`` (the RTL did not change), and a rerun of the quadrant's chain from a
+clean checkout to check that rounds 1 to 24 repeat.

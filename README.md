@@ -153,6 +153,6 @@ figure of the vault's views; the session that aims vault pins reads a vault's re
 read setup from the CLK_V reset synchronizer into vault 6 47 ps better than flat timing in a trial
 (runs/clock-repair.rst), so the flat report is the check there. Routed rounds that add many cells to a clean
 database stop with router markers that their later iterations do not reduce (952 and 501 in rounds 1 and 2 of
-quadrant-route-19), and the round after each routes clean. CI was not run from a clean clone at this commit; the
-flow's routed rounds and view figures that changed are outside its steps. After freeze an RTL change needs a reason
+quadrant-route-19), and the round after each routes clean. `.ci/run` passed from a clean clone with an empty
+HOME at 99a813d (7 of 7 steps, about 25 minutes); the flow's routed rounds are outside its steps. After freeze an RTL change needs a reason
 from a report, a review or a failing test.
