@@ -17,9 +17,9 @@ in the middle and the scheduler and ring node at the north.
 <img src="runs/quadrant_route.png" width="600" alt="routed quadrant (quadrant-route-21): eight vaults in a row, the SRAM band with the pool at its centre, the packer and distributor below">
 
 The routed quadrant (run quadrant-route-21, the same picture as quadrant-route-20, since its last round changes
-masters alone): the eight vaults in a row at the north edge, each column's header
-and staging SRAMs below its vault with the write pool's four SRAMs between columns 3 and 4, the packer (blue)
-below them above the link pins, the distributor (orange) west of it and the link port (green) at the south edge.
+masters alone): the eight vaults in a row at the north edge, each column's header and staging SRAMs below its vault
+with the write pool's four SRAMs between columns 3 and 4, the packer (blue) below them above the link pins, the
+distributor (orange) west of it and the link port (green) at the south edge.
 
 **Status: RTL freeze at 6426790; the vault's RTL changed after it at 0dd1f13 to mend three faults that
 simulation found. The vault is signed off (vault-signoff-11). The quadrant's layout on the repaired vault,
@@ -29,12 +29,12 @@ reads SIGNOFF PASS with 29 checks on it.
 R10 at TT and FF (vault 7 at both, vault 6 at FF) and the SRAM clock lead (11 of 56 pins outside 30 to 50 ps) stay
 open, so the design is not yet signed off.**
 The vault's faults were a vault stopped in mid-wake with its DRAM out of self-refresh, a request taken at the SRE
-edge, and a read-buffer hit that reported the installing block's corrected flag; each has a test in the benches
-that fails before the repair (runs/vault-repair.rst). The first quadrant layout on the repaired vault,
-quadrant-route-18, lacked the routed rounds that aim clock pins, and its hold repair held `rst_r_n` to the top's
-own CLK_R mean where flat timing counts from the mean over every register, about 74 ps earlier at SS. The routed hold
-repair now holds every input port to the mean that flat timing counts from (f9dece2), and routed rounds 20 to 24
-aim the clock pins from tables measured on quadrant-route-18 to -20 (runs/clock-repair.rst, runs/vault-feeds.rst). Rounds 6 to 19,
+edge, and a read-buffer hit that reported the installing block's corrected flag; each has a test in the benches that
+fails before the repair (runs/vault-repair.rst). The first quadrant layout on the repaired vault, quadrant-route-18,
+lacked the routed rounds that aim clock pins, and its hold repair held `rst_r_n` to the top's own CLK_R mean where
+flat timing counts from the mean over every register, about 74 ps earlier at SS. The routed hold repair now holds
+every input port to the mean that flat timing counts from (f9dece2), and routed rounds 20 to 24 aim the clock pins
+from tables measured on quadrant-route-18 to -20 (runs/clock-repair.rst, runs/vault-feeds.rst). Rounds 6 to 19,
 measured on the layouts before the repair, stay in `flow/quadrant/eco.tcl` and run from `flow/flow.mk` at dff1d10
 only. The mutants of both benches pass (vault 96.7% and 85%, quadrant 90% and 95%).
 
